@@ -1,0 +1,681 @@
+.. ============================================================================
+.. spec.rst : specification of the decoder pool
+.. ============================================================================
+
+==============================================
+EUROPA-LDPC decoder pool: design specification
+==============================================
+
+1  Design
+=========
+
+EUROPA-LDPC is the soft-decision LDPC decoder pool of an SSD controller. It is
+hardened as one flat macro, ``ldpc_pool``, in ASAP7 at 1.41 GHz. A controller
+carries two pools, each serving eight flash channels. Only reads that failed
+hard-decision decoding reach the pool, so sustained soft-path throughput
+matters more than peak.
+
+Descriptors arrive on a 64-bit valid/ready port and each one names a 1 KB
+codeword in flash. The pool requests a soft read, merges up to seven reads of
+the page into a 3-bit level per bit, maps each level to a 6-bit LLR through a
+programmable table and decodes the codeword with one of NUM_DECODERS layered
+offset min-sum decoders. Five codeword slots are shared by the decoders, the
+soft-read path and the output unit. A codeword that spends its pass budget
+unconverged gives up its decoder, keeps its saved messages and asks for
+another read. Decoded data leaves on a 128-bit AXI4-Stream in descriptor order
+within each command, followed by one completion per codeword. A register ring
+on its own clock holds the LLR table, the offset, the budgets and the
+counters.
+
+The main figures are given in the following table.
+
+=====================================  ==========================================
+Item                                   Value
+=====================================  ==========================================
+Code                                   quasi-cyclic, 9,216 bits, 8,192 data bits
+Circulant size                         32
+Base matrix                            32 block rows x 288 block columns
+Column weight                          4
+Decoders (NUM_DECODERS)                2 to 4, planned 4
+Codeword slots                         5
+Core clock                             1.41 GHz (709.2 ps)
+Ring clock                             100 MHz, asynchronous
+Iteration time                         2,816 cycles (limit 2,900)
+Eight-iteration codeword, 4 decoders   one every 5,654 cycles (limit 5,800)
+SRAM macros                            19
+Planned placed cells                   about 80,000
+=====================================  ==========================================
+
+There is one level, ``ldpc_pool``, with no hardened partition. The ports,
+register map, field layouts and reset windows are given in the interface
+specification. The integration notes give the pin order, the port budgets and
+the figures needed by the chip.
+
+2  Code
+=======
+
+The code is quasi-cyclic with 32-bit circulants. The base matrix has 32 block
+rows (layers) and 288 block columns, so a codeword has 9,216 bits and 1,024
+checks. Every block column has weight 4 and every layer holds 36 circulants.
+Circulant (L, k) joins check j of layer L (j = 0 to 31) to bit (j + s) mod 32
+of block column c, where c and s are the column and shift of circulant k.
+
+The base matrix is generated from a fixed seed (20260411) by the code
+generator, ``model/code_gen.py``. Its output, ``model/base_matrix.txt``, and
+the generated package ``ldpc_code_pkg`` are committed. The matrix meets the
+following rules, which ``model/code_gen.py --check`` verifies on the committed
+file:
+
+1. Each layer holds six block columns of each residue of the column number
+   modulo 6. Circulant k of a layer lies in bank pair k mod 6, and the
+   circulants are listed as k = 6i + r, where r is the residue and i counts
+   that residue's columns in ascending order.
+2. The Tanner graph has no 4-cycle.
+3. Information occupies block columns 0 to 255 (8,192 bits). Every column
+   has even weight, so the parity rank is at most 1,023. The parity rank is
+   1,023 and the surplus position is bit 8192 (block column 256,
+   bit 0), which is fixed at zero.
+
+The encoder is systematic. The 1,023 parity positions other than the surplus
+bit are solved from the information bits by the reference model. Every
+column's four layers are numbered by rank in ascending layer order, and that
+rank (edge index 0 to 3) selects the column's edge sign for the layer.
+
+3  Decoding algorithm
+=====================
+
+Decoding is layered, one layer at a time, layers 0 to 31 in order and
+circulants in their listed order. Lane j of a decoder works on check j of the
+layer, so 32 checks are updated in parallel.
+
+A layer runs in two phases. Phase 1 reads each circulant's posteriors and
+edge signs, rebuilds the old check-to-variable value (c2v) from the layer's
+saved check-row state and the edge sign, forms the variable-to-check value
+(v2c), stores v2c beside the sign of the posterior that it came from, and
+updates the running minimum, second minimum, index and parity of each check.
+Ties for the minimum keep the lower circulant index. The new edge sign is the
+sign of v2c. Phase 2 rebuilds the new c2v from the new state and writes the
+posterior v2c + c2v back. The new state is saved as the layer's old state for
+the next iteration. The first iteration of a codeword's first pass takes
+every old c2v as zero, so the check-row store needs no clearing.
+
+The arithmetic of one layer, per lane, is given below. It is the arithmetic
+of the reference model, ``model/ldpc_model.py``, which is the golden source of
+the testbench.
+
+::
+
+   Phase 1, k = 0 .. 35 (state N starts at min1 = 15, min2 = 15, idx = 0, par = 0)
+     P        = posterior of the lane's bit, es = its edge sign for this layer
+     c2v_old  = 0 in the first iteration of the first pass, else c2v(O, k, es)
+     v2c      = sat7(P - c2v_old), stored with sign(P); new edge sign = v2c < 0
+     m        = min(|v2c|, 15)
+     m < N.min1 : N.min2 = N.min1, N.min1 = m, N.idx = k
+     else m < N.min2 : N.min2 = m
+     N.par   ^= (v2c < 0), h ^= sign(P)
+
+   Phase 2, k = 0 .. 35
+     P'       = v2c + c2v(N, k, v2c < 0), written back
+     changed  = sign(P') differs from the stored sign(P) in any lane
+
+   c2v(S, k, es): mag = (S.idx == k) ? S.min2 : S.min1
+                  mag = max(mag - offset, 0), negative when S.par ^ es
+
+The stop rule uses a 32-bit mask of verified layers for each codeword. The
+mask is cleared at the start of every pass. Phase 1 marks the layer verified
+when every one of its 32 checks has even parity of the posterior signs that
+it read (h = 0 in every lane). A circulant whose posterior sign changed in
+phase 2 clears the mask bits of all four layers of its block column, and
+clearing wins over marking. The decoder stops at the end of the layer in
+which the mask becomes full. Every check has then been satisfied by hard
+decisions that have not changed since, so the codeword is valid.
+
+An iteration is counted when its layer 0 starts. A pass ends converged, or
+unconverged at the end of layer 31 of its last iteration (the pass budget).
+An unconverged codeword asks for another read while its read budget lasts,
+and fails when the budget is spent.
+
+4  Number formats
+=================
+
+All arithmetic is two's complement and saturates where stated. The formats
+are given in the following table.
+
+===========================  ======  ===============================================
+Quantity                     Bits    Format
+===========================  ======  ===============================================
+Channel LLR T[n][l]          6       two's complement, from the LLR table
+Posterior P                  8       two's complement, saturating (-128 to 127)
+Stored v2c                   7       two's complement, saturating (-64 to 63)
+Message into the check       1 + 4   sign of v2c, magnitude min(abs(v2c), 15)
+c2v                          5       -15 to 15
+Check-row state              16      min1 [3:0], min2 [7:4], idx [13:8], par [14]
+Offset                       4       unsigned, max(magnitude - offset, 0)
+Level                        3       count of ones over the reads, 0 to 7
+===========================  ======  ===============================================
+
+The LLR table holds one entry T[n][l] for each read count n (1 to 7) and
+level l (0 to n), which is 35 entries at index n(n + 1)/2 - 1 + l. The
+meaning of a level depends on how many reads made it, so each read count has
+its own row. Read n of a bit with stored level l and read bit b updates the
+bit as follows:
+
+- n = 1: P = T[1][b], the level becomes b and the four edge signs are cleared.
+- n > 1: P = sat8(P + T[n][l + b] - T[n-1][l]), the level becomes l + b and
+  the edge signs are kept.
+
+The sum is formed at full width and saturated once.
+
+5  Value bounds
+===============
+
+A posterior can be written as P = T + S + d. T is the bit's current table
+entry, S is the sum of its four current c2v values (within -60 to 60) and d
+is the error left by v2c clamps. Without a clamp, d is zero and the posterior
+lies within the table's range widened by 60.
+
+A clamp at -64 sets d = -64 - T - (sum of the other three c2v), which is at
+most -19 - T. A positive d therefore needs T <= -20 at the time of the clamp,
+and the mirror case at +63 needs T >= 19. Hence d stays within -13 to 13, and
+it stays with the bit when a later read changes T. A bit whose table entry
+moves from T1 at a clamp to T2 later reaches at most T2 - T1 + 41 (or at
+least T2 - T1 - 42 in the mirror case). This gives two ranges:
+
+- For tables with no step of 51 or more along a bit's read chain, the
+  posterior stays within -92 to 91.
+- For any table, the posterior stays within -105 to 104. A table whose
+  entries step between -32 and +31 from read 1 to read 2 reaches -105 and
+  104.
+
+The reference model's bound check (``model/ldpc_model.py --bounds``) derives
+both ranges and confirms them. Its output is quoted below.
+
+::
+
+   derived posterior range: channel table -92..91, step table -105..104
+   directed sequence on the step table: posterior -105 and 104
+   walk, 50 arbitrary tables: posterior seen -103..99, within the derived range
+
+Both ranges assume that the table is not rewritten during a codeword, which
+the configuration commit of section 11 guarantees. The 8-bit posterior clamp
+of the soft-read merge is therefore never reached in legal operation. It is
+kept as a guard and excluded from coverage and mutation with that reason.
+Phase 2 needs no clamp in the RTL, because v2c + c2v stays within -79 to 78.
+
+The 7-bit v2c clamp is reached in normal decoding once table values reach
+about 19 to 25 in magnitude, which table A of the testbench cases does from
+read 5. The cases of test=rereads with 5 to 7 reads clamp v2c between 3,121
+and 10,467 times each, according to the case generator's table.
+
+6  Units
+========
+
+The units and their modules are listed in the following table. Every SRAM,
+clock gate and synchronizer sits behind a wrapper.
+
+=====================  ======================================  ===============================================
+Unit                   Modules                                 Function
+=====================  ======================================  ===============================================
+Soft-read path         ``soft_read``, ``soft_read_entry``,     takes ``rd_*`` packets, merges each read into
+                       ``column_queue``                        posteriors, levels and edge signs
+Pool scheduler         ``pool_sched``                          descriptors, slot states, age order, requests,
+                                                               decoder and output offers
+Crossbar               ``xbar``                                six masters to six bank pairs on the frame and
+                                                               slot table, frame counter, rotators
+Bank pair (x6)         ``bank_pair``                           posterior and level macros with pin and read
+                                                               registers
+Decoder (x N)          ``ldpc_decoder``, ``decoder_control``,  32 lanes, phase 1 and 2 datapath, message
+                       ``decoder_lane``, ``circulant_lookup``  memory, stop rule, budgets
+Check-row store        ``check_store``                         three macros of check-row state, time-shared
+Output unit            ``out_unit``                            hard decisions of columns 0 to 255, ``dec_*``
+                                                               stream, completions
+Register ring node     ``ring_node``                           ring protocol on ``ring_clk``, handshake to the
+                                                               core
+Register file          ``regfile``                             LLR table, offset, budgets, control, status,
+                                                               counters
+Clock and reset        ``clock_gate``, ``sync_cell``,          ICG wrapper, two-flop synchronizer, reset
+                       ``reset_sync``                          synchronizers
+SRAM wrappers          ``sram_256x256``, ``sram_256x128``,     one per macro type
+                       ``sram_64x256``
+Code tables            ``ldpc_pkg``, ``ldpc_code_pkg``         constants, generated base matrix and slot table
+=====================  ======================================  ===============================================
+
+7  Memories
+===========
+
+All macros are single-port ASAP7 fakeram macros without write masks, so every
+write carries a whole word. A read address sampled at one edge gives data in
+the following cycle. The memories are listed in the following table.
+
+===============  =====  ====================  ============================================================
+Use              Count  Macro                 Organization
+===============  =====  ====================  ============================================================
+Posteriors       6      ``fakeram7_256x256``  pair p holds columns c with c mod 6 = p, word slot x 48 + c/6,
+                                              bit i of the column at [8i+7:8i], 240 of 256 words
+Levels, signs    6      ``fakeram7_256x256``  same address, bit i at [7i+6:7i]: level [2:0], edge sign e at
+                                              bit 3 + e, bits [255:224] zero
+Check-row state  3      ``fakeram_256x128``   macro L mod 3, word slot x 44 + (L/3) x 4 + w, checks 8w to
+                                              8w + 7 of 16 bits each, 220 of 256 words
+Messages         N      ``fakeram7_64x256``   word k = circulant k of the current layer, lane j at
+                                              [8j+7:8j] = {v2c, posterior sign}, 36 of 64 words
+===============  =====  ====================  ============================================================
+
+The Liberty views of the macros are typical only (0.7 V, 25 C,
+clock-to-output 218 ps, setup and hold 50 ps). They take a 10% derate either
+way in every mode, in place of the 5% of the cells, and every timing and
+power figure that rests on them is an estimate. The project uses its own
+behavioural models of the three macros, with plain writes and contents
+unknown at start.
+
+No memory needs clearing. A first read writes whole posterior and level
+words without reading them, the first iteration ignores the check-row store,
+and each layer writes its message words in phase 1 before phase 2 reads them.
+
+8  Bank frame and slot table
+============================
+
+8.1  Layer timing
+-----------------
+
+Every decoder runs its layers on a common 88-cycle frame, kept by one counter
+in the crossbar. Decoder d starts its layers at frame cycle 22d. A request
+presented by any master reaches the macro pins exactly 5 cycles later, and
+read data returns to the master, rotated, 9 cycles after the request.
+The accesses of one layer, in cycles from the layer start at the point where
+the decoder presents them, are given in the following table.
+
+===========  ======================================================================
+Layer cycle  Access
+===========  ======================================================================
+k (0..35)    read both macros of pair k mod 6 (circulant k, with its shift)
+k + 9        write the level-and-sign macro of circulant k, with the new edge sign
+47 + k       write the posterior macro of circulant k
+44 to 65     check-row store window: write this layer's state, read the next one's
+===========  ======================================================================
+
+The frame holds 72 access cycles and 16 cycles of latency. The read data of
+circulant 35 arrives at cycle 44, and the last minimum update and the first
+message read take two more cycles. The first posterior write is presented at
+cycle 47, so the gap X between reads and writes is 9 + 2 = 11 cycles. The last
+write, presented at cycle 82, reaches the pins at cycle 87, so the 16 cycles
+are 9 for the read path, 2 for the decoder update and 5 for the write path.
+Any added stage pushes the writes past the frame and stalls the next layer.
+
+Consecutive layers share block columns. If a column is circulant k of layer L
+and circulant k' of layer L + 1, its read in layer L + 1 comes 41 + k' - k
+cycles after its write in layer L, which is at least 6 cycles, so no layer
+reads a stale posterior. The level write needs the untouched level and signs
+of its word, which travel with the circulant's read data, so the write of
+circulant k takes place in the cycle its read data arrives (Δ = 9).
+
+8.2  Frame enumeration
+----------------------
+
+The frame was enumerated cycle by cycle for two, three and four decoders by
+``model/code_gen.py --check``. No macro is asked twice in one cycle, and at
+least two whole pairs (both macros free) are free in every cycle. The
+distribution of free pairs per frame is given in the following table.
+
+========  ========  ==========  ============  ===========  ===========  ==================
+Decoders  2 free    3 free      4 free        5 free       Pair-cycles  Macro-cycles used
+========  ========  ==========  ============  ===========  ===========  ==================
+2         5         37          39            7            312          288 of 1,056
+3         17        54          17            0            264          432 of 1,056
+4         48        40          0             0            216          576 of 1,056
+========  ========  ==========  ============  ===========  ===========  ==================
+
+The depths are exact. Other values of Δ and X that keep the layer in the
+frame leave one free pair or none in some cycle. A change of either must be
+enumerated again and must keep two whole pairs free in every cycle.
+
+8.3  Slot table
+---------------
+
+Every macro holds all five slots, so owning a slot does not keep two masters
+off one macro. The free pairs are dealt between the soft-read path and the
+output unit by a fixed rule. At frame cycle f, the pairs with both macros
+free of every decoder access are listed in ascending order as free[0] to
+free[n-1], with n >= 2. The soft-read path may use free[f mod n] and the
+output unit free[(f + 1) mod n]. Decoders are counted as busy in every frame
+whether they are decoding or idle. The table is generated into
+``ldpc_code_pkg`` as ``slot_table_pair`` and the crossbar checks every request
+of the two masters against it by assertion.
+
+Each of the two masters gets one pair in every cycle, 88 pair-cycles a frame.
+With four decoders they use 176 of the 216 free pair-cycles (81%). The cycles
+that each master gets on each pair in one frame are given in the following
+table.
+
+========  =========================  =========================
+Decoders  Soft-read path, pairs 0-5  Output unit, pairs 0-5
+========  =========================  =========================
+2         16 10 16 15 16 15          16 15 10 14 15 18
+3         14 15 18 14 15 12          12 16 14 18 14 14
+4         13 12 18 14 17 14          15 16 14 17 12 14
+========  =========================  =========================
+
+Both masters buffer enough of a packet to take block columns in the order
+their pairs come free. The soft-read path keeps a two-word queue per pair and
+six merge entries, and the output unit a three-word queue per pair.
+
+8.4  Slot hand-over
+-------------------
+
+A decoder takes a codeword only when idle and at its own frame cycle 0. The
+frame that starts there is a pick-up frame with no bank access, in whose
+check-row window the decoder reads the codeword's saved layer-0 state. Layer
+0 starts at the next frame cycle 0. The decoder reports done when it has
+presented the last posterior write of its last layer (layer cycle 87). Every
+master has the same 5-cycle latency to the pins, so a request that the
+soft-read path or the output unit presents after that reaches the macros
+after the decoder's last write.
+
+9  Throughput
+=============
+
+9.1  Decoders
+-------------
+
+An iteration takes 32 frames, 2,816 cycles, against the limit of 2,900
+(margin 84 cycles, 2.9%). A codeword that needs eight iterations holds a
+decoder for the pick-up frame and 256 layer frames, at most 257 x 88 =
+22,616 cycles. It holds it for fewer when it converges before layer 31 of
+its eighth iteration. The decoders are offset by 22 cycles, so with four
+decoders busy one codeword retires every 22,616 / 4 = 5,654 cycles, which is
+64 frames plus 22 cycles. The locked goal holds the product of the interval
+and the decoder count to 23,200. The figures for each decoder count are
+given in the following table.
+
+========  ========================  ============  ===============
+Decoders  Interval (8 iterations)   Limit         Decoder-cycles
+========  ========================  ============  ===============
+2         11,308 cycles             11,600        22,616
+3         7,539 cycles              7,733         22,616
+4         5,654 cycles              5,800         22,616
+========  ========================  ============  ===============
+
+The margin is 584 decoder-cycles (2.5%) at every count. The sustained
+workload (test=workload) measures the longest iteration and the interval.
+Its figures are to be measured.
+
+9.2  Soft reads and output
+--------------------------
+
+The soft-read path and the output unit are limited by their slowest pair in
+the slot table. A first read writes the 48 words of a slot in each pair,
+and a later read reads and writes each of them, 96 accesses a pair. The output unit reads the 256 information columns,
+43 words in pairs 0 to 3 and 42 in pairs 4 and 5. The time each takes per
+codeword is given in the following table. It is a lower bound, derived from
+the shares of section 8.3, and excludes about 10 to 20 cycles of pipeline.
+
+========  ===========  ===========  ===========  ===========  ===========
+Decoders  First read   Later read   Slowest      Output       Slowest
+                                    pair (read)               pair (out)
+========  ===========  ===========  ===========  ===========  ===========
+2         422 cycles   845 cycles   1            378 cycles   2
+3         352 cycles   704 cycles   5            315 cycles   0
+4         352 cycles   704 cycles   1            308 cycles   4
+========  ===========  ===========  ===========  ===========  ===========
+
+With four decoders, a codeword retires every 5,654 cycles, while its first
+read takes the soft-read path for about 365 cycles and its output takes the
+output unit for about 330, so neither unit limits the pool.
+
+9.3  Soft-read return time
+--------------------------
+
+With five slots and four decoders there is one spare slot. For every decoder
+to stay busy, a slot that a decoder releases must be ready again before the
+next decoder finishes, 5,654 cycles later in steady state. In that time the
+slot is read out (about 330 cycles), freed, given to the next descriptor
+(about 5 cycles), requested, returned by the flash side and merged (about 365
+cycles for a first read), and offered to a decoder (about 3 cycles). A slot
+that needs another read skips the output and takes about 720 cycles to merge.
+In both cases the soft read must return within about 4,900 cycles of the
+request's acceptance (3.5 us at 1.41 GHz).
+
+The figure scales with the iterations a codeword needs, because the interval
+is 88 x (1 + 32 x iterations) / 4 cycles. With three decoders there are two
+spare slots and the return time may reach about 14,400 cycles, and with two
+decoders about 33,000 cycles.
+
+10  Pool scheduling
+===================
+
+Each slot is in one of the states FREE, REQUEST, WAIT_READ, READING, READY,
+DECODING, OUTPUT_WAIT and OUTPUT. A descriptor takes the lowest free slot and
+becomes the youngest codeword in the pool. Requests leave oldest first. A
+packet that matches a waiting slot's number and read count moves it to
+READING, and the end of its merge to READY. The oldest READY slot is offered
+to the decoders, and the first idle decoder to reach its frame cycle 0 takes
+it. At the end of a pass the slot goes to OUTPUT_WAIT when it converged or
+its read budget is spent, and back to REQUEST with the read count raised
+otherwise.
+
+The output unit takes the oldest OUTPUT_WAIT slot that has no older slot of
+the same command tag still in the pool, so codewords of one command leave in
+descriptor order and commands may finish in any order. The unit streams one
+codeword and its completion at a time, and the slot becomes FREE when the
+completion is accepted.
+
+11  Configuration commit
+========================
+
+The offset, the LLR table and the two budgets are staged in the register
+file and applied together by a commit. A write of CONTROL with the commit bit
+set makes the commit pending. While it is pending no descriptor is accepted,
+and the staged values are copied to the active set in the first cycle in
+which the pool is empty. The check-row store holds raw minima and a codeword
+takes many passes, so a change of offset or table during a codeword would
+leave lasting posterior errors. With the commit, every codeword is decoded
+from start to end under one configuration.
+
+12  Clocks, resets and modes
+============================
+
+12.1  Clocks and modes
+----------------------
+
+The clocks are given in the following table. The constraints are in ps and
+fF, arranged by clock and interface.
+
+============  ============  ===================================  =========
+Clock         Port          Functional mode                      Shift
+============  ============  ===================================  =========
+``core_clk``  ``core_clk``  709.2 ps, uncertainty 21 ps / 8 ps   10 ns
+``ring_clk``  ``ring_clk``  10 ns, asynchronous to ``core_clk``  10 ns
+============  ============  ===================================  =========
+
+The modes are ``func`` and ``shift``. Timing is signed off at SS, 0.63 V,
+100 C with 5% OCV, and hold also at FF. Shift holds ``scan_en`` at 1. Full
+scan uses 16 chains, 15 on ``core_clk`` and one on ``ring_clk``, stitched after
+global placement. No chain crosses between the clocks and none ends on a
+synchronizer's first stage. ASAP7 scan flops have no asynchronous reset, so
+all logic resets synchronously from a reset synchronizer in each domain.
+Every clock-gate enable is ORed with its domain's reset, so that gated
+registers see the reset, and every gate's test enable is ``scan_en``.
+
+The ring and the core exchange one four-phase handshake. The request, the
+acknowledge and the core reset flag cross through two-flop synchronizers,
+and the address, data and status words are held while their strobe is high.
+Every path between the clocks is bounded to one core period, so the held
+words settle before the synchronized strobe samples them.
+
+The macro clock is planned to come from an earlier tap of the clock tree
+than the register clock, by about 40 ps, to give the macro inputs hold margin
+and the read path time.
+
+12.2  Reset windows
+-------------------
+
+Each reset pin passes through a two-flop synchronizer and one distribution
+register. Edge 1 is the first rising edge of the domain's clock that samples
+the pin at its new level. The synchronized reset rises after edge 3 of the
+fall and falls after edge 3 of the rise. Every boundary valid and ready is
+ANDed with the inverse of its domain's synchronized reset, so handshakes can
+still complete at edges 1 to 3 of the fall, never from edge 4 of the fall to
+edge 3 of the rise, and again from edge 4 of the rise. What is accepted at
+edges 1 to 3 of the fall is cleared by the reset. The windows seen at the
+ports are tabled in the interface specification.
+
+12.3  Minimum reset lengths
+---------------------------
+
+A core reset must clear the core's own pipelines and the handshake with the
+ring node. Inside the core, every control register resets in the first
+reset edge (edge 4). The crossbar's request pipeline has no reset and is
+flushed by the idle masters in 9 edges, after which no macro enable and no
+read-valid is left. The check-row store's 3-cycle return resets directly.
+The core therefore needs 14 edges.
+
+The ring node learns of a core reset through a synchronizer, up to 3 ring
+edges after the synchronized core reset rises. It then abandons an access
+in flight, with status 3, at the next ring edge, and the core sees its
+request fall up to 3 core edges later. The register file must still be in
+reset at that point, or it would perform an access that the ring has already
+answered with status 3. The synchronized core reset must therefore last 4
+ring periods and 3 core periods, and the pin one core period more.
+
+``core_rst_n`` must be held low for at least 64 ``core_clk`` cycles and at
+least 4 ``ring_clk`` cycles plus 4 ``core_clk`` cycles. The 64 cycles cover
+the core's 14 edges with margin, and at the nominal clocks they also cover
+the crossing (45.4 ns against 42.8 ns).
+
+A ring reset clears the ring node in its first reset edge (edge 4), which
+drops the node's request. The core sees the request fall and drops its
+acknowledge within about 4 ns, and the node's synchronizer sees the
+acknowledge low up to 3 ring edges later (edge 7). A node that leaves reset
+with the acknowledge still high answers status 2 until it falls, so the
+reset also covers that return. ``ring_rst_n`` must be held low for at least
+8 ``ring_clk`` cycles: 3 to assert, 1 to clear the node, 3 for the
+acknowledge and one spare.
+
+The same figures hold when both resets are asserted together, in any order.
+
+13  Floorplan
+=============
+
+13.1  Sizes
+-----------
+
+The outline is a rectangle of 1.4:1 at 56% starting utilization, counting
+cells and macros over the core, and is fixed at RTL freeze from the first
+synthesis. The macro areas from their LEF views are given in the following
+table.
+
+=====================  =====  =================  ===========
+Macro                  Count  Size (um)          Area (um2)
+=====================  =====  =================  ===========
+``fakeram7_256x256``   12     33.25 x 84.00      33,516
+``fakeram_256x128``    3      16.72 x 84.00      4,213
+``fakeram7_64x256``    4      33.25 x 46.80      6,224
+Total                  19                        43,954
+=====================  =====  =================  ===========
+
+The planned cell area is about 15,000 um2, so the core needs (43,954 +
+15,000) / 0.56 = 105,270 um2, which at 1.4:1 is near 384 x 274 um. The
+registers of the RTL alone (section 14) take about 14,000 um2 as scan flops
+(0.3645 um2 each), so the cell area will be larger than planned. The first
+synthesis run record gives the cell area, and the outline follows from it.
+The planned and final figures are given in the following table.
+
+=====================  ======================  ==========================
+Item                   Planned                 Fixed at RTL freeze
+=====================  ======================  ==========================
+Cell area              15,000 um2              to be measured
+Core                   384 x 274 um            to be filled in
+Utilization            56%                     56%
+=====================  ======================  ==========================
+
+13.2  Arrangement
+-----------------
+
+The arrangement follows the data flow. Every macro has its pins on one
+vertical edge (M4), so the two macros of a pair face each other across a
+22 um channel that holds only the pair's pin and read registers. Each pair
+exchanges one write word and one read word with the crossbar core, about
+1,000 wires, and over a macro only M5 to M7 are free for signals, so no
+master selection sits in a pair channel.
+
+- Pairs 0 and 1 are stacked in the west column and pairs 4 and 5 in the east
+  column, pairs 0 and 4 at the south edge. Pairs 2 and 3 lie along the south
+  edge between the columns, so the banks ring the centre. A pair is 88.5 um
+  wide and a column 179 um high.
+- The crossbar core takes the centre, with the decoders around it.
+- The message macros sit above the centre in two facing pairs (decoders 0
+  and 1, decoders 2 and 3). The check-row macros stand above the east column,
+  where their height fits.
+- The north band holds the soft-read path under ``rd_*``, the scheduler under
+  ``desc_*``, the output unit under ``dec_*`` and the request and completion
+  logic under ``req_*`` and ``cpl_*``.
+- The ring node and the reset synchronizers sit at the west edge.
+
+Halos keep the macro pin edges and corners clear, and soft blockages keep the
+placer out of the channel mouths. Signals route on M1 to M7. The power grid
+uses M1 and M2 rails and M8 and M9 straps at a pitch that crosses every pair
+channel, with via stacks to the macros' M4 supply pins placed clear of the
+pin edges. Static IR drop is held to 3% per rail with 4 mW for each
+256x256 macro and 2 mW for each other macro (62 mW in all). LVT and RVT cells
+are free and SLVT cells are held to 35% of cells.
+
+14  Flop budget
+===============
+
+The registers were counted on the RTL as written, by elaborating the full
+design with four decoders and summing register bits by unit after registers
+with a constant input were removed. Synthesis may merge or remove more. The
+counts are given in the following table.
+
+=======================  ==========  ====================================================
+Unit                     Flops       Main contents
+=======================  ==========  ====================================================
+Crossbar core            16,735      request, rotation, pair selection and copy stages
+Bank pairs (6)           5,880       pin registers and read registers, 980 a pair
+Decoders (4)             8,708       2,177 a decoder: 32 lanes of 60, control, lookup
+Soft-read path           4,431       six merge entries (3,126), queues, input, steps
+Output unit              892         sign queues, beat and completion registers
+Register file            742         staged and active table, counters
+Pool scheduler           524         slot state, age masks, descriptor and request
+Check-row store          279         request and return registers
+Ring node and resets     170         ring frame, handshake, synchronizers
+Total                    38,361
+=======================  ==========  ====================================================
+
+The total is above the 25,000 flops assumed when the pool was first sized.
+Each decoder adds about 3,900 flops with its crossbar port, so two decoders
+fewer would save about 7,700. The first synthesis run record gives the cell
+count, and NUM_DECODERS is fixed there within its range of 2 to 4.
+
+15  Verification
+================
+
+The self-checking testbench is written from this specification,
+independently of the RTL, and it compares decoded data, completions and
+iteration counts with the model bit for bit. Its input and expected files are
+written by ``model/make_cases.py`` into ``tests/cases``, one folder per run.
+The runs are listed in the following table.
+
+=================  ============================================================
+Run (test=)        Purpose
+=================  ============================================================
+traffic            interleaved commands, one or two reads each
+backpressure       stalls on the output, completion and request ports
+slots              all five slots full
+rereads            slots at different read counts decoding at once, v2c clamps
+uncorrectable      read budget spent, failed completions
+config             a second configuration committed while the pool is empty
+core_reset         core reset alone, in mid-traffic
+ring_reset         ring reset alone, in mid-traffic
+both_resets        both resets, together and in turn
+stale              a packet from before a core reset is discarded
+dr2                one wrong bit at full strength, where an earlier stop rule
+                   never fired
+workload           sixteen codewords of eight iterations, every decoder busy
+=================  ============================================================
+
+The crossbar checks in every run that no macro receives two requests in one
+cycle from any of the six masters, and that the soft-read path and the output
+unit keep to the slot table. The workload run prints ``FIGURE
+iteration_cycles``, ``FIGURE codeword_interval_cycles`` and ``FIGURE
+decoders``, which sign-off holds to 2,900 and to a product of 23,200. The
+same run gives the activity for power.
