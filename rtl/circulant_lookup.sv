@@ -1,0 +1,113 @@
+// ============================================================================
+// circulant_lookup.sv : code table lookup and bank address pipeline
+// ============================================================================
+
+module circulant_lookup (
+  input  logic        clk,
+  input  logic        start_next,
+  input  logic        start_current,
+  input  logic [4:0]  layer,
+  input  logic [2:0]  slot,
+  output logic [2:0]  pair,
+  output logic [7:0]  address,
+  output logic [4:0]  shift,
+  output logic [19:0] column_layers_out,
+  output logic [1:0]  arrival_edge
+);
+
+  import ldpc_pkg::*;
+  import ldpc_code_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Table index, three cycles ahead of the request
+  // --------------------------------------------------------------------------
+  logic [4:0]  next_layer;
+  logic [4:0]  index_layer;
+  logic [10:0] layer_base;
+  logic [10:0] index_q;
+
+  assign next_layer  = layer + 5'd1;
+  assign index_layer = start_next ? next_layer : layer;
+  assign layer_base  = {1'b0, index_layer, 5'd0} + {4'd0, index_layer, 2'd0};
+
+  always_ff @(posedge clk) begin
+    if (start_next || start_current) begin
+      index_q <= layer_base;
+    end else begin
+      index_q <= index_q + 11'd1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 1: code table
+  // --------------------------------------------------------------------------
+  logic [15:0] entry_q;
+
+  always_ff @(posedge clk) begin
+    entry_q <= code_entry(index_q);
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 2: pair, word within the slot and the column's layers
+  // --------------------------------------------------------------------------
+  logic [8:0]  column;
+  logic [5:0]  column_word;
+  logic [2:0]  column_pair;
+  logic [5:0]  word_q;
+  logic [4:0]  word_shift_q;
+  logic [1:0]  word_edge_q;
+  logic [2:0]  word_pair_q;
+  logic [19:0] word_layers_q;
+
+  assign column      = entry_q[8:0];
+  assign column_word = 6'(column / 9'(PAIRS));
+  assign column_pair = 3'(column % 9'(PAIRS));
+
+  always_ff @(posedge clk) begin
+    word_q        <= column_word;
+    word_shift_q  <= entry_q[13:9];
+    word_edge_q   <= entry_q[15:14];
+    word_pair_q   <= column_pair;
+    word_layers_q <= column_layers(column);
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 3: bank address, presented to the crossbar
+  // --------------------------------------------------------------------------
+  logic [7:0]  slot_base;
+  logic [7:0]  address_q;
+  logic [4:0]  shift_q;
+  logic [1:0]  edge_q;
+  logic [2:0]  pair_q;
+  logic [19:0] layers_q;
+
+  assign slot_base = {slot, 5'd0} + {1'b0, slot, 4'd0};
+
+  always_ff @(posedge clk) begin
+    address_q <= slot_base + {2'd0, word_q};
+    shift_q   <= word_shift_q;
+    edge_q    <= word_edge_q;
+    pair_q    <= word_pair_q;
+    layers_q  <= word_layers_q;
+  end
+
+  assign pair              = pair_q;
+  assign address           = address_q;
+  assign shift             = shift_q;
+  assign column_layers_out = layers_q;
+
+  // --------------------------------------------------------------------------
+  // Edge index, held until the read data of its circulant arrives
+  // --------------------------------------------------------------------------
+  logic [1:0] edge_delay_q [XBAR_READ_LATENCY];
+
+  always_ff @(posedge clk) begin
+    edge_delay_q[0] <= edge_q;
+    for (int stage = 1; stage < XBAR_READ_LATENCY; stage++) begin
+      edge_delay_q[stage] <= edge_delay_q[stage - 1];
+    end
+  end
+
+  assign arrival_edge = edge_delay_q[XBAR_READ_LATENCY - 1];
+
+endmodule
