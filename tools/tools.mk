@@ -1,0 +1,96 @@
+# ============================================================================
+# tools.mk : tool commands and recipes of the build
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Commands
+# ----------------------------------------------------------------------------
+SYNTH := gatesyn
+PNR   := laypnr
+SIM   := poppy
+EQUIV := eqcheck
+
+# ----------------------------------------------------------------------------
+# Kit views read by synthesis and the equivalence check
+# ----------------------------------------------------------------------------
+KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+KIT_LIBS    := $(foreach vt,RVT LVT SLVT,\
+                 $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                 $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                 $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                 $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                 $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+               $(foreach macro,fakeram7_256x256 fakeram_256x128 fakeram7_64x256,$(KIT_LIB_DIR)/$(macro).lib)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+SYNTH_SCRIPT := tools/synth.tcl
+
+# $(call synth_recipe,OUTPUT FOLDER,MODULES KEPT FOR A COUNT BY UNIT)
+synth_recipe = { mkdir -p $(1)/logs && \
+  BUILD_DIR=$(1) RTL_FILES="$(RTL_FILES)" SDC_FILE=constraints/func.sdc THREADS=$(THREADS) KEEP_UNITS="$(2)" \
+  $(SYNTH) $(SYNTH_SCRIPT) > $(1)/logs/1_synth.log 2>&1 || { tail -30 $(1)/logs/1_synth.log; exit 1; }; }
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+# $(call pnr_recipe,SCRIPT,LOG NAME,ENVIRONMENT)
+pnr_recipe = { $(3) $(PNR) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(BUILD_DIR)/logs/$(2).log 2>&1 || \
+  { tail -30 $(BUILD_DIR)/logs/$(2).log; exit 1; }; }
+
+# $(call netlist_recipe,DATABASE,NETLIST)
+netlist_recipe = { printf 'read_db %s\nwrite_verilog %s\n' $(1) $(2) > $(2).tcl && \
+  $(call pnr_recipe,$(2).tcl,write_netlist); }
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+# $(call sim_recipe,FILE LIST,TOP,LOG)
+sim_recipe = { $(SIM) sim -f $(1) --top $(2) --seed 1 > $(3) 2>&1 || { tail -30 $(3); exit 1; }; }
+
+# ----------------------------------------------------------------------------
+# Equivalence of a netlist with the RTL
+# ----------------------------------------------------------------------------
+# The checker refuses paths through links and inputs in its working folder,
+# so it runs in the real build folder with its inputs one folder below. The
+# scan outputs are taken off both designs, and scan_en is held at 0.
+EQUIV_WALL_S := 900
+
+# $(call equiv_recipe,NETLIST)
+define equiv_recipe
+	@mkdir -p $(BUILD_DIR)/equiv $(BUILD_DIR)/logs
+	@echo "equiv: reference of the RTL"
+	@$(SYNTH) ref --top $(DESIGN) $(KIT_LIBS:%=--lib %) -o $(BUILD_DIR)/equiv/ref.v \
+	  --findings $(BUILD_DIR)/equiv/ref.findings --remove-port scan_out $(RTL_FILES) \
+	  > $(BUILD_DIR)/logs/equiv_ref.log 2>&1 || { tail -30 $(BUILD_DIR)/logs/equiv_ref.log; exit 1; }
+	@perl -0777 -pe 's{^(module\s+\S+\s*\()([^;]*?)(\);)}{my ($$head, $$ports, $$tail) = ($$1, $$2, $$3); \
+	  $$ports =~ s/\s*\bscan_out\b\s*,?//; $$ports =~ s/,\s*$$//; "$$head$$ports$$tail"}me; \
+	  s/^(\s*)output\s+(\[15:0\]\s*)?scan_out;/$$1wire $$2scan_out;/m' $(1) > $(BUILD_DIR)/equiv/net.v
+	@unknown=free; grep -q -E '^(x|undriven|full_case|parallel_case)\b' $(BUILD_DIR)/equiv/ref.findings && unknown=dont_care; \
+	libraries=$$(printf "'%s', " $(KIT_LIBS)); \
+	{ echo "input_paths:"; \
+	  echo "  - ['equiv/ref.v', 'equiv/ref.v.boxes']"; \
+	  echo "  - ['equiv/net.v', 'equiv/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN)'"; \
+	  echo "verilog_design2_top: '$(DESIGN)'"; \
+	  echo "liberty_files: [$${libraries%, }]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: $$unknown"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['core_clk', 'ring_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "reset: {core_rst_n: 0, ring_rst_n: 0}"; \
+	  echo "reset_cycles: 8"; \
+	  echo "ignored_cells: ['TAPCELL*', 'FILLER*', 'DECAP*']"; \
+	  echo "hints: ['synth_stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "report_json: 'equiv/report.json'"; \
+	  echo "log_file: 'equiv/equiv.log'"; } > $(BUILD_DIR)/equiv/job.yaml
+	@echo "equiv: $(1) against the RTL"
+	@cd -P $(BUILD_DIR) && timeout $$(( $(EQUIV_WALL_S) + 120 )) $(EQUIV) --config equiv/job.yaml \
+	  > logs/equiv.log 2>&1 || { tail -20 logs/equiv.log; exit 1; }
+	@tail -3 $(BUILD_DIR)/logs/equiv.log
+endef
