@@ -1,0 +1,168 @@
+# ============================================================================
+# Makefile : ldpc_pool from RTL to sign-off
+# ============================================================================
+
+DESIGN    := ldpc_pool
+BUILD_DIR := build/$(DESIGN)
+THREADS   ?= 8
+export BUILD_DIR THREADS
+
+include tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+ifneq ($(wildcard design.json),)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifeq ($(RTL_FILES),)
+$(error design.json lists no RTL files)
+endif
+else
+RTL_FILES := rtl/ldpc_pkg.sv rtl/ldpc_code_pkg.sv \
+             $(filter-out rtl/ldpc_pkg.sv rtl/ldpc_code_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+
+SDC_FILES     := $(sort $(wildcard constraints/*.sdc))
+FLOW_SETTINGS := flow/settings.tcl
+UNITS         := xbar bank_pair ldpc_decoder check_store soft_read out_unit pool_sched regfile ring_node
+
+# ----------------------------------------------------------------------------
+# Stages redone on content
+# ----------------------------------------------------------------------------
+# A stage runs when the SHA-256 of its inputs differs from the list kept in
+# BUILD_DIR/NAME.inputs, or when one of its outputs is missing. The list is
+# written only after the stage succeeds.
+#
+# $(call stage,NAME,INPUTS,OUTPUTS,COMMAND)
+define stage
+	@mkdir -p $(BUILD_DIR)/logs
+	@sha256sum $(2) > $(BUILD_DIR)/$(1).inputs.new
+	@if cmp -s $(BUILD_DIR)/$(1).inputs.new $(BUILD_DIR)/$(1).inputs && ls $(3) > /dev/null 2>&1; then \
+	  rm $(BUILD_DIR)/$(1).inputs.new; \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(BUILD_DIR)/$(1).inputs; \
+	  echo "$(1): running"; \
+	  $(4) && mv $(BUILD_DIR)/$(1).inputs.new $(BUILD_DIR)/$(1).inputs; \
+	fi
+endef
+
+# $(call layout_stage,NAME,PREVIOUS,MORE INPUTS,MORE OUTPUTS,ENVIRONMENT)
+layout_stage = $(call stage,$(1),$(BUILD_DIR)/$(2) $(SDC_FILES) $(FLOW_SETTINGS) flow/$(1).tcl $(3) tools/tools.mk,\
+  $(BUILD_DIR)/$(1).odb $(BUILD_DIR)/$(1).def $(4),$(call pnr_recipe,flow/$(1).tcl,$(1),$(5)))
+
+# ----------------------------------------------------------------------------
+# Flow
+# ----------------------------------------------------------------------------
+.PHONY: synth floorplan pdn place cts route finish eco
+
+synth:
+	$(call stage,1_synth,$(RTL_FILES) $(wildcard design.json) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk,\
+	  $(BUILD_DIR)/1_synth.v,$(call synth_recipe,$(BUILD_DIR),))
+
+floorplan: synth
+	$(call layout_stage,2_floorplan,1_synth.v)
+
+pdn: floorplan
+	$(call layout_stage,3_pdn,2_floorplan.odb)
+
+place: pdn
+	$(call layout_stage,4_place,3_pdn.odb)
+
+cts: place
+	$(call layout_stage,5_cts,4_place.odb)
+
+route: cts
+	$(call layout_stage,6_route,5_cts.odb)
+
+# The finishing stage also writes the final netlist, LEF, SPEF, the Liberty
+# view of each corner and the GDS. The hand-off SDC is the functional mode
+# with its common file written in place.
+HANDOFF := $(BUILD_DIR)/7_finish.v $(BUILD_DIR)/$(DESIGN).lef $(BUILD_DIR)/$(DESIGN).spef \
+           $(BUILD_DIR)/$(DESIGN)_slow.lib $(BUILD_DIR)/$(DESIGN)_fast.lib $(BUILD_DIR)/$(DESIGN).gds
+
+finish: route
+	$(call layout_stage,7_finish,6_route.odb,flow/7_views.tcl flow/gds_merge.py,$(HANDOFF))
+	@sed -e '/^source .*common.sdc/{r constraints/common.sdc' -e 'd;}' constraints/func.sdc > $(BUILD_DIR)/$(DESIGN).sdc
+
+# An ECO is a file of edits in eco/ applied to the finished database, and
+# runs only where that file exists.
+ECO_EDITS := eco/edits.tcl
+ECO       := $(if $(wildcard $(ECO_EDITS)),eco)
+
+eco: finish
+	$(call layout_stage,eco,7_finish.odb,$(ECO_EDITS),$(BUILD_DIR)/eco.v,ECO_EDITS=$(ECO_EDITS))
+
+# ----------------------------------------------------------------------------
+# Project checks
+# ----------------------------------------------------------------------------
+.PHONY: units check-slvt check-floorplan check-scripts equiv
+
+# Count by unit from a second synthesis that keeps every unit as a module.
+units:
+	$(call stage,units,$(RTL_FILES) $(wildcard design.json) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk,\
+	  $(BUILD_DIR)/units/1_synth.v,$(call synth_recipe,$(BUILD_DIR)/units,$(UNITS)))
+	python3 scripts/unit_counts.py $(BUILD_DIR)/units/1_synth.v > $(BUILD_DIR)/units/unit_counts.txt
+	@cat $(BUILD_DIR)/units/unit_counts.txt
+	python3 scripts/unit_counts.py $(BUILD_DIR)/1_synth.v > $(BUILD_DIR)/units/unit_flops.txt
+
+# Both checks take the last placed design, and the SLVT share falls back on
+# the netlist before placement.
+LAST_DEF := $(lastword $(wildcard $(foreach stage,4_place 5_cts 6_route 7_finish eco,$(BUILD_DIR)/$(stage).def)))
+
+check-slvt:
+	python3 scripts/slvt_share.py $(or $(LAST_DEF),$(BUILD_DIR)/1_synth.v)
+
+check-floorplan:
+	scripts/check_floorplan $(or $(LAST_DEF),$(BUILD_DIR)/4_place.def)
+
+# Each project check must fail on a bad input: a netlist with every cell
+# turned to SLVT, and one with a cell that no library has.
+check-scripts: synth
+	@mkdir -p $(BUILD_DIR)/bad
+	sed -e 's/_ASAP7_75t_[LR] /_ASAP7_75t_SL /' $(BUILD_DIR)/1_synth.v > $(BUILD_DIR)/bad/all_slvt.v
+	! python3 scripts/slvt_share.py $(BUILD_DIR)/bad/all_slvt.v
+	sed -e '0,/INVx1_ASAP7_75t_R /s//INVx9_ASAP7_75t_R /' $(BUILD_DIR)/1_synth.v > $(BUILD_DIR)/bad/unknown_cell.v
+	! python3 scripts/unit_counts.py $(BUILD_DIR)/bad/unknown_cell.v
+
+# Equivalence of the last netlist of the flow with the RTL
+LAST_ODB := $(lastword $(wildcard $(foreach stage,2_floorplan 3_pdn 4_place 5_cts 6_route 7_finish eco,$(BUILD_DIR)/$(stage).odb)))
+
+equiv: synth
+ifeq ($(LAST_ODB),)
+	$(call equiv_recipe,$(BUILD_DIR)/1_synth.v)
+else
+	@mkdir -p $(BUILD_DIR)/equiv $(BUILD_DIR)/logs
+	@echo "equiv: netlist of $(LAST_ODB)"
+	@$(call netlist_recipe,$(LAST_ODB),$(BUILD_DIR)/equiv/layout.v)
+	$(call equiv_recipe,$(BUILD_DIR)/equiv/layout.v)
+endif
+
+# ----------------------------------------------------------------------------
+# Sign-off and CI
+# ----------------------------------------------------------------------------
+.PHONY: signoff ci clean
+
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+PROJECT_CHECKS := check-slvt check-floorplan
+CI_STAGE       ?= route
+
+# Every result is rebuilt from committed files first. The project's own
+# checks run even when the sign-off run fails, and any failure fails.
+signoff: finish $(ECO)
+	@rm -f $(BUILD_DIR)/failed_checks
+	@signoff run $(SIGNOFF_CONFIG) || echo "signoff run" >> $(BUILD_DIR)/failed_checks
+	@for check in $(PROJECT_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || echo "$$check" >> $(BUILD_DIR)/failed_checks; \
+	done
+	@if [ -s $(BUILD_DIR)/failed_checks ]; then echo "failed:"; cat $(BUILD_DIR)/failed_checks; exit 1; fi
+
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(MAKE) --no-print-directory $(CI_STAGE)
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/4_place.def
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory equiv
+
+clean:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,196 @@
+# ============================================================================
+# 4_place.tcl : placement and scan stitching
+# ============================================================================
+
+source [file join [file dirname [file normalize [info script]]] settings.tcl]
+set_thread_count $threads
+
+read_physical
+read_libraries slow
+read_db [file join $build_dir 3_pdn.odb]
+read_constraints
+set_dont_use $dont_use
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+set_routing_resources
+
+# ----------------------------------------------------------------------------
+# First placement
+# ----------------------------------------------------------------------------
+# Only the flops' places matter here: the chains are stitched in their order.
+global_placement -density $place_density
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+proc net_of {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block [$::block makeNewNetName]]
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc port_net {name} {
+    set bterm [$::block findBTerm $name]
+    if {$bterm eq "NULL"} { error "scan: no port $name" }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Serpentine order over horizontal bands, so that each chain covers one
+# stretch of the core and every link is short.
+proc serpentine {flops band} {
+    set keyed {}
+    foreach inst $flops {
+        lassign [centre $inst] x y
+        set row [expr {int($y / $band)}]
+        set key [expr {$row % 2 ? -$x : $x}]
+        lappend keyed [list $row $key $inst]
+    }
+    set ordered {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend ordered [lindex $item 2]
+    }
+    return $ordered
+}
+
+proc is_first_stage {inst} {
+    return [regexp "\\m${::scan_sync_first}\\M" [plain_name $inst]]
+}
+
+# Hook the chain's last flop to scan_out through a buffer of its own, in
+# place of whatever drove the port while it was tied low.
+proc drive_scan_out {port net} {
+    set out_net [port_net $port]
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm isOutputSignal]} { $iterm disconnect }
+    }
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::scan_out_buffer] "scan_out_buffer_[string map {[ _ ] ""} $port]"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out_net
+}
+
+proc stitch {flops first count} {
+    set band    [expr {$::scan_band * $::dbu}]
+    set ordered [serpentine $flops $band]
+    set total   [llength $ordered]
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set index  [expr {$first + $chain}]
+        set start  [expr {$chain * $total / $count}]
+        set end    [expr {($chain + 1) * $total / $count - 1}]
+        set links  [lrange $ordered $start $end]
+        # End on anything but a synchronizer's first stage
+        set last [llength $links]
+        while {$last > 0 && [is_first_stage [lindex $links $last-1]]} { incr last -1 }
+        if {$last == 0} { error "scan: chain $index holds only synchronizer first stages" }
+        set links [concat [lrange $links 0 $last-2] [lrange $links $last end] [list [lindex $links $last-1]]]
+
+        set net [port_net "scan_in\[$index\]"]
+        foreach inst $links {
+            [$inst findITerm SI] connect $net
+            set net [net_of [$inst findITerm QN]]
+        }
+        drive_scan_out "scan_out\[$index\]" $net
+        puts [format "Scan: chain %2d holds %5d flops, from %s to %s" $index [llength $links] \
+            [plain_name [lindex $links 0]] [plain_name [lindex $links end]]]
+    }
+}
+
+set ring_names {}
+foreach cell [get_cells -filter "ref_name =~ SDFH*" [all_registers -clock ring_clk -cells]] {
+    dict set ring_names [string map {\\ ""} [get_full_name $cell]] 1
+}
+set ring_flops {}
+set core_flops {}
+foreach inst [$block getInsts] {
+    if {![regexp {^SDFH} [[$inst getMaster] getName]]} continue
+    if {[dict exists $ring_names [plain_name $inst]]} {
+        lappend ring_flops $inst
+    } else {
+        lappend core_flops $inst
+    }
+}
+set core_clocked [llength [get_cells -filter "ref_name =~ SDFH*" [all_registers -clock core_clk -cells]]]
+if {$core_clocked != [llength $core_flops] || [dict size $ring_names] != [llength $ring_flops]} {
+    error "scan: [llength $core_flops] and [llength $ring_flops] scan flops, but $core_clocked registers on core_clk and [dict size $ring_names] on ring_clk"
+}
+
+stitch $core_flops 0 $scan_chains_core
+stitch $ring_flops $scan_chains_core $scan_chains_ring
+
+# Tie cells left without loads
+foreach inst [$block getInsts] {
+    if {![regexp {^TIE} [[$inst getMaster] getName]]} continue
+    set used 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isOutputSignal]} {
+            if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} { set used 1 }
+        }
+    }
+    if {!$used} { odb::dbInst_destroy $inst }
+}
+
+# ----------------------------------------------------------------------------
+# Timing-driven placement
+# ----------------------------------------------------------------------------
+global_placement -timing_driven -routability_driven -incremental -density $place_density \
+    -routability_target_rc_metric $routing_target
+
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# The enable reaches every flop, so it must leave repair as a tree
+# of buffers or inverter pairs
+set scan_en_buffers 0
+set pending [list [[$block findBTerm scan_en] getNet]]
+set scan_en_loads 0
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_repeater $inst]} {
+            incr scan_en_buffers
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend pending [$out getNet] }
+            }
+        } else {
+            incr scan_en_loads
+        }
+    }
+}
+puts "Scan: scan_en reaches $scan_en_loads pins through $scan_en_buffers buffers"
+if {$scan_en_buffers == 0} { error "scan: scan_en has no buffer tree" }
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# ----------------------------------------------------------------------------
+# Checkpoint
+# ----------------------------------------------------------------------------
+write_checkpoint_files 4_place

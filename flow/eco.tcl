@@ -1,0 +1,112 @@
+# ============================================================================
+# eco.tcl : incremental change on the routed database
+# ============================================================================
+
+source [file join [file dirname [file normalize [info script]]] settings.tcl]
+set_thread_count $threads
+
+# The edits come from a Tcl file of netlist and placement commands, kept with
+# the ECO's own patch and sign-off configuration.
+set edits      [file normalize $::env(ECO_EDITS)]
+set eco_source [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "7_finish"}]
+
+read_physical
+read_libraries {slow fast}
+read_db [file join $build_dir $eco_source.odb]
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+set_routing_resources
+
+set block [ord::get_db_block]
+
+read_spef [file join $build_dir $design.spef]
+remove_fillers
+
+# ----------------------------------------------------------------------------
+# Snapshot
+# ----------------------------------------------------------------------------
+# Pins and places of every net, and the master of every cell, before the
+# edit, so that only changed cells move and only changed nets lose wires.
+proc net_state {net} {
+    set state {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend state "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,][$inst getOrient]"
+    }
+    return [lsort $state]
+}
+
+set before {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set before [$net getName] [net_state $net]
+}
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# ----------------------------------------------------------------------------
+# Edit
+# ----------------------------------------------------------------------------
+global_route -start_incremental
+source $edits
+
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+global_connect
+
+set changed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_state $net]} {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        incr changed
+    }
+}
+puts "ECO: $changed nets rerouted"
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Route and finish
+# ----------------------------------------------------------------------------
+detailed_route \
+    -output_drc           [file join $build_dir eco_drc.rpt] \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer    [lindex [split $signal_layers -] 1] \
+    -verbose 1
+filler_placement $fill_masters
+global_connect
+check_placement
+
+set violations 0
+set handle [open [file join $build_dir eco_drc.rpt]]
+while {[gets $handle line] >= 0} {
+    if {[string match "violation type:*" $line]} { incr violations }
+}
+close $handle
+puts "ECO: $violations router violations"
+
+write_checkpoint_files eco
+write_verilog -remove_cells [concat $tap_master $fill_masters] [file join $build_dir eco.v]
+if {$violations > 0} {
+    error "eco: $violations router violations left (see eco_drc.rpt)"
+}

@@ -1,0 +1,265 @@
+# ============================================================================
+# settings.tcl : layout settings of ldpc_pool by stage
+# ============================================================================
+
+set flow_dir           [file dirname [file normalize [info script]]]
+set repo_dir           [file dirname $flow_dir]
+set build_dir          [file normalize $::env(BUILD_DIR)]
+set threads            [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+set design             ldpc_pool
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+set platform_dir       [file join $::env(FLOW_HOME) platforms asap7]
+set lib_dir            [file join $platform_dir lib NLDM]
+set tech_lef           [file join $platform_dir lef asap7_tech_1x_201209.lef]
+set vt_flavors         {R L SL}
+set macro_masters      {fakeram7_256x256 fakeram_256x128 fakeram7_64x256}
+set site               asap7sc7p5t
+set tap_master         TAPCELL_ASAP7_75t_R
+set dont_use           {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDFL*}
+set fill_masters       {}
+foreach flavor $vt_flavors {
+    foreach fill {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_masters ${fill}_ASAP7_75t_$flavor
+    }
+}
+
+# Liberty corners by the suffix of the cell views; the macros have one view
+set corner_suffix(slow) SS
+set corner_suffix(fast) FF
+set corner_suffix(typ)  TT
+
+# Constraints
+set sdc_func           [expr {[info exists ::env(SDC_FUNC)] ? $::env(SDC_FUNC) : [file join $repo_dir constraints func.sdc]}]
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Outline
+set utilization        0.56
+set utilization_max    0.70
+set aspect_ratio       1.40
+set core_margin        2.16
+set x_grid             0.432
+set y_grid             2.16
+
+# Bank pairs. The pair channel and the gap between the two pairs of a side
+# column take what the width and the height leave, within limits.
+set pair_channel_max   22.032
+set pair_channel_min   15.12
+set stack_gap_min      10.80
+set stack_gap_max      21.60
+set top_clearance      4.32
+set south_gap          8.64
+set corridor_min       12.96
+
+# Message macros under the north band, check-row macros above the east column
+set message_channel    14.256
+set message_gap        22.032
+set message_clearance  12.96
+set row_gap            8.64
+set rows_channel       12.096
+
+# Halos and channel mouths
+set halo_pin           3.024
+set halo_corner        4.32
+set mouth_depth        25.92
+set mouth_flare        17.28
+
+# Pins
+set north_pin_layer    M5
+set west_pin_layer     M4
+set north_pin_margin   10.0
+set west_pin_margin    6.0
+
+# North edge, west to east, each bus LSB first
+set north_pins {
+    {rd_tdata 128} rd_tvalid rd_tready rd_tlast {rd_tid 6}
+    desc_valid desc_ready {desc_data 64}
+    {dec_tdata 128} dec_tvalid dec_tready dec_tlast {dec_tuser 8}
+    req_valid req_ready {req_data 64}
+    cpl_valid cpl_ready {cpl_data 64}
+}
+
+# West edge, north to south
+set west_pins {
+    ring_in_valid {ring_in_data 64} ring_out_valid {ring_out_data 64}
+    ring_clk ring_rst_n core_clk core_rst_n
+    scan_en {scan_in 16} {scan_out 16}
+}
+
+# Taps and scan
+set tap_distance       25.0
+set scan_chains_core   15
+set scan_chains_ring   1
+set scan_sync_first    stage1_q
+set scan_band          10.0
+set scan_out_buffer    BUFx2_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width         0.018
+set rail_pitch         0.54
+set m9_width           0.60
+set m9_pitch           4.32
+set m9_offset          1.35
+set stack_columns      4
+set m8_width           0.80
+set m8_pitch           10.80
+set m8_offset          1.08
+set macro_m5_width     0.504
+set macro_m5_spacing   0.96
+set macro_m5_back      5.0
+set cut_pitch_m6_m7    0.078
+set cut_pitch_m8_m9    0.114
+
+# Static drop
+set m8_resistance      8.4e-3
+set m9_resistance      8.9e-3
+set supply_volts       0.63
+set ir_drop_max_pct    3.0
+set macro_power_mw     {fakeram7_256x256 4.0 fakeram_256x128 2.0 fakeram7_64x256 2.0}
+
+# ----------------------------------------------------------------------------
+# Placement and routing layers
+# ----------------------------------------------------------------------------
+# Detailed routing of the first floorplan closed without violations where
+# global routing, with 10% held back on M4 to M7, still counted 90 tracks
+# over, so the upper layers are not derated.
+set place_density      0.48
+set routing_target     0.90
+set signal_layers      M2-M7
+set clock_layers       M4-M7
+set signal_top_layer   M7
+set layer_adjustment   {M2 0.10 M3 0.05 M4-M7 0.0}
+set route_iterations   100
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# LVT repeaters took 80 ps off the insertion delay of RVT ones. The slew aim
+# is for the slow corner and leaves the typical one under 60 ps.
+set tree_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set tree_root          BUFx24_ASAP7_75t_L
+set tree_wire_layer    M5
+set tree_max_slew      75
+set tree_typ_slew      60
+set tree_cluster       10
+set tree_diameter      20
+
+# Macro clock taps (ps, um)
+set macro_clock_offset 40
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set macro_buffer_delay 30
+set macro_tap_reach    100
+set macro_tap_tries    8
+
+# ----------------------------------------------------------------------------
+# Repair margins (ps)
+# ----------------------------------------------------------------------------
+set setup_margin       10
+set hold_margin        6
+set slew_margin        10
+set cap_margin         10
+
+# ----------------------------------------------------------------------------
+# Shared steps
+# ----------------------------------------------------------------------------
+proc read_physical {} {
+    global tech_lef platform_dir vt_flavors macro_masters
+    read_lef $tech_lef
+    foreach flavor $vt_flavors {
+        read_lef [file join $platform_dir lef asap7sc7p5t_28_${flavor}_1x_220121a.lef]
+    }
+    foreach master $macro_masters {
+        read_lef [file join $platform_dir lef $master.lef]
+    }
+}
+
+proc liberty_files {corner} {
+    global lib_dir vt_flavors corner_suffix macro_masters
+    set suffix $corner_suffix($corner)
+    set files {}
+    foreach flavor $vt_flavors {
+        foreach group {AO INVBUF OA SIMPLE SEQ} {
+            set match [lsort [glob -nocomplain [file join $lib_dir asap7sc7p5t_${group}_${flavor}VT_${suffix}_nldm_2*.lib*]]]
+            if {![llength $match]} { error "no $group ${flavor}VT Liberty view at $corner" }
+            lappend files [lindex $match 0]
+        }
+    }
+    foreach master $macro_masters {
+        lappend files [file join $lib_dir $master.lib]
+    }
+    return $files
+}
+
+proc read_libraries {corners} {
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+        foreach corner $corners {
+            foreach file [liberty_files $corner] { read_liberty -corner $corner $file }
+        }
+    } else {
+        foreach file [liberty_files [lindex $corners 0]] { read_liberty $file }
+    }
+}
+
+proc read_constraints {} {
+    global sdc_func platform_dir
+    read_sdc $sdc_func
+    source [file join $platform_dir setRC.tcl]
+}
+
+proc set_routing_resources {} {
+    global signal_layers clock_layers layer_adjustment
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    foreach {layers adjustment} $layer_adjustment {
+        set_global_routing_layer_adjustment $layers $adjustment
+    }
+}
+
+proc write_checkpoint_files {stage} {
+    global build_dir
+    write_db  [file join $build_dir $stage.odb]
+    write_def [file join $build_dir $stage.def]
+}
+
+proc plain_name {object} {
+    return [string map {\\ ""} [$object getName]]
+}
+
+# Buffers and inverters: one signal input, one output
+set repeater_masters {}
+proc is_repeater {inst} {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {![dict exists $::repeater_masters $name]} {
+        set inputs 0
+        set outputs 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ne "SIGNAL"} continue
+            switch [$mterm getIoType] {
+                INPUT  { incr inputs }
+                OUTPUT { incr outputs }
+            }
+        }
+        dict set ::repeater_masters $name [expr {![$master isBlock] && $inputs == 1 && $outputs == 1}]
+    }
+    return [dict get $::repeater_masters $name]
+}
+
+proc expand_pins {groups} {
+    set names {}
+    foreach group $groups {
+        lassign $group name width
+        if {$width eq ""} {
+            lappend names $name
+        } else {
+            for {set bit 0} {$bit < $width} {incr bit} { lappend names "$name\[$bit\]" }
+        }
+    }
+    return $names
+}

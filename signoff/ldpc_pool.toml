@@ -1,0 +1,123 @@
+# ============================================================================
+# ldpc_pool.toml : sign-off configuration of the decoder pool
+# ============================================================================
+
+include = "signoff/ldpc_pool.limits.toml"
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/ldpc_pool/1_synth.v"
+def   = "build/ldpc_pool/7_finish.def"
+gds   = "build/ldpc_pool/ldpc_pool.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros, with the project's own behavioural models
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan, added in the layout
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+[power]
+workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Clock and reset drivers, and the shift mode's port budgets
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name = "core_clk"
+driver = "BUFx2_ASAP7_75t_R"
+[[timing.port]]
+name = "ring_clk"
+driver = "BUFx2_ASAP7_75t_R"
+[[timing.port]]
+name = "core_rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+[[timing.port]]
+name = "ring_rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rd_*"
+modes = ["shift"]
+input_ns = [0.0, 0.284]
+output_ns = [0.0, 0.284]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0
+[[timing.port]]
+name = "dec_*"
+modes = ["shift"]
+input_ns = [0.0, 0.284]
+output_ns = [0.0, 0.284]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0
+[[timing.port]]
+name = "desc_*"
+modes = ["shift"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0
+[[timing.port]]
+name = "req_*"
+modes = ["shift"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0
+[[timing.port]]
+name = "cpl_*"
+modes = ["shift"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+driver = "BUFx2_ASAP7_75t_R"
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 4.5]
+load_ff = 2.0
+
+# ----------------------------------------------------------------------------
+# Netlist structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["desc_data[9]", "desc_data[10]", "desc_data[11]", "desc_data[12]", "desc_data[13]", "desc_data[14]", "desc_data[15]", "desc_data[16]", "desc_data[17]", "desc_data[18]", "desc_data[19]", "desc_data[20]", "desc_data[21]", "desc_data[22]", "desc_data[23]"]
+reason = "descriptor bits 23:9 are reserved and ignored by the specification"
