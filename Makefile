@@ -158,7 +158,7 @@ signoff: finish $(ECO)
 	@if [ -s $(BUILD_DIR)/failed_checks ]; then echo "failed:"; cat $(BUILD_DIR)/failed_checks; exit 1; fi
 
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
 	$(MAKE) --no-print-directory $(CI_STAGE)
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/4_place.def
 	$(MAKE) --no-print-directory check-floorplan

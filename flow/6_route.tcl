@@ -26,8 +26,12 @@ global_route \
     -allow_congestion \
     -verbose
 
-# Overflow left after global routing fails the stage here, before detailed
-# routing. The router writes the report only where it finds overflow.
+# A few tracks of overflow are left to detailed routing, which clears them
+# locally, and the stage then stands or falls by the router's violations. More
+# than a gcell row's worth means the floorplan is wrong, so the stage stops
+# before detailed routing. The router writes the report only where it finds
+# overflow.
+set overflow_limit 50
 set overflow 0
 if {[file exists $congestion_report]} {
     set handle [open $congestion_report]
@@ -41,6 +45,8 @@ if {[file exists $congestion_report]} {
 puts "Route: global route overflow $overflow tracks"
 if {$overflow > 0} {
     write_checkpoint_files 6_route_congested
+}
+if {$overflow > $overflow_limit} {
     error "route: global routing left $overflow tracks of overflow (see 6_route_congestion.rpt and 6_route_congested.def)"
 }
 

@@ -121,3 +121,34 @@ load_ff = 2.0
 what   = "unread_input"
 names  = ["desc_data[9]", "desc_data[10]", "desc_data[11]", "desc_data[12]", "desc_data[13]", "desc_data[14]", "desc_data[15]", "desc_data[16]", "desc_data[17]", "desc_data[18]", "desc_data[19]", "desc_data[20]", "desc_data[21]", "desc_data[22]", "desc_data[23]"]
 reason = "descriptor bits 23:9 are reserved and ignored by the specification"
+
+# ----------------------------------------------------------------------------
+# Scan ports: a fifth of each mode's core period outside the block
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name = "scan_en"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.1418]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.1418]
+load_ff = 2.0
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+load_ff = 2.0
