@@ -99,8 +99,9 @@ following table.
        macro.
      - All master selection sits in the crossbar core. Each pair exchanges
        one write word and one read word, about 1,000 wires.
-     - The congestion map of the first placement run record (to be
-       measured).
+     - Run L1 (runs/layout_first.rst): global routing left 2 tracks of
+       overflow at the channel mouths beside the macro row, cleared by
+       detailed routing with no router violation.
    * - DR9
      - medium
      - 11,000 um2 of cells is below the design's own registers (about 25,000
@@ -110,8 +111,9 @@ following table.
        and carries a flop budget by unit. NUM_DECODERS is fixed at the first
        synthesis. The RTL as written counts 38,361 flops, so the cell area
        will be larger still.
-     - The cell and flop counts of the first synthesis run record (to be
-       measured).
+     - Runs S1 and S2 (runs/synth_sizing.rst): 150,346 cells with four
+       decoders, so NUM_DECODERS was set to 2, which gives 94,071 cells and
+       28,547 flops.
    * - SR1
      - high
      - After a core reset, decoding could resume with an all-zero LLR table
