@@ -27,3 +27,26 @@ B1     5c5d8a6  sign-off lock, design, bench,     RTL         n/a       n/a     
 - ``synth_sizing.rst``: S1 and S2, the choice of two decoders.
 - ``layout_first.rst``: L1, the first layout at full size.
 - ``bench_first.rst``: B1, the first sign-off run of the bench and mutants.
+
+3 Sign-off runs
+===============
+
+T1 is ``signoff run signoff/ldpc_pool.toml --only slack,electrical,clocks`` on
+the finished layout of L1 (commit 5c5d8a6 with the finishing fix of the next
+commit), with extracted parasitics at every corner.
+
+::
+
+    FAIL  electrical   6 of 13 items passed, 778 s
+          fail slew/func/SS: 1239 pins over; worst u_regfile.events_q[2]$_SDFF_PP0_/SE 0.9298 ns (at most 0.32)
+          fail port_buffers: 29 ports meet logic with no buffer or pad between: core_rst_n, cpl_valid, dec_tready, rd_tready, rd_tvalid and 24 more
+    OPEN  slack        34 of 36 items passed, 780 s
+          fail setup/func/SS: -0.16526 ns (at least 0), g_decoder[1].g_used.u_decoder.u_messages.u_macro/rd_out[175] to
+               g_decoder[1].g_used.u_decoder.g_lane[21].u_lane.posterior_q[6]$_DFF_P_/D; 839 of 61053 endpoints miss, by 20.63 ns in all
+          fail setup/func/TT: -0.039578 ns (at least 0), req_ready to u_pool_sched.pool_empty$_SDFF_PP1_/D; 2 of 61053 endpoints miss
+
+Hold passes in both modes at every corner, and shift-mode setup passes. The
+worst setup path at SS starts at a message macro, whose typical-only view is
+derated by 10%, so its figure is an estimate. The slew misses are on the
+scan-enable tree, which the layout buffers for fanout but not for slew at its
+leaves.
