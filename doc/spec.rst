@@ -36,7 +36,7 @@ Code                                   quasi-cyclic, 9,216 bits, 8,192 data bits
 Circulant size                         32
 Base matrix                            32 block rows x 288 block columns
 Column weight                          4
-Decoders (NUM_DECODERS)                2 to 4, planned 4
+Decoders (NUM_DECODERS)                2 (range 2 to 4)
 Codeword slots                         5
 Core clock                             1.41 GHz (709.2 ps)
 Ring clock                             100 MHz, asynchronous
@@ -396,7 +396,9 @@ Decoders  Interval (8 iterations)   Limit         Decoder-cycles
 
 The margin is 584 decoder-cycles (2.5%) at every count. The sustained
 workload (test=workload) measures the longest iteration and the interval.
-Its figures are to be measured.
+With two decoders it gives 2,816 cycles an iteration and 10,670 cycles
+between codewords, or 21,340 decoder-cycles (run B1). The interval is below
+11,308 because some workload codewords converge within their eighth iteration.
 
 9.2  Soft reads and output
 --------------------------
@@ -582,8 +584,8 @@ The planned and final figures are given in the following table.
 =====================  ======================  ==========================
 Item                   Planned                 Fixed at RTL freeze
 =====================  ======================  ==========================
-Cell area              15,000 um2              to be measured
-Core                   384 x 274 um            to be filled in
+Cell area              15,000 um2              16,862 um2 at scan-flop area (run L1)
+Core                   384 x 274 um            378.9 x 272.2 um (run L1)
 Utilization            56%                     56%
 =====================  ======================  ==========================
 
@@ -643,8 +645,10 @@ Total                    38,361
 
 The total is above the 25,000 flops assumed when the pool was first sized.
 Each decoder adds about 3,900 flops with its crossbar port, so two decoders
-fewer would save about 7,700. The first synthesis run record gives the cell
-count, and NUM_DECODERS is fixed there within its range of 2 to 4.
+fewer would save about 7,700. Four decoders synthesized to 150,346 cells and
+two to 94,071 cells with 28,547 flops (runs S1 and S2), so NUM_DECODERS is 2
+and the pool has 17 SRAM macros. The outline above follows from that
+synthesis and is not yet frozen, because RTL freeze has not been declared.
 
 15  Verification
 ================
