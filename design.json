@@ -4,6 +4,7 @@
     "rtl/ldpc_pkg.sv",
     "rtl/ldpc_code_pkg.sv",
     "rtl/bank_pair.sv",
+    "rtl/check_arming.sv",
     "rtl/check_store.sv",
     "rtl/circulant_lookup.sv",
     "rtl/clock_gate.sv",

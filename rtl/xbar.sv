@@ -29,25 +29,13 @@ module xbar
   // --------------------------------------------------------------------------
   // Check arming
   // --------------------------------------------------------------------------
-  // The checks below start only after 48 consecutive reset cycles, because a
-  // random start state holds any value in the pipelines, the reset
-  // synchronizer included, until a real reset has flushed them.
-  localparam logic [5:0] ARMED = 6'd48;
+  logic checks_on;
 
-  logic [5:0] reset_cycles_q;
-  logic       checks_on;
-
-  always_ff @(posedge clk) begin
-    if (reset_cycles_q == ARMED) begin
-      reset_cycles_q <= ARMED;
-    end else if (rst && reset_cycles_q < ARMED) begin
-      reset_cycles_q <= reset_cycles_q + 6'd1;
-    end else begin
-      reset_cycles_q <= '0;
-    end
-  end
-
-  assign checks_on = !rst && (reset_cycles_q == ARMED);
+  check_arming u_check_arming (
+    .clk       (clk),
+    .rst       (rst),
+    .checks_on (checks_on)
+  );
 
   // --------------------------------------------------------------------------
   // Pipeline ages

@@ -17,7 +17,7 @@ S2     8a1e723  two decoders                      synthesis   +4 est.   not read
 L1     5c5d8a6  full flow from make               placement   -381      -122.5      not run    n/a       n/a    59,982
 L1     5c5d8a6  full flow from make               clock tree  -198      -20.9       +1.3       n/a       n/a    not read
 L1     5c5d8a6  full flow from make               route       -182      -48.0       +0.9       2 (GR)    0      not read
-B1     5c5d8a6  sign-off lock, design, bench,     RTL         n/a       n/a         n/a        n/a       n/a    n/a
+B1     b5c9305  sign-off lock, design, bench,     RTL         n/a       n/a         n/a        n/a       n/a    n/a
                 mutants
 =====  =======  ================================  ==========  ========  ==========  =========  ========  =====  ==============
 
@@ -32,8 +32,9 @@ B1     5c5d8a6  sign-off lock, design, bench,     RTL         n/a       n/a     
 ===============
 
 T1 is ``signoff run signoff/ldpc_pool.toml --only slack,electrical,clocks`` on
-the finished layout of L1 (commit 5c5d8a6 with the finishing fix of the next
-commit), with extracted parasitics at every corner.
+the layout of L1 finished at commit 2e6563c, whose only change to the flow
+is the finishing stage's SDC copy, with extracted parasitics at every corner.
+Its clocks check had not reported when these figures were taken.
 
 ::
 
