@@ -96,7 +96,7 @@ eco: finish
 # ----------------------------------------------------------------------------
 # Project checks
 # ----------------------------------------------------------------------------
-.PHONY: units check-slvt check-floorplan check-scripts equiv
+.PHONY: units check-slvt check-floorplan check-scripts clock-report equiv
 
 # Count by unit from a second synthesis that keeps every unit as a module.
 units:
@@ -125,6 +125,18 @@ check-scripts: synth
 	sed -e '0,/INVx1_ASAP7_75t_R /s//INVx9_ASAP7_75t_R /' $(BUILD_DIR)/1_synth.v > $(BUILD_DIR)/bad/unknown_cell.v
 	! python3 scripts/unit_counts.py $(BUILD_DIR)/bad/unknown_cell.v
 
+# Insertion delay and skew of the trees on the last database after the tree,
+# at the slow and the typical corner
+LAST_TREE_ODB := $(lastword $(wildcard $(foreach stage,5_cts 6_route 7_finish eco,$(BUILD_DIR)/$(stage).odb)))
+
+clock-report:
+	@test -n "$(LAST_TREE_ODB)" || { echo "clock-report: no database with a clock tree"; exit 1; }
+	@mkdir -p $(BUILD_DIR)/reports
+	@for corner in slow typ; do \
+	  $(call pnr_recipe,scripts/clock_report.tcl,clock_$$corner,CLOCK_CORNER=$$corner CLOCK_DATABASE=$(LAST_TREE_ODB)) && \
+	  cat $(BUILD_DIR)/reports/clock_$$corner.txt || exit 1; \
+	done
+
 # Equivalence of the last netlist of the flow with the RTL
 LAST_ODB := $(lastword $(wildcard $(foreach stage,2_floorplan 3_pdn 4_place 5_cts 6_route 7_finish eco,$(BUILD_DIR)/$(stage).odb)))
 
@@ -144,7 +156,7 @@ endif
 .PHONY: signoff ci clean
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-PROJECT_CHECKS := check-slvt check-floorplan
+PROJECT_CHECKS := check-slvt check-floorplan clock-report
 CI_STAGE       ?= route
 
 # Every result is rebuilt from committed files first. The project's own
