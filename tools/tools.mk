@@ -22,6 +22,9 @@ KIT_LIBS    := $(foreach vt,RVT LVT SLVT,\
                  $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
                $(foreach macro,fakeram7_256x256 fakeram_256x128 fakeram7_64x256,$(KIT_LIB_DIR)/$(macro).lib)
 
+# Cell models of the shift simulation
+KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
@@ -48,6 +51,16 @@ netlist_recipe = { printf 'read_db %s\nwrite_verilog %s\n' $(1) $(2) > $(2).tcl 
 # ----------------------------------------------------------------------------
 # $(call sim_recipe,FILE LIST,TOP,LOG)
 sim_recipe = { $(SIM) sim -f $(1) --top $(2) --seed 1 > $(3) 2>&1 || { tail -30 $(3); exit 1; }; }
+
+# The netlist runs from X without the cells' timing blocks. scripts/scan_shift
+# writes the file list and testbench, fills in {files}, {top} and {log}, and
+# reads back the samples of scan_out.
+SCAN_SIM_THREADS := 4
+
+# $(call scan_sim_recipe,NETLIST,WORK FOLDER)
+scan_sim_recipe = scripts/scan_shift $(1) --work $(2) --cells $(KIT_CELL_MODELS) \
+  --simulate '$(SIM) sim -f {files} --top {top} --seed 1 -nospecify --timescale 1ns/10ps \
+  --threads $(SCAN_SIM_THREADS) --build-threads $(SCAN_SIM_THREADS) > {log} 2>&1'
 
 # ----------------------------------------------------------------------------
 # Equivalence of a netlist with the RTL
