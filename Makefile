@@ -96,7 +96,7 @@ eco: finish
 # ----------------------------------------------------------------------------
 # Project checks
 # ----------------------------------------------------------------------------
-.PHONY: units check-slvt check-floorplan check-scripts equiv
+.PHONY: units check-slvt check-floorplan check-scripts equiv check-scan check-scan-faults
 
 # Count by unit from a second synthesis that keeps every unit as a module.
 units:
@@ -138,13 +138,46 @@ else
 	$(call equiv_recipe,$(BUILD_DIR)/equiv/layout.v)
 endif
 
+# Scan chains of the last layout, traced and shifted in simulation. A netlist
+# given as SCAN_NETLIST is checked as it is.
+LAST_LAYOUT := $(lastword $(wildcard $(foreach stage,4_place 5_cts 6_route 7_finish eco,$(BUILD_DIR)/$(stage).odb)))
+SCAN_DIR    := $(BUILD_DIR)/scan
+
+check-scan:
+ifeq ($(SCAN_NETLIST),)
+	@test -n "$(LAST_LAYOUT)" || { echo "check-scan: no placed database in $(BUILD_DIR)"; exit 1; }
+	@mkdir -p $(SCAN_DIR) $(BUILD_DIR)/logs
+	@echo "check-scan: netlist of $(LAST_LAYOUT)"
+	@$(call netlist_recipe,$(LAST_LAYOUT),$(SCAN_DIR)/layout.v)
+	$(call scan_sim_recipe,$(SCAN_DIR)/layout.v,$(SCAN_DIR))
+else
+	$(call scan_sim_recipe,$(SCAN_NETLIST),$(SCAN_DIR)/given)
+endif
+
+# The scan check must fail on each fault put into the passing netlist: a scan
+# input moved to another chain's net, an inverter in a chain, a flop on the
+# other clock and a chain ending on a synchronizer's first stage.
+SCAN_FAULTS := moved inverted crossed synchronizer
+
+check-scan-faults: check-scan
+	@mkdir -p $(SCAN_DIR)/faults
+	@for fault in $(SCAN_FAULTS); do \
+	  scripts/scan_fault $$fault $(SCAN_DIR)/layout.v $(SCAN_DIR)/chains.json > $(SCAN_DIR)/faults/$$fault.v || exit 1; \
+	  echo "check-scan-faults: $$fault"; \
+	  $(call scan_sim_recipe,$(SCAN_DIR)/faults/$$fault.v,$(SCAN_DIR)/faults/$$fault) > $(SCAN_DIR)/faults/$$fault.log 2>&1; \
+	  status=$$?; grep "FAIL" $(SCAN_DIR)/faults/$$fault.log; \
+	  if [ $$status -ne 1 ] || ! grep -q "FAIL chain" $(SCAN_DIR)/faults/$$fault.log; then \
+	    echo "check-scan-faults: $$fault was not found"; exit 1; \
+	  fi; \
+	done
+
 # ----------------------------------------------------------------------------
 # Sign-off and CI
 # ----------------------------------------------------------------------------
 .PHONY: signoff ci clean
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-PROJECT_CHECKS := check-slvt check-floorplan
+PROJECT_CHECKS := check-slvt check-floorplan check-scan
 CI_STAGE       ?= route
 
 # Every result is rebuilt from committed files first. The project's own
