@@ -39,7 +39,8 @@ synth_recipe = { mkdir -p $(1)/logs && \
 # Layout
 # ----------------------------------------------------------------------------
 # $(call pnr_recipe,SCRIPT,LOG NAME,ENVIRONMENT)
-pnr_recipe = { $(3) $(PNR) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(BUILD_DIR)/logs/$(2).log 2>&1 || \
+ROUTER_SETTINGS := tools/router_settings.tcl
+pnr_recipe = { $(3) ROUTER_SETTINGS=$(ROUTER_SETTINGS) $(PNR) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(BUILD_DIR)/logs/$(2).log 2>&1 || \
   { tail -30 $(BUILD_DIR)/logs/$(2).log; exit 1; }; }
 
 # $(call netlist_recipe,DATABASE,NETLIST)
