@@ -48,7 +48,7 @@ define stage
 endef
 
 # $(call layout_stage,NAME,PREVIOUS,MORE INPUTS,MORE OUTPUTS,ENVIRONMENT)
-layout_stage = $(call stage,$(1),$(BUILD_DIR)/$(2) $(SDC_FILES) $(FLOW_SETTINGS) flow/$(1).tcl $(3) tools/tools.mk,\
+layout_stage = $(call stage,$(1),$(BUILD_DIR)/$(2) $(SDC_FILES) $(FLOW_SETTINGS) flow/$(1).tcl $(3) tools/tools.mk $(ROUTER_SETTINGS),\
   $(BUILD_DIR)/$(1).odb $(BUILD_DIR)/$(1).def $(4),$(call pnr_recipe,flow/$(1).tcl,$(1),$(5)))
 
 # ----------------------------------------------------------------------------

@@ -8,6 +8,7 @@ set_thread_count $threads
 read_physical
 read_libraries slow
 read_db [file join $build_dir 3_pdn.odb]
+repair_settings
 read_constraints
 set_dont_use $dont_use
 
@@ -145,6 +146,13 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Every switching port meets a buffer of its own, so that the outside load and
+# drive are kept off the logic. Clock ports are left to the tree.
+buffer_ports -inputs -outputs
+
+# ----------------------------------------------------------------------------
 # Timing-driven placement
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -routability_driven -incremental -density $place_density \
@@ -177,7 +185,21 @@ while {[llength $pending]} {
 puts "Scan: scan_en reaches $scan_en_loads pins through $scan_en_buffers buffers"
 if {$scan_en_buffers == 0} { error "scan: scan_en has no buffer tree" }
 
-detailed_placement
+# ----------------------------------------------------------------------------
+# Setup repair on placement parasitics
+# ----------------------------------------------------------------------------
+# Legalizing the first round moved some of its repeaters up to 230 um out
+# of the crowded crossbar core, which left long wires on small drivers
+# (slews of 570 ps), so a second round repairs on the legal placement.
+foreach round {1 2} {
+    repair_timing -setup -setup_margin $setup_margin
+    detailed_placement
+    estimate_parasitics -placement
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    detailed_placement
+    estimate_parasitics -placement
+    report_worst_slack -max
+}
 optimize_mirroring
 check_placement -verbose
 
@@ -188,6 +210,8 @@ estimate_parasitics -placement
 report_design_area
 report_worst_slack -max
 report_tns
+report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # ----------------------------------------------------------------------------

@@ -8,6 +8,7 @@ set_thread_count $threads
 read_physical
 read_libraries {slow fast typ}
 read_db [file join $build_dir 4_place.odb]
+repair_settings
 read_constraints
 set_dont_use $dont_use
 set_routing_resources

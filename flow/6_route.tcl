@@ -8,6 +8,7 @@ set_thread_count $threads
 read_physical
 read_libraries {slow fast}
 read_db [file join $build_dir 5_cts.odb]
+repair_settings
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

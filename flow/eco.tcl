@@ -13,6 +13,7 @@ set eco_source [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "7_fini
 read_physical
 read_libraries {slow fast}
 read_db [file join $build_dir $eco_source.odb]
+repair_settings
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

@@ -141,11 +141,12 @@ set route_iterations   100
 # Clock tree
 # ----------------------------------------------------------------------------
 # LVT repeaters took 80 ps off the insertion delay of RVT ones. The slew aim
-# is for the slow corner and leaves the typical one under 60 ps.
+# is for the slow corner. An aim of 75 ps left 89 ps at the slow corner and
+# 67 ps at the typical one, over its 60 ps limit, so the aim is lowered.
 set tree_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set tree_root          BUFx24_ASAP7_75t_L
 set tree_wire_layer    M5
-set tree_max_slew      75
+set tree_max_slew      55
 set tree_typ_slew      60
 set tree_cluster       10
 set tree_diameter      20
@@ -207,9 +208,16 @@ proc read_libraries {corners} {
     }
 }
 
+# The layout leaves scan_en free, which the functional mode holds at 0, so
+# that repair buffers the enable for slew and fixes hold on the shift paths.
+# Sign-off times each mode with its own case analysis. Both modes hold
+# scan_en constant, so no path starts at it there, and the layout does not
+# time it at the functional period either.
 proc read_constraints {} {
     global sdc_func platform_dir
     read_sdc $sdc_func
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -from [get_ports scan_en]
     source [file join $platform_dir setRC.tcl]
 }
 
@@ -262,4 +270,15 @@ proc expand_pins {groups} {
         }
     }
     return $names
+}
+
+# ----------------------------------------------------------------------------
+# Repair settings of the router
+# ----------------------------------------------------------------------------
+# The router's own repair settings live with its commands outside the flow.
+# Each repairing stage calls this after reading its database.
+proc repair_settings {} {
+    if {[info exists ::env(ROUTER_SETTINGS)] && $::env(ROUTER_SETTINGS) ne ""} {
+        source $::env(ROUTER_SETTINGS)
+    }
 }
