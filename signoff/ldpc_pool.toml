@@ -51,9 +51,6 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # ----------------------------------------------------------------------------
 [power]
 workload = "test=workload"
-macro_mw.fakeram7_256x256 = 4.0
-macro_mw.fakeram_256x128  = 2.0
-macro_mw.fakeram7_64x256  = 2.0
 
 # ----------------------------------------------------------------------------
 # Clock and reset drivers, and the shift mode's port budgets
