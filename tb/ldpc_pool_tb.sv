@@ -1248,24 +1248,44 @@ module ldpc_pool_tb;
     end
   end
 
-  task automatic post_job(job_kind_t kind, logic write, logic [7:0] address, logic [31:0] data);
+  task automatic start_job(job_kind_t kind, logic write, logic [7:0] address, logic [31:0] data);
     job_kind    = kind;
     job_write   = write;
     job_address = address;
     job_data    = data;
     jobs_posted++;
+  endtask
+
+  task automatic wait_job();
     wait (jobs_finished == jobs_posted);
+  endtask
+
+  task automatic post_job(job_kind_t kind, logic write, logic [7:0] address, logic [31:0] data);
+    start_job(kind, write, address, data);
+    wait_job();
+  endtask
+
+  // An attempt can be started, and its answer collected after other steps
+  // of the same process
+  task automatic start_attempt(logic write, logic [7:0] address, logic [31:0] data, int timeout);
+    job_timeout = timeout;
+    start_job(JOB_ATTEMPT, write, address, data);
+  endtask
+
+  task automatic finish_attempt(output bit answered, output logic [1:0] status, output logic [31:0] value,
+                                output real answer_time);
+    wait_job();
+    answered    = job_answered;
+    status      = job_status;
+    value       = job_value;
+    answer_time = job_answer_time;
   endtask
 
   task automatic ring_attempt(input logic write, input logic [7:0] address, input logic [31:0] data, input int timeout,
                               output bit answered, output logic [1:0] status, output logic [31:0] value,
                               output real answer_time);
-    job_timeout = timeout;
-    post_job(JOB_ATTEMPT, write, address, data);
-    answered    = job_answered;
-    status      = job_status;
-    value       = job_value;
-    answer_time = job_answer_time;
+    start_attempt(write, address, data, timeout);
+    finish_attempt(answered, status, value, answer_time);
   endtask
 
   task automatic reg_write(logic [7:0] address, logic [31:0] data);
@@ -1410,6 +1430,57 @@ module ldpc_pool_tb;
     #(length_ns);
     ring_rst_n     = 1'b1;
     ring_rise_time = $realtime;
+  endtask
+
+  // Reset pulse servers
+  // Pulses that overlap a register access or each other are made by
+  // processes of their own. The coverage build of the simulator fails on
+  // fork blocks, so the bench has none.
+  real core_pulse_delay_ns    = 0.0;
+  real core_pulse_length_ns   = 0.0;
+  int  core_pulses_posted     = 0;
+  int  core_pulses_finished   = 0;
+  real ring_pulse_delay_ns    = 0.0;
+  real ring_pulse_length_ns   = 0.0;
+  int  ring_pulses_posted     = 0;
+  int  ring_pulses_finished   = 0;
+
+  initial begin : core_reset_server
+    forever begin
+      wait (core_pulses_posted != core_pulses_finished);
+      if (core_pulse_delay_ns > 0.0) begin
+        #(core_pulse_delay_ns);
+      end
+      pulse_core_reset(core_pulse_length_ns);
+      core_pulses_finished++;
+    end
+  end
+
+  initial begin : ring_reset_server
+    forever begin
+      wait (ring_pulses_posted != ring_pulses_finished);
+      if (ring_pulse_delay_ns > 0.0) begin
+        #(ring_pulse_delay_ns);
+      end
+      pulse_ring_reset(ring_pulse_length_ns);
+      ring_pulses_finished++;
+    end
+  end
+
+  task automatic start_core_pulse(real delay_ns, real length_ns);
+    core_pulse_delay_ns  = delay_ns;
+    core_pulse_length_ns = length_ns;
+    core_pulses_posted++;
+  endtask
+
+  task automatic start_ring_pulse(real delay_ns, real length_ns);
+    ring_pulse_delay_ns  = delay_ns;
+    ring_pulse_length_ns = length_ns;
+    ring_pulses_posted++;
+  endtask
+
+  task automatic wait_pulses();
+    wait (core_pulses_finished == core_pulses_posted && ring_pulses_finished == ring_pulses_posted);
   endtask
 
   task automatic wait_core_window_end();
@@ -1655,24 +1726,16 @@ module ldpc_pool_tb;
       write   = 1'((offset / step) % 2);
       address = write ? REG_OFFSET : REG_ID;
       written = 32'(1 + (offset / step) % 15);
-      fork
-        begin
-          ring_attempt(write, address, written, 40, answered, status, result, answer_time);
-        end
-        begin
-          @(posedge ring_clk);
-          repeat (offset) @(posedge core_clk);
-          #(0.31 * core_period_ns);
-          if (with_ring) begin
-            fork
-              pulse_core_reset(core_reset_ns);
-              pulse_ring_reset(ring_reset_ns);
-            join
-          end else begin
-            pulse_core_reset(core_reset_ns);
-          end
-        end
-      join
+      start_attempt(write, address, written, 40);
+      @(posedge ring_clk);
+      repeat (offset) @(posedge core_clk);
+      #(0.31 * core_period_ns);
+      start_core_pulse(0.0, core_reset_ns);
+      if (with_ring) begin
+        start_ring_pulse(0.0, ring_reset_ns);
+      end
+      wait_pulses();
+      finish_attempt(answered, status, result, answer_time);
       wait_core_window_end();
       wait (!ring_pin_low && ring_rise_edges > QUIET_UNTIL_EDGE);
       if (answered && with_ring && answer_time > ring_rise_time) begin
@@ -1709,20 +1772,15 @@ module ldpc_pool_tb;
     logic [31:0] value;
     real         answer_time;
     int          received_before;
-    fork
-      ring_attempt(1'b0, REG_RECEIVED, 32'd0, 6, answered, status, value, answer_time);
-      begin
-        wait_ring(2);
-        #(0.4 * RING_PERIOD_NS);
-        pulse_ring_reset(ring_reset_ns);
-      end
-      begin
-        wait (ring_pin_low && ring_fall_edges == QUIET_FROM_EDGE + 1);
-        ring_drive(1'b1, ring_frame(1'b0, 1'b0, 4'd0, REG_INFO, 32'd0, 2'd0, 16'h0F0F));
-        ring_drive(1'b1, ring_frame(1'b0, 1'b0, 4'd2, REG_INFO, 32'd0, 2'd0, 16'hF0F0));
-        ring_drive(1'b0, random64());
-      end
-    join
+    start_attempt(1'b0, REG_RECEIVED, 32'd0, 6);
+    wait_ring(2);
+    start_ring_pulse(0.4 * RING_PERIOD_NS, ring_reset_ns);
+    wait (ring_pin_low && ring_fall_edges == QUIET_FROM_EDGE + 1);
+    ring_drive(1'b1, ring_frame(1'b0, 1'b0, 4'd0, REG_INFO, 32'd0, 2'd0, 16'h0F0F));
+    ring_drive(1'b1, ring_frame(1'b0, 1'b0, 4'd2, REG_INFO, 32'd0, 2'd0, 16'hF0F0));
+    ring_drive(1'b0, random64());
+    wait_pulses();
+    finish_attempt(answered, status, value, answer_time);
     if (answered && status != RING_OK) begin
       mismatch($sformatf("access cut by a ring reset answered status %0d", status));
     end
@@ -1751,14 +1809,11 @@ module ldpc_pool_tb;
     logic [31:0] value;
     real         answer_time;
     for (int offset = 0; offset < half_cycles; offset++) begin
-      fork
-        ring_attempt(1'b0, REG_ID, 32'd0, 40, answered, status, value, answer_time);
-        begin
-          @(posedge ring_clk);
-          #((offset * RING_PERIOD_NS / 2.0) + 0.23 * RING_PERIOD_NS);
-          pulse_ring_reset(ring_reset_ns);
-        end
-      join
+      start_attempt(1'b0, REG_ID, 32'd0, 40);
+      @(posedge ring_clk);
+      start_ring_pulse((offset * RING_PERIOD_NS / 2.0) + 0.23 * RING_PERIOD_NS, ring_reset_ns);
+      wait_pulses();
+      finish_attempt(answered, status, value, answer_time);
       if (answered && answer_time > ring_rise_time) begin
         mismatch($sformatf("access with a ring reset at half-cycle %0d answered after the reset", offset));
       end
@@ -1780,16 +1835,9 @@ module ldpc_pool_tb;
     poke = 1'b1;
     wait_core(8);
     align_reset();
-    fork
-      begin
-        if (ring_delay_ns < 0.0) #(-ring_delay_ns);
-        pulse_core_reset(core_reset_ns);
-      end
-      begin
-        if (ring_delay_ns > 0.0) #(ring_delay_ns);
-        pulse_ring_reset(ring_reset_ns);
-      end
-    join
+    start_core_pulse(ring_delay_ns < 0.0 ? -ring_delay_ns : 0.0, core_reset_ns);
+    start_ring_pulse(ring_delay_ns > 0.0 ? ring_delay_ns : 0.0, ring_reset_ns);
+    wait_pulses();
     wait_ring_window_end();
     recover_core_reset();
   endtask
@@ -1970,6 +2018,9 @@ module ldpc_pool_tb;
 
   task automatic run_core_reset();
     logic [31:0] value;
+    bit          answered;
+    logic [1:0]  status;
+    real         answer_time;
     start_run();
     configure_and_enable();
     sweep_resets(240, sweep_step, 1'b0);
@@ -1988,19 +2039,13 @@ module ldpc_pool_tb;
     wait_mid_decode();
     poke = 1'b1;
     align_reset();
-    fork
-      pulse_core_reset(20 * RING_PERIOD_NS);
-      begin
-        bit          answered;
-        logic [1:0]  status;
-        real         answer_time;
-        wait_ring(10);
-        ring_attempt(1'b0, REG_ID, 32'd0, RING_TIMEOUT, answered, status, value, answer_time);
-        if (!answered || status != RING_CORE_RESET) begin
-          mismatch($sformatf("access with the core held in reset answered %b with status %0d", answered, status));
-        end
-      end
-    join
+    start_core_pulse(0.0, 20 * RING_PERIOD_NS);
+    wait_ring(10);
+    ring_attempt(1'b0, REG_ID, 32'd0, RING_TIMEOUT, answered, status, value, answer_time);
+    if (!answered || status != RING_CORE_RESET) begin
+      mismatch($sformatf("access with the core held in reset answered %b with status %0d", answered, status));
+    end
+    wait_pulses();
     recover_core_reset();
     finish_run();
   endtask
@@ -2153,6 +2198,8 @@ module ldpc_pool_tb;
   // Main
   // ==========================================================================
   initial begin : main
+    real core_release_ns;
+    real ring_release_ns;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", core_period_ns));
     void'($value$plusargs("seed=%d", seed));
@@ -2206,16 +2253,19 @@ module ldpc_pool_tb;
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     poke       = 1'b1;
-    fork
-      begin
-        #(core_reset_ns + 0.31 * core_period_ns);
-        core_rst_n = 1'b1;
-      end
-      begin
-        #(ring_reset_ns + 0.27 * RING_PERIOD_NS);
-        ring_rst_n = 1'b1;
-      end
-    join
+    core_release_ns = core_reset_ns + 0.31 * core_period_ns;
+    ring_release_ns = ring_reset_ns + 0.27 * RING_PERIOD_NS;
+    if (core_release_ns <= ring_release_ns) begin
+      #(core_release_ns);
+      core_rst_n = 1'b1;
+      #(ring_release_ns - core_release_ns);
+      ring_rst_n = 1'b1;
+    end else begin
+      #(ring_release_ns);
+      ring_rst_n = 1'b1;
+      #(core_release_ns - ring_release_ns);
+      core_rst_n = 1'b1;
+    end
     wait_core_window_end();
     wait (ring_live);
     poke = 1'b0;
