@@ -152,3 +152,16 @@ name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 2.0]
 load_ff = 2.0
+
+# ----------------------------------------------------------------------------
+# Coverage exclusions
+# ----------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "xbar"
+text   = ["masters_on(", "for (int master = 0; master < MASTERS; master++) begin"]
+reason = "masters_on only builds the message of the double-request assertion, which a passing run never prints"
+
+[[coverage.exclude]]
+module = "pool_sched"
+text   = ["iterations_d[i] = total[8] ? 8'hFF : total[7:0];"]
+reason = "the count saturates only after 256 iterations of 2,816 cycles, over 720,000 cycles of one codeword, about 8 s of the bench's 40 s"

@@ -49,6 +49,11 @@ module ldpc_pool_tb;
   localparam int  RING_SETTLE             = 8;
   localparam real RING_DRIVE_NS           = 1.0;
 
+  // An answer on an idle ring leaves 7 ring cycles after its request is
+  // taken and is seen here one edge later. Each crossing of the handshake
+  // may add or save one edge.
+  localparam int  RING_ANSWER_EDGES       = 8;
+
   // Register map
   localparam logic [7:0]  REG_ID             = 8'h00;
   localparam logic [7:0]  REG_CONTROL        = 8'h01;
@@ -344,6 +349,8 @@ module ldpc_pool_tb;
   ring_answer_t    ring_answers [$];
   int              ring_reset_answers         = 0;
   longint          ring_accesses              = 0;
+  int              ring_drives                = 0;
+  int              reset_pulses               = 0;
 
   // ==========================================================================
   // Small functions
@@ -1127,6 +1134,7 @@ module ldpc_pool_tb;
     #(RING_DRIVE_NS);
     ring_in_valid = valid;
     ring_in_data  = frame;
+    ring_drives++;
   endtask
 
   task automatic ring_send(logic [63:0] frame);
@@ -1140,13 +1148,20 @@ module ldpc_pool_tb;
                               output real answer_time);
     logic [63:0] answer;
     logic [15:0] reserved;
+    int          drives_from;
+    int          pulses_from;
+    real         consumed_at;
+    int          latency;
     if (ring_answers.size() != 0) begin
       mismatch($sformatf("ring answer %h with no access outstanding", ring_answers[0].frame));
       ring_answers.delete();
     end
     ring_accesses++;
-    reserved = 16'hC35A ^ {address, address};
+    reserved     = 16'hC35A ^ {address, address};
+    drives_from  = ring_drives;
+    pulses_from  = reset_pulses;
     ring_send(ring_frame(write, 1'b0, 4'd0, address, data, 2'd0, reserved));
+    consumed_at  = last_ring_edge;
     answered    = 1'b0;
     status      = 2'd0;
     value       = '0;
@@ -1175,6 +1190,15 @@ module ldpc_pool_tb;
       end
       if (status == RING_CORE_RESET) begin
         ring_reset_answers++;
+      end
+
+      // Answer time of an access alone on an idle ring
+      latency = int'((answer_time - consumed_at) / RING_PERIOD_NS);
+      if ((status == RING_OK || status == RING_BAD_ADDRESS) && ring_drives == drives_from + 2 &&
+          reset_pulses == pulses_from && core_rst_n && ring_rst_n &&
+          (latency < RING_ANSWER_EDGES - 1 || latency > RING_ANSWER_EDGES + 1)) begin
+        mismatch($sformatf("answer to the %s of 0x%02h seen %0d ring edges after its request was taken, expected %0d to %0d",
+                           write ? "write" : "read", address, latency, RING_ANSWER_EDGES - 1, RING_ANSWER_EDGES + 1));
       end
     end
   endtask
@@ -1417,19 +1441,23 @@ module ldpc_pool_tb;
     if (near_edge(last_core_edge, core_period_ns)) begin
       #(0.1 * core_period_ns);
     end
+    reset_pulses++;
     core_rst_n = 1'b0;
     #(length_ns);
     core_rst_n = 1'b1;
+    reset_pulses++;
   endtask
 
   task automatic pulse_ring_reset(real length_ns);
     if (near_edge(last_ring_edge, RING_PERIOD_NS)) begin
       #(0.1 * RING_PERIOD_NS);
     end
+    reset_pulses++;
     ring_rst_n = 1'b0;
     #(length_ns);
     ring_rst_n     = 1'b1;
     ring_rise_time = $realtime;
+    reset_pulses++;
   endtask
 
   // Reset pulse servers
