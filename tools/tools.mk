@@ -49,6 +49,11 @@ netlist_recipe = { printf 'read_db %s\nwrite_verilog %s\n' $(1) $(2) > $(2).tcl 
 # $(call sim_recipe,FILE LIST,TOP,LOG)
 sim_recipe = { $(SIM) sim -f $(1) --top $(2) --seed 1 > $(3) 2>&1 || { tail -30 $(3); exit 1; }; }
 
+# A four-state run that only returns the simulator's status, so that a run
+# expected to fail can be inverted. The cell models are library files.
+# $(call sim_check,FILE LIST,TOP,LOG,CELL MODELS,PLUSARGS)
+sim_check = $(SIM) sim -f $(1) $(addprefix -v ,$(4)) --top $(2) --seed 1 $(5) > $(3) 2>&1
+
 # ----------------------------------------------------------------------------
 # Equivalence of a netlist with the RTL
 # ----------------------------------------------------------------------------
