@@ -96,7 +96,7 @@ eco: finish
 # ----------------------------------------------------------------------------
 # Project checks
 # ----------------------------------------------------------------------------
-.PHONY: units check-slvt check-floorplan check-scripts equiv
+.PHONY: units check-slvt check-floorplan check-scripts equiv check-reset-state check-reset-state-short
 
 # Count by unit from a second synthesis that keeps every unit as a module.
 units:
@@ -137,6 +137,26 @@ else
 	@$(call netlist_recipe,$(LAST_ODB),$(BUILD_DIR)/equiv/layout.v)
 	$(call equiv_recipe,$(BUILD_DIR)/equiv/layout.v)
 endif
+
+# Four-state run of the RTL: no control output is unknown after each reset
+# at its minimum length. The short run holds core_rst_n low for about three
+# core cycles and must fail.
+RESET_STATE_DIR   := $(BUILD_DIR)/reset_state
+RESET_STATE_FILES := $(RTL_FILES) $(sort $(wildcard tb/models/*.sv)) tb/reset_state_tb.sv
+CELL_MODELS       := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+$(RESET_STATE_DIR)/files.f: $(RESET_STATE_FILES)
+	@mkdir -p $(RESET_STATE_DIR)
+	@printf '%s\n' $(RESET_STATE_FILES) > $@
+
+check-reset-state: $(RESET_STATE_DIR)/files.f
+	@$(call sim_check,$<,reset_state_tb,$(RESET_STATE_DIR)/minimum.log,$(CELL_MODELS),) || \
+	  { grep -v warning $(RESET_STATE_DIR)/minimum.log | tail -20; exit 1; }
+	@grep -E 'reset|samples|RESET STATE' $(RESET_STATE_DIR)/minimum.log
+
+check-reset-state-short: $(RESET_STATE_DIR)/files.f
+	@! $(call sim_check,$<,reset_state_tb,$(RESET_STATE_DIR)/short.log,$(CELL_MODELS),+core_reset_ns=2.0)
+	@grep -E 'reset .* ns|unknown|RESET STATE' $(RESET_STATE_DIR)/short.log | head -5
 
 # ----------------------------------------------------------------------------
 # Sign-off and CI
