@@ -54,6 +54,11 @@ sim_recipe = { $(SIM) sim -f $(1) --top $(2) --seed 1 > $(3) 2>&1 || { tail -30 
 # $(call sim_check,FILE LIST,TOP,LOG,CELL MODELS,PLUSARGS)
 sim_check = $(SIM) sim -f $(1) $(addprefix -v ,$(4)) --top $(2) --seed 1 $(5) > $(3) 2>&1
 
+# Two-state run in which the registers of one module start at random values
+# $(call sim_random,FILE LIST,TOP,LOG,CELL MODELS,MODULE,SEED,PLUSARGS)
+sim_random = $(SIM) sim -f $(1) $(addprefix -v ,$(4)) --top $(2) --seed 1 \
+  --two-state=random:$(6) --two-state-module $(5) $(7) > $(3) 2>&1
+
 # ----------------------------------------------------------------------------
 # Equivalence of a netlist with the RTL
 # ----------------------------------------------------------------------------
