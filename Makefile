@@ -96,7 +96,7 @@ eco: finish
 # ----------------------------------------------------------------------------
 # Project checks
 # ----------------------------------------------------------------------------
-.PHONY: units check-slvt check-floorplan check-scripts equiv check-reset-state check-reset-state-short
+.PHONY: units check-slvt check-floorplan check-scripts equiv check-reset-state check-reset-state-short check-reset-random
 
 # Count by unit from a second synthesis that keeps every unit as a module.
 units:
@@ -157,6 +157,20 @@ check-reset-state: $(RESET_STATE_DIR)/files.f
 check-reset-state-short: $(RESET_STATE_DIR)/files.f
 	@! $(call sim_check,$<,reset_state_tb,$(RESET_STATE_DIR)/short.log,$(CELL_MODELS),+core_reset_ns=2.0)
 	@grep -E 'reset .* ns|unknown|RESET STATE' $(RESET_STATE_DIR)/short.log | head -5
+
+# The core reset run of the testbench from a random two-state start of the
+# pool, beside the bench's own random start in the sign-off runs
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+$(RESET_STATE_DIR)/bench.f: $(RTL_FILES) $(BENCH_FILES)
+	@mkdir -p $(RESET_STATE_DIR)
+	@printf '%s\n' $(RTL_FILES) $(BENCH_FILES) > $@
+
+check-reset-random: $(RESET_STATE_DIR)/bench.f
+	@$(call sim_random,$<,ldpc_pool_tb,$(RESET_STATE_DIR)/random.log,$(CELL_MODELS),ldpc_pool,11,+test=core_reset +period_ns=0.7092) || \
+	  { tail -20 $(RESET_STATE_DIR)/random.log; exit 1; }
+	@grep -E '^run |BENCH' $(RESET_STATE_DIR)/random.log
+	@grep -v warning $(RESET_STATE_DIR)/random.log | tail -1 | grep -q 'BENCH PASS'
 
 # ----------------------------------------------------------------------------
 # Sign-off and CI
