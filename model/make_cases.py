@@ -33,6 +33,16 @@ TABLE_A = model.Channel.table(0.45, 3)
 TABLE_B = model.Channel.table(0.50, 2)
 CONFIG_A = (2, 8, 7, TABLE_A)
 
+# Hard decisions at full strength: 31 where most of the reads gave 0, else -32
+TABLE_HARD = [31 if level < (read + 1) / 2 else -32
+              for read in range(1, MAX_READS + 1) for level in range(read + 1)]
+
+# Table B with the lowest bin of read 7 erased. Every channel table gives
+# that bin the value of the lowest bin of read 6, so a bit at level 6 steps
+# by zero at read 7 unless the table is programmed otherwise.
+TABLE_B_ERASED = list(TABLE_B)
+TABLE_B_ERASED[model.table_index(7, 7)] = 0
+
 
 # ----------------------------------------------------------------------------
 # Codewords
@@ -145,23 +155,22 @@ def run_rereads(code):
 
 
 def run_uncorrectable(code):
-    values = (2, 4, 3, TABLE_A)
+    values = (1, 4, 2, TABLE_HARD)
     config = make_config(values)
     codewords = []
-    for index, wanted in enumerate(("good", "failed", "good", "failed")):
+    for index, wanted in enumerate(("good", "failed", "failed", "good", "failed", "failed")):
         name = "uncorrectable/%d" % index
         if wanted == "good":
-            reads = 1 + index // 2
-            codewords.append(by_reads(code, config, name, reads, READ_SIGMAS[reads]))
+            codewords.append(by_reads(code, config, name, 1, READ_SIGMAS[1]))
         else:
             codewords.append(search(code, config, name, "read budget spent", (0.52, 0.55),
                                     lambda result: result.failed))
-    return values, None, label(codewords, (0x70,) * 4, (0, 0, 0, 1))
+    return values, None, label(codewords, (0x70,) * 6, (0, 0, 0, 0, 0, 1))
 
 
 def run_config(code):
     first = reads_run(code, "config/a", CONFIG_A, (1, 2, 1))
-    values_b = (1, 6, 5, TABLE_B)
+    values_b = (1, 6, 7, TABLE_B_ERASED)
     config_a = make_config(CONFIG_A)
     config_b = make_config(values_b)
     second = []
@@ -176,7 +185,10 @@ def run_config(code):
             codeword.note = "configuration B (A gives %d reads, %d iterations)" \
                 % (under_a.reads, under_a.iterations)
         second.append(codeword)
-    codewords = label(first + second, (0x80, 0x80, 0x80, 0x81, 0x81, 0x81), (0, 0, 1, 0, 0, 1))
+    codeword = search(code, config_b, "config/b3", "configuration B, seven reads spent", (0.55,),
+                      lambda result: result.failed)
+    second.append(codeword)
+    codewords = label(first + second, (0x80, 0x80, 0x80, 0x81, 0x81, 0x81, 0x81), (0, 0, 1, 0, 0, 0, 1))
     return CONFIG_A, (values_b, len(first)), codewords
 
 
@@ -246,10 +258,13 @@ RUNS = (
      "Codewords that need 2 to 7 reads with a pass budget of 4, so that slots sit at "
      "different read counts at once."),
     ("uncorrectable", run_uncorrectable,
-     "Two codewords that spend a read budget of 3, between two that converge."),
+     "Four codewords that spend a read budget of 2, in pairs that decode side by side, "
+     "and two that converge. The hard table with offset 1 drives v2c to its lower clamp "
+     "while the old message is negative."),
     ("config", run_config,
-     "Three codewords under configuration A, then three under configuration B, which "
-     "is committed when the pool is empty."),
+     "Three codewords under configuration A, then four under configuration B, which "
+     "is committed when the pool is empty. The last spends seven reads, and its "
+     "table steps bits at level 6 at read 7."),
     ("core_reset", run_reset("core_reset"),
      "Normal codewords, two of them with a second read, for a core reset."),
     ("ring_reset", run_reset("ring_reset"),
@@ -373,6 +388,14 @@ def config_text(values):
     return "offset %d, pass budget %d, read budget %d" % (offset, pass_budget, read_budget)
 
 
+def table_name(table):
+    names = ((TABLE_A, "A"), (TABLE_B, "B"), (TABLE_HARD, "hard"), (TABLE_B_ERASED, "B erased"))
+    for known, name in names:
+        if list(table) == list(known):
+            return name
+    return "A with T[1] = 31, -32"
+
+
 def write_readme(folder, summaries):
     lines = [
         ".. " + RULE,
@@ -399,6 +422,9 @@ def write_readme(folder, summaries):
         "- table A: %s" % " ".join(str(value) for value in TABLE_A),
         "- table B: %s" % " ".join(str(value) for value in TABLE_B),
         "",
+        "The hard table gives 31 where most of a bit's reads were 0 and -32 elsewhere.",
+        "Table B erased is table B with T[7][7] = 0.",
+        "",
         "In the tables below, iterations count over all passes and clamps is the number of",
         "v2c values that the 7-bit saturation changed. The folders are regenerated with",
         "``python3 model/make_cases.py`` and compared with a fresh run by",
@@ -407,10 +433,10 @@ def write_readme(folder, summaries):
     ]
     for name, purpose, first, second, codewords in summaries:
         lines += [name, "-" * len(name), "", purpose]
-        text = "Configuration: %s, table %s." % (
-            config_text(first), "A" if first[3] == TABLE_A else "A with T[1] = 31, -32")
+        text = "Configuration: %s, table %s." % (config_text(first), table_name(first[3]))
         if second:
-            text += " From codeword %d: %s, table B." % (second[1], config_text(second[0]))
+            text += " From codeword %d: %s, table %s." % (second[1], config_text(second[0]),
+                                                        table_name(second[0][3]))
         lines += [text, ""]
         rows = []
         for index, codeword in enumerate(codewords):
