@@ -19,6 +19,8 @@ L1     5c5d8a6  full flow from make               clock tree  -198      -20.9   
 L1     5c5d8a6  full flow from make               route       -182      -48.0       +0.9       2 (GR)    0      not read
 B1     b5c9305  sign-off lock, design, bench,     RTL         n/a       n/a         n/a        n/a       n/a    n/a
                 mutants
+B2     6deded0  bench, coverage, mutants and      RTL         n/a       n/a         n/a        n/a       n/a    n/a
+                the four-state reset run
 =====  =======  ================================  ==========  ========  ==========  =========  ========  =====  ==============
 
 2 Records
@@ -27,6 +29,8 @@ B1     b5c9305  sign-off lock, design, bench,     RTL         n/a       n/a     
 - ``synth_sizing.rst``: S1 and S2, the choice of two decoders.
 - ``layout_first.rst``: L1, the first layout at full size.
 - ``bench_first.rst``: B1, the first sign-off run of the bench and mutants.
+- ``bench_second.rst``: B2, coverage, the mutant survivors of B1 and the
+  four-state reset run.
 
 3 Sign-off runs
 ===============
