@@ -52,7 +52,9 @@ following table.
        read and after three, and slots at different read counts share it.
      - Table T[n][l] of 35 entries. Read n adds T[n][l + b] - T[n-1][l].
      - test=rereads, with slots at different read counts decoding at once,
-       checked against the model.
+       checked against the model. test=config ends with a codeword of seven
+       reads whose table erases the lowest bin of read 7, so that bits at
+       level 6 take a step at read 7.
    * - DR4
      - medium
      - A locked 5,800-cycle interval fails at three decoders (7,509 cycles),
@@ -82,6 +84,8 @@ following table.
        node answers with status 3 from the edge the flag arrives.
      - test=core_reset, test=ring_reset and test=both_resets, with an access
        at each edge around assertion and in the first cycle after release.
+       The four-state run of ``make check-reset-state`` finds every control
+       output known after each reset at its minimum length (run B2).
    * - DR7
      - medium
      - The 8-bit posterior clamp is unreachable in legal operation, so its
@@ -91,7 +95,9 @@ following table.
        codeword, so the clamp stays as a guard and is excluded from coverage
        with that reason. The 7-bit v2c clamp is reached in normal decoding.
      - The reference model's bound check, test=config for the commit rule
-       and the coverage report.
+       and the coverage report. test=uncorrectable drives the lower v2c
+       clamp with a negative old message, using a hard table and offset 1
+       (run B2).
    * - DR8
      - high
      - Write multiplexers in each pair channel need about 2,980 wires a pair,
