@@ -96,7 +96,8 @@ eco: finish
 # ----------------------------------------------------------------------------
 # Project checks
 # ----------------------------------------------------------------------------
-.PHONY: units check-slvt check-floorplan check-scripts clock-report equiv check-scan check-scan-faults
+.PHONY: units check-slvt check-floorplan check-scripts clock-report equiv check-scan check-scan-faults \
+        check-reset-state check-reset-state-short check-reset-random
 
 # Count by unit from a second synthesis that keeps every unit as a module.
 units:
@@ -182,6 +183,39 @@ check-scan-faults: check-scan
 	    echo "check-scan-faults: $$fault was not found"; exit 1; \
 	  fi; \
 	done
+# Four-state run of the RTL: no control output is unknown after each reset
+# at its minimum length. The short run holds core_rst_n low for about three
+# core cycles and must fail.
+RESET_STATE_DIR   := $(BUILD_DIR)/reset_state
+RESET_STATE_FILES := $(RTL_FILES) $(sort $(wildcard tb/models/*.sv)) tb/reset_state_tb.sv
+CELL_MODELS       := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+$(RESET_STATE_DIR)/files.f: $(RESET_STATE_FILES)
+	@mkdir -p $(RESET_STATE_DIR)
+	@printf '%s\n' $(RESET_STATE_FILES) > $@
+
+check-reset-state: $(RESET_STATE_DIR)/files.f
+	@$(call sim_check,$<,reset_state_tb,$(RESET_STATE_DIR)/minimum.log,$(CELL_MODELS),) || \
+	  { grep -v warning $(RESET_STATE_DIR)/minimum.log | tail -20; exit 1; }
+	@grep -E 'reset|samples|RESET STATE' $(RESET_STATE_DIR)/minimum.log
+
+check-reset-state-short: $(RESET_STATE_DIR)/files.f
+	@! $(call sim_check,$<,reset_state_tb,$(RESET_STATE_DIR)/short.log,$(CELL_MODELS),+core_reset_ns=2.0)
+	@grep -E 'reset .* ns|unknown|RESET STATE' $(RESET_STATE_DIR)/short.log | head -5
+
+# The core reset run of the testbench from a random two-state start of the
+# pool, beside the bench's own random start in the sign-off runs
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+$(RESET_STATE_DIR)/bench.f: $(RTL_FILES) $(BENCH_FILES)
+	@mkdir -p $(RESET_STATE_DIR)
+	@printf '%s\n' $(RTL_FILES) $(BENCH_FILES) > $@
+
+check-reset-random: $(RESET_STATE_DIR)/bench.f
+	@$(call sim_random,$<,ldpc_pool_tb,$(RESET_STATE_DIR)/random.log,$(CELL_MODELS),ldpc_pool,11,+test=core_reset +period_ns=0.7092) || \
+	  { tail -20 $(RESET_STATE_DIR)/random.log; exit 1; }
+	@grep -E '^run |BENCH' $(RESET_STATE_DIR)/random.log
+	@grep -v warning $(RESET_STATE_DIR)/random.log | tail -1 | grep -q 'BENCH PASS'
 
 # ----------------------------------------------------------------------------
 # Sign-off and CI
@@ -189,7 +223,7 @@ check-scan-faults: check-scan
 .PHONY: signoff ci clean
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-PROJECT_CHECKS := check-slvt check-floorplan clock-report check-scan
+PROJECT_CHECKS := check-slvt check-floorplan clock-report check-scan check-reset-state check-reset-random
 CI_STAGE       ?= route
 
 # Every result is rebuilt from committed files first. The project's own

@@ -21,6 +21,8 @@ B1     b5c9305  sign-off lock, design, bench,     RTL         n/a       n/a     
                 mutants
 SC1    43c0aca  scan trace and shift, layout of   finish      n/a       n/a         n/a        n/a       n/a    n/a
                 L1
+B2     6deded0  bench, coverage, mutants and      RTL         n/a       n/a         n/a        n/a       n/a    n/a
+                the four-state reset run
 =====  =======  ================================  ==========  ========  ==========  =========  ========  =====  ==============
 
 2 Records
@@ -31,6 +33,8 @@ SC1    43c0aca  scan trace and shift, layout of   finish      n/a       n/a     
 - ``bench_first.rst``: B1, the first sign-off run of the bench and mutants.
 - ``scan_first.rst``: SC1, the first scan trace and shift simulation of the
   16 chains.
+- ``bench_second.rst``: B2, coverage, the mutant survivors of B1 and the
+  four-state reset run.
 
 3 Sign-off runs
 ===============

@@ -63,6 +63,16 @@ scan_sim_recipe = scripts/scan_shift $(1) --work $(2) --cells $(KIT_CELL_MODELS)
   --simulate '$(SIM) sim -f {files} --top {top} --seed 1 -nospecify --timescale 1ns/10ps \
   --threads $(SCAN_SIM_THREADS) --build-threads $(SCAN_SIM_THREADS) > {log} 2>&1'
 
+# A four-state run that only returns the simulator's status, so that a run
+# expected to fail can be inverted. The cell models are library files.
+# $(call sim_check,FILE LIST,TOP,LOG,CELL MODELS,PLUSARGS)
+sim_check = $(SIM) sim -f $(1) $(addprefix -v ,$(4)) --top $(2) --seed 1 $(5) > $(3) 2>&1
+
+# Two-state run in which the registers of one module start at random values
+# $(call sim_random,FILE LIST,TOP,LOG,CELL MODELS,MODULE,SEED,PLUSARGS)
+sim_random = $(SIM) sim -f $(1) $(addprefix -v ,$(4)) --top $(2) --seed 1 \
+  --two-state=random:$(6) --two-state-module $(5) $(7) > $(3) 2>&1
+
 # ----------------------------------------------------------------------------
 # Equivalence of a netlist with the RTL
 # ----------------------------------------------------------------------------
