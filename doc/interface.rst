@@ -89,7 +89,8 @@ A request asks for one read of one codeword. The first request of a codeword
 follows its acceptance, and every later request follows a pass that ended
 unconverged with read budget left. A slot has at most one request
 outstanding, so at most five are outstanding in all. Requests leave oldest
-codeword first. The fields are given in the following table.
+codeword first, and ``req_valid`` is low for at least one cycle after each
+accepted request. The fields are given in the following table.
 
 ========  ====================================================
 Bits      Field
@@ -131,7 +132,8 @@ beat 71 only. Packets must not interleave, and the flash side may answer
 outstanding requests in any order.
 
 A packet matches when its slot is waiting for a read and its read number is
-the one requested. A matching packet is merged. The pool takes 72
+the one requested. A slot waits for its read from the cycle before its
+request is offered on ``req_*``. A matching packet is merged. The pool takes 72
 beats of it and ignores ``rd_tlast``. Any other packet is stale. Its beats are
 taken and discarded up to and including the one with ``rd_tlast``, and the
 STALE counter counts it. ``rd_tready`` can be low for a while within a packet

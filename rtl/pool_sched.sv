@@ -195,13 +195,17 @@ module pool_sched #(
   assign req_valid = req_valid_q;
   assign req_data  = {req_address_q, 10'd0, req_number_q, req_slot_q, req_tag_q};
   assign req_sent  = req_valid_q & req_ready;
-  assign req_load  = ~req_valid_q | req_ready;
+
+  // The register is loaded only while empty, and the slot moves to WAIT_READ
+  // as it is loaded, so req_ready reaches no slot state. Requests leave at
+  // most every other cycle.
+  assign req_load  = ~req_valid_q;
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      request_mask[i] = (state_q[i] == REQUEST) && !(req_valid_q && req_slot_q == 3'(i));
+      request_mask[i] = (state_q[i] == REQUEST);
     end
-    request_pick = pick_oldest(request_mask, older_q);
+    request_pick = req_load ? pick_oldest(request_mask, older_q) : '0;
     request_slot = encode(request_pick);
   end
 
@@ -210,6 +214,8 @@ module pool_sched #(
       req_valid_q <= 1'b0;
     end else if (req_load) begin
       req_valid_q <= |request_mask;
+    end else if (req_ready) begin
+      req_valid_q <= 1'b0;
     end
   end
 
@@ -289,7 +295,7 @@ module pool_sched #(
         end
       end
 
-      if (req_sent && req_slot_q == 3'(i)) begin
+      if (request_pick[i]) begin
         state_d[i] = WAIT_READ;
       end
 
