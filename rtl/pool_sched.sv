@@ -145,12 +145,12 @@ module pool_sched #(
   assign desc_ready = ready_q & accept_enable;
   assign accept     = desc_valid & desc_ready;
 
+  // The fields are sampled in every cycle, so desc_valid drives no enable.
+  // They are only used while incoming_q is set.
   always_ff @(posedge clk) begin
-    if (accept) begin
-      incoming_tag_q     <= desc_data[7:0];
-      incoming_last_q    <= desc_data[8];
-      incoming_address_q <= desc_data[63:24];
-    end
+    incoming_tag_q     <= desc_data[7:0];
+    incoming_last_q    <= desc_data[8];
+    incoming_address_q <= desc_data[63:24];
   end
 
   // Reserved descriptor bits
