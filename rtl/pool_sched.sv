@@ -250,6 +250,18 @@ module pool_sched #(
 
   assign budget = (read_budget == 3'd0) ? 3'd1 : read_budget;
 
+  // Read budget left, registered so that the active budget reaches no slot
+  // state. It lags reads_q and the budget by one cycle, which is safe because
+  // a commit changes the budget only while the pool is empty and a pass ends
+  // thousands of cycles after the read count last changed.
+  logic [SLOTS-1:0] more_reads_q;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      more_reads_q[i] <= (reads_q[i] < budget);
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
       free_mask[i]   = (state_q[i] == FREE);
@@ -319,7 +331,7 @@ module pool_sched #(
         if (converged) begin
           state_d[i]      = OUTPUT_WAIT;
           converged_event = 1'b1;
-        end else if (reads_q[i] < budget) begin
+        end else if (more_reads_q[i]) begin
           state_d[i] = REQUEST;
           reads_d[i] = reads_q[i] + 3'd1;
         end else begin
