@@ -498,7 +498,12 @@ global placement. No chain crosses between the clocks and none ends on a
 synchronizer's first stage. ASAP7 scan flops have no asynchronous reset, so
 all logic resets synchronously from a reset synchronizer in each domain.
 Every clock-gate enable is ORed with its domain's reset, so that gated
-registers see the reset, and every gate's test enable is ``scan_en``.
+registers see the reset, and every gate's test enable is ``scan_en``. The
+gates of the soft-read path take a registered copy of the core reset instead,
+one cycle later, because the reset tree does not reach their early clock pins
+in time. No register behind those gates has a reset, and each is qualified by
+a valid flag that resets from the core reset itself, so the gates run in every
+reset edge but the first and in the first cycle after it.
 
 The ring and the core exchange one four-phase handshake. The request, the
 acknowledge and the core reset flag cross through two-flop synchronizers,

@@ -8,6 +8,7 @@ module column_queue #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             gate_rst,
   input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
@@ -28,7 +29,7 @@ module column_queue #(
   // --------------------------------------------------------------------------
   clock_gate u_gate (
     .clk         (clk),
-    .enable      (push | rst),
+    .enable      (push | gate_rst),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );

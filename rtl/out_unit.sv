@@ -268,6 +268,7 @@ module out_unit #(
     ) u_queue (
       .clk       (clk),
       .rst       (rst),
+      .gate_rst  (rst),
       .scan_en   (scan_en),
       .push      (queue_push[p]),
       .push_data (signs),

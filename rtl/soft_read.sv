@@ -62,6 +62,19 @@ module soft_read #(
   endfunction
 
   // ==========================================================================
+  // Clock-gate reset
+  // ==========================================================================
+  // The gate enables take a local copy of the reset, one cycle late, because
+  // the reset tree cannot reach the early gate clocks in time. No register
+  // behind these gates has a reset, and every valid flag that qualifies them
+  // resets from rst itself.
+  logic gate_rst;
+
+  always_ff @(posedge clk) begin
+    gate_rst <= rst;
+  end
+
+  // ==========================================================================
   // Input register
   // ==========================================================================
   logic         beat_valid;
@@ -71,8 +84,9 @@ module soft_read #(
   logic [127:0] beat_data;
   logic         beat_last;
   logic [5:0]   beat_id;
+  logic [4:0]   beat_wait;
+  logic [14:0]  beat_read_number;
   logic         beat_match;
-  logic         match;
 
   // Ready comes from the input register alone, so a beat is taken at most
   // every other cycle. Merging needs several cycles a beat, so the bubble
@@ -92,27 +106,28 @@ module soft_read #(
 
   clock_gate u_beat_gate (
     .clk         (clk),
-    .enable      (beat_accept | rst),
+    .enable      (beat_accept | gate_rst),
     .test_enable (scan_en),
     .gated_clk   (beat_clk)
   );
 
-  // The slot state is sampled as the beat arrives. It cannot change before
-  // the beat is used, because only this unit's start clears a waiting slot.
-  always_comb begin
-    match = 1'b0;
-    for (int s = 0; s < SLOTS; s++) begin
-      if (rd_tid[2:0] == 3'(s) && slot_wait[s] && slot_read_number[3*s +: 3] == rd_tid[5:3]) begin
-        match = 1'b1;
-      end
-    end
+  // The slot state is sampled with the beat and compared with rd_tid from
+  // registers, so the port only reaches register inputs.
+  always_ff @(posedge beat_clk) begin
+    beat_data        <= rd_tdata;
+    beat_last        <= rd_tlast;
+    beat_id          <= rd_tid;
+    beat_wait        <= slot_wait;
+    beat_read_number <= slot_read_number;
   end
 
-  always_ff @(posedge beat_clk) begin
-    beat_data  <= rd_tdata;
-    beat_last  <= rd_tlast;
-    beat_id    <= rd_tid;
-    beat_match <= match;
+  always_comb begin
+    beat_match = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (beat_id[2:0] == 3'(s) && beat_wait[s] && beat_read_number[3*s +: 3] == beat_id[5:3]) begin
+        beat_match = 1'b1;
+      end
+    end
   end
 
   // ==========================================================================
@@ -222,6 +237,7 @@ module soft_read #(
     ) u_queue (
       .clk       (clk),
       .rst       (rst),
+      .gate_rst  (gate_rst),
       .scan_en   (scan_en),
       .push      (queue_push[p]),
       .push_data (queue_in[p]),
@@ -438,7 +454,7 @@ module soft_read #(
 
     soft_read_entry u_entry (
       .clk             (clk),
-      .rst             (rst),
+      .gate_rst        (gate_rst),
       .scan_en         (scan_en),
       .allocate        (entry_allocate[e]),
       .allocate_pair   (lookahead_pair),
@@ -636,7 +652,7 @@ module soft_read #(
 
   clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (stage_write | rst),
+    .enable      (stage_write | gate_rst),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
   );

@@ -4,7 +4,7 @@
 
 module soft_read_entry (
   input  logic         clk,
-  input  logic         rst,
+  input  logic         gate_rst,
   input  logic         scan_en,
 
   input  logic         allocate,
@@ -31,7 +31,7 @@ module soft_read_entry (
   // --------------------------------------------------------------------------
   clock_gate u_tag_gate (
     .clk         (clk),
-    .enable      (allocate | rst),
+    .enable      (allocate | gate_rst),
     .test_enable (scan_en),
     .gated_clk   (tag_clk)
   );
@@ -43,11 +43,11 @@ module soft_read_entry (
   end
 
   // --------------------------------------------------------------------------
-  // Merged word, written one cycle after its read data returns
+  // Merged word
   // --------------------------------------------------------------------------
   clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (store | rst),
+    .enable      (store | gate_rst),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );
