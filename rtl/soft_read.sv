@@ -447,7 +447,7 @@ module soft_read #(
   logic                  merge_valid;
   logic [ENTRY_BITS-1:0] merge_entry;
   logic [255:0]          merge_posterior;
-  logic [223:0]          return_levels;
+  logic [223:0]          merge_levels;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     assign entry_store[e] = merge_valid & (merge_entry == ENTRY_BITS'(e));
@@ -462,7 +462,7 @@ module soft_read #(
       .allocate_bits   (lookahead_head),
       .store           (entry_store[e]),
       .store_posterior (merge_posterior),
-      .store_levels    (return_levels),
+      .store_levels    (merge_levels),
       .pair            (entry_pair[e]),
       .word            (entry_word[e]),
       .bits            (entry_bits[e]),
@@ -475,18 +475,18 @@ module soft_read #(
   // Read return
   // ==========================================================================
   // The entry of each read travels from its decision to its read data
-  // (11 cycles). The level step is looked up as the data arrives and the
-  // posterior is added in the next cycle, so neither half of the merge
-  // shares a cycle with the wires from the crossbar.
+  // (11 cycles). The read words are registered as they arrive, with no logic
+  // behind the wires from the crossbar. The level step and the posterior sum
+  // follow in the next cycle, and the merged word is written to its entry
+  // one cycle later.
   logic [RETURN_STAGES-1:0] return_valid;
   logic [ENTRY_BITS-1:0]    return_entry [RETURN_STAGES];
   logic                     return_capture;
   logic                     return_clk;
-  logic [31:0]              return_bits;
+  logic                     arrive_valid;
+  logic [ENTRY_BITS-1:0]    arrive_entry;
+  logic [255:0]             arrive_posterior;
   logic [223:0]             arrive_levels;
-  logic [6:0]               arrive_step [Z];
-  logic [255:0]             return_posterior;
-  logic [6:0]               return_step [Z];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -505,71 +505,93 @@ module soft_read #(
 
   assign return_capture = m_read_valid & return_valid[RETURN_STAGES-1];
 
-  always_comb begin
-    return_bits = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (return_entry[RETURN_STAGES-1] == ENTRY_BITS'(e)) begin
-        return_bits = entry_bits[e];
-      end
-    end
-  end
-
-  // Level step and new level of each bit
-  for (genvar i = 0; i < Z; i++) begin : g_arrive
-    logic [2:0] level;
-
-    assign level                   = m_read_data_l[7*i +: 3];
-    assign arrive_levels[7*i +: 7] = {m_read_data_l[7*i+3 +: 4], level + {2'b00, return_bits[i]}};
-
-    always_comb begin
-      arrive_step[i] = '0;
-      for (int l = 0; l < LEVELS; l++) begin
-        if (level == 3'(l)) begin
-          arrive_step[i] = delta[l][return_bits[i]];
-        end
-      end
-    end
-  end
-
   clock_gate u_return_gate (
     .clk         (clk),
-    .enable      (return_capture | rst),
+    .enable      (return_capture | gate_rst),
     .test_enable (scan_en),
     .gated_clk   (return_clk)
   );
 
   always_ff @(posedge return_clk) begin
-    return_posterior <= m_read_data_p;
-    return_levels    <= arrive_levels;
-    return_step      <= arrive_step;
-    merge_entry      <= return_entry[RETURN_STAGES-1];
+    arrive_posterior <= m_read_data_p;
+    arrive_levels    <= m_read_data_l;
+    arrive_entry     <= return_entry[RETURN_STAGES-1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      arrive_valid <= 1'b0;
+    end else begin
+      arrive_valid <= return_capture;
+    end
+  end
+
+  // ==========================================================================
+  // Level step and posterior update
+  // ==========================================================================
+  logic [31:0]  arrive_bits;
+  logic [255:0] sum_posterior;
+  logic [223:0] sum_levels;
+  logic         merge_clk;
+
+  always_comb begin
+    arrive_bits = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (arrive_entry == ENTRY_BITS'(e)) begin
+        arrive_bits = entry_bits[e];
+      end
+    end
+  end
+
+  for (genvar i = 0; i < Z; i++) begin : g_lane
+    logic [2:0]        level;
+    logic signed [6:0] step;
+    logic signed [8:0] sum;
+
+    assign level                = arrive_levels[7*i +: 3];
+    assign sum_levels[7*i +: 7] = {arrive_levels[7*i+3 +: 4], level + {2'b00, arrive_bits[i]}};
+
+    always_comb begin
+      step = '0;
+      for (int l = 0; l < LEVELS; l++) begin
+        if (level == 3'(l)) begin
+          step = delta[l][arrive_bits[i]];
+        end
+      end
+    end
+
+    assign sum = 9'($signed(arrive_posterior[8*i +: 8])) + 9'(step);
+
+    // Saturate to 8 bits
+    always_comb begin
+      if (sum > 9'sd127) begin
+        sum_posterior[8*i +: 8] = 8'sd127;
+      end else if (sum < -9'sd128) begin
+        sum_posterior[8*i +: 8] = -8'sd128;
+      end else begin
+        sum_posterior[8*i +: 8] = sum[7:0];
+      end
+    end
+  end
+
+  clock_gate u_merge_gate (
+    .clk         (clk),
+    .enable      (arrive_valid | gate_rst),
+    .test_enable (scan_en),
+    .gated_clk   (merge_clk)
+  );
+
+  always_ff @(posedge merge_clk) begin
+    merge_posterior <= sum_posterior;
+    merge_levels    <= sum_levels;
+    merge_entry     <= arrive_entry;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       merge_valid <= 1'b0;
     end else begin
-      merge_valid <= return_capture;
-    end
-  end
-
-  // ==========================================================================
-  // Posterior update
-  // ==========================================================================
-  for (genvar i = 0; i < Z; i++) begin : g_lane
-    logic signed [8:0] sum;
-
-    assign sum = 9'($signed(return_posterior[8*i +: 8])) + 9'($signed(return_step[i]));
-
-    // Saturate to 8 bits
-    always_comb begin
-      if (sum > 9'sd127) begin
-        merge_posterior[8*i +: 8] = 8'sd127;
-      end else if (sum < -9'sd128) begin
-        merge_posterior[8*i +: 8] = -8'sd128;
-      end else begin
-        merge_posterior[8*i +: 8] = sum[7:0];
-      end
+      merge_valid <= arrive_valid;
     end
   end
 
