@@ -132,8 +132,9 @@ beat 71 only. Packets must not interleave, and the flash side may answer
 outstanding requests in any order.
 
 A packet matches when its slot is waiting for a read and its read number is
-the one requested. A slot waits for its read from the cycle before its
-request is offered on ``req_*``. A matching packet is merged. The pool takes 72
+the one requested. A slot waits for its read from the cycle after its
+request is first offered on ``req_*``, so a packet may start in the cycle
+after the request is accepted. A matching packet is merged. The pool takes 72
 beats of it and ignores ``rd_tlast``. Any other packet is stale. Its beats are
 taken and discarded up to and including the one with ``rd_tlast``, and the
 STALE counter counts it. ``rd_tready`` can be low for a while within a packet

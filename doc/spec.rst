@@ -448,8 +448,8 @@ Each slot is in one of the states FREE, REQUEST, WAIT_READ, READING, READY,
 DECODING, OUTPUT_WAIT and OUTPUT. A descriptor takes the lowest free slot and
 becomes the youngest codeword in the pool. Requests leave oldest first. The
 oldest REQUEST slot is loaded into the request output register while that
-register is empty, and the slot moves to WAIT_READ as it is loaded, so
-``req_ready`` only clears the register's valid flag. A
+register is empty, and the slot moves to WAIT_READ in the first cycle of the
+offer, so ``req_ready`` only clears the register's valid flag. A
 packet that matches a waiting slot's number and read count moves it to
 READING, and the end of its merge to READY. The oldest READY slot is offered
 to the decoders, and the first idle decoder to reach its frame cycle 0 takes

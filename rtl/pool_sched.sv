@@ -197,15 +197,15 @@ module pool_sched #(
   assign req_sent  = req_valid_q & req_ready;
 
   // The register is loaded only while empty, and the slot moves to WAIT_READ
-  // as it is loaded, so req_ready reaches no slot state. Requests leave at
-  // most every other cycle.
+  // in the first cycle of the offer, so req_ready reaches no slot state.
+  // Requests leave at most every other cycle.
   assign req_load  = ~req_valid_q;
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
       request_mask[i] = (state_q[i] == REQUEST);
     end
-    request_pick = req_load ? pick_oldest(request_mask, older_q) : '0;
+    request_pick = pick_oldest(request_mask, older_q);
     request_slot = encode(request_pick);
   end
 
@@ -307,7 +307,7 @@ module pool_sched #(
         end
       end
 
-      if (request_pick[i]) begin
+      if (req_valid_q && req_slot_q == 3'(i) && state_q[i] == REQUEST) begin
         state_d[i] = WAIT_READ;
       end
 
@@ -454,7 +454,12 @@ module pool_sched #(
 
   always_ff @(posedge clk) begin
     offer_slot_q  <= offer_slot_d;
-    offer_first_q <= first_d[offer_slot_d];
+    offer_first_q <= 1'b0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (offer_pick[i] && first_d[i]) begin
+        offer_first_q <= 1'b1;
+      end
+    end
     out_slot_q    <= out_slot_d;
   end
 
