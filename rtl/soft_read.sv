@@ -477,14 +477,16 @@ module soft_read #(
   // The entry of each read travels from its decision to its read data
   // (11 cycles). The read words are registered as they arrive, with no logic
   // behind the wires from the crossbar. The level step and the posterior sum
-  // follow in the next cycle, and the merged word is written to its entry
+  // follow in the next cycle, and the saturated word is written to its entry
   // one cycle later.
   logic [RETURN_STAGES-1:0] return_valid;
   logic [ENTRY_BITS-1:0]    return_entry [RETURN_STAGES];
   logic                     return_capture;
   logic                     return_clk;
+  logic [31:0]              return_bits;
   logic                     arrive_valid;
   logic [ENTRY_BITS-1:0]    arrive_entry;
+  logic [31:0]              arrive_bits;
   logic [255:0]             arrive_posterior;
   logic [223:0]             arrive_levels;
 
@@ -505,6 +507,15 @@ module soft_read #(
 
   assign return_capture = m_read_valid & return_valid[RETURN_STAGES-1];
 
+  always_comb begin
+    return_bits = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (return_entry[RETURN_STAGES-1] == ENTRY_BITS'(e)) begin
+        return_bits = entry_bits[e];
+      end
+    end
+  end
+
   clock_gate u_return_gate (
     .clk         (clk),
     .enable      (return_capture | gate_rst),
@@ -516,6 +527,7 @@ module soft_read #(
     arrive_posterior <= m_read_data_p;
     arrive_levels    <= m_read_data_l;
     arrive_entry     <= return_entry[RETURN_STAGES-1];
+    arrive_bits      <= return_bits;
   end
 
   always_ff @(posedge clk) begin
@@ -529,27 +541,20 @@ module soft_read #(
   // ==========================================================================
   // Level step and posterior update
   // ==========================================================================
-  logic [31:0]  arrive_bits;
-  logic [255:0] sum_posterior;
-  logic [223:0] sum_levels;
-  logic         merge_clk;
-
-  always_comb begin
-    arrive_bits = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (arrive_entry == ENTRY_BITS'(e)) begin
-        arrive_bits = entry_bits[e];
-      end
-    end
-  end
+  // The 9-bit sums are registered and saturated on the way to the entries,
+  // to keep the step lookup and the adder in a cycle of their own.
+  logic [9*Z-1:0] sum_posterior;
+  logic [223:0]   sum_levels;
+  logic [9*Z-1:0] merge_sum;
+  logic           merge_clk;
 
   for (genvar i = 0; i < Z; i++) begin : g_lane
     logic [2:0]        level;
     logic signed [6:0] step;
     logic signed [8:0] sum;
 
-    assign level                = arrive_levels[7*i +: 3];
-    assign sum_levels[7*i +: 7] = {arrive_levels[7*i+3 +: 4], level + {2'b00, arrive_bits[i]}};
+    assign level                   = arrive_levels[7*i +: 3];
+    assign sum_levels[7*i +: 7]    = {arrive_levels[7*i+3 +: 4], level + {2'b00, arrive_bits[i]}};
 
     always_comb begin
       step = '0;
@@ -560,18 +565,8 @@ module soft_read #(
       end
     end
 
-    assign sum = 9'($signed(arrive_posterior[8*i +: 8])) + 9'(step);
-
-    // Saturate to 8 bits
-    always_comb begin
-      if (sum > 9'sd127) begin
-        sum_posterior[8*i +: 8] = 8'sd127;
-      end else if (sum < -9'sd128) begin
-        sum_posterior[8*i +: 8] = -8'sd128;
-      end else begin
-        sum_posterior[8*i +: 8] = sum[7:0];
-      end
-    end
+    assign sum                  = 9'($signed(arrive_posterior[8*i +: 8])) + 9'(step);
+    assign sum_posterior[9*i +: 9] = sum;
   end
 
   clock_gate u_merge_gate (
@@ -582,9 +577,26 @@ module soft_read #(
   );
 
   always_ff @(posedge merge_clk) begin
-    merge_posterior <= sum_posterior;
-    merge_levels    <= sum_levels;
-    merge_entry     <= arrive_entry;
+    merge_sum    <= sum_posterior;
+    merge_levels <= sum_levels;
+    merge_entry  <= arrive_entry;
+  end
+
+  // Saturate to 8 bits
+  for (genvar i = 0; i < Z; i++) begin : g_saturate
+    logic signed [8:0] sum;
+
+    assign sum = merge_sum[9*i +: 9];
+
+    always_comb begin
+      if (sum > 9'sd127) begin
+        merge_posterior[8*i +: 8] = 8'sd127;
+      end else if (sum < -9'sd128) begin
+        merge_posterior[8*i +: 8] = -8'sd128;
+      end else begin
+        merge_posterior[8*i +: 8] = sum[7:0];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
