@@ -51,6 +51,12 @@ module xbar
   localparam int VALID_AGE     = XBAR_READ_LATENCY;
   localparam int LEVEL_AGE     = LEVEL_DELAY;
 
+  // Wide selects and rotator shifts are registered in one copy for each
+  // quarter of a word, so no select bit drives more than 64 data bits.
+  localparam int GROUPS        = 4;
+  localparam int P_BITS        = 256 / GROUPS;
+  localparam int L_BITS        = 224 / GROUPS;
+
   // --------------------------------------------------------------------------
   // Word formats
   // --------------------------------------------------------------------------
@@ -153,6 +159,8 @@ module xbar
   logic [MASTERS-1:0][5:0] master_read_pairs;
   logic [MASTERS-1:0][5:0] master_posterior_write_pairs;
   logic [MASTERS-1:0][5:0] master_level_write_pairs;
+  logic [MASTERS-1:0][5:0] master_posterior_write_select [GROUPS];
+  logic [MASTERS-1:0][5:0] master_level_write_select     [GROUPS];
   logic [7:0]              master_address         [MASTERS];
   logic [7:0]              master_level_address   [MASTERS];
   logic [255:0]            master_posterior_data  [MASTERS];
@@ -174,6 +182,11 @@ module xbar
       assign master_posterior_data[m]        = '0;
       assign master_level_data[m]            = '0;
       assign m_read_valid[m]                 = 1'b0;
+
+      for (genvar g = 0; g < GROUPS; g++) begin : g_select
+        assign master_posterior_write_select[g][m] = '0;
+        assign master_level_write_select[g][m]     = '0;
+      end
       assign m_read_data_p[m*256 +: 256]     = '0;
       assign m_read_data_l[m*224 +: 224]     = '0;
 
@@ -230,6 +243,20 @@ module xbar
 
       if (m < DECODER_PORTS) begin : g_decoder
 
+        // Select copies, the same as read_pairs[SELECT_AGE] and
+        // posterior_write_pairs_q
+        logic [5:0] read_select_p_q          [GROUPS];
+        logic [5:0] read_select_l_q          [GROUPS];
+        logic [5:0] posterior_write_select_q [GROUPS];
+
+        always_ff @(posedge clk) begin
+          for (int g = 0; g < GROUPS; g++) begin
+            read_select_p_q[g]          <= read_pairs[SELECT_AGE-1];
+            read_select_l_q[g]          <= read_pairs[SELECT_AGE-1];
+            posterior_write_select_q[g] <= write_p_q ? request_pairs : '0;
+          end
+        end
+
         // Read word select
         logic [255:0] read_posterior;
         logic [223:0] read_level;
@@ -240,8 +267,10 @@ module xbar
           read_posterior = '0;
           read_level     = '0;
           for (int pair = 0; pair < PAIRS; pair++) begin
-            read_posterior |= {256{read_pairs[SELECT_AGE][pair]}} & bank_posterior_data[pair];
-            read_level     |= {224{read_pairs[SELECT_AGE][pair]}} & bank_level_data[pair];
+            for (int g = 0; g < GROUPS; g++) begin
+              read_posterior[P_BITS*g +: P_BITS] |= {P_BITS{read_select_p_q[g][pair]}} & bank_posterior_data[pair][P_BITS*g +: P_BITS];
+              read_level[L_BITS*g +: L_BITS]     |= {L_BITS{read_select_l_q[g][pair]}} & bank_level_data[pair][L_BITS*g +: L_BITS];
+            end
           end
         end
 
@@ -281,29 +310,66 @@ module xbar
           end
         end
 
-        // Write rotation
+        // Write rotation. The word is registered once for the posterior
+        // selects and once for the level selects, to halve its fan-out.
+        logic [255:0] write_word;
         logic [255:0] write_word_q;
+        logic [223:0] write_level_word_q;
         logic [5:0]   level_write_pairs_q;
+        logic [5:0]   level_write_select_q [GROUPS];
         logic [7:0]   level_address_a_q;
 
+        assign write_word = unrotate(write_data_q, write_shift_q);
+
         always_ff @(posedge clk) begin
-          write_word_q        <= unrotate(write_data_q, write_shift_q);
-          level_write_pairs_q <= level_pairs_q;
-          level_address_a_q   <= level_address_q;
+          write_word_q         <= write_word;
+          write_level_word_q   <= pack_levels(write_word);
+          level_write_pairs_q  <= level_pairs_q;
+          for (int g = 0; g < GROUPS; g++) begin
+            level_write_select_q[g] <= level_pairs_q;
+          end
+          level_address_a_q    <= level_address_q;
         end
 
         assign master_level_write_pairs[m] = level_write_pairs_q;
         assign master_level_address[m]     = level_address_a_q;
         assign master_posterior_data[m]    = write_word_q;
-        assign master_level_data[m]        = pack_levels(write_word_q);
+        assign master_level_data[m]        = write_level_word_q;
 
-        // Read rotation
+        for (genvar g = 0; g < GROUPS; g++) begin : g_select
+          assign master_posterior_write_select[g][m] = posterior_write_select_q[g];
+          assign master_level_write_select[g][m]     = level_write_select_q[g];
+        end
+
+        // Read rotation, each quarter of the lanes from its own shift copy
+        logic [4:0]   rotate_shift_p_q [GROUPS];
+        logic [4:0]   rotate_shift_l_q [GROUPS];
+        logic [255:0] lanes_posterior;
+        logic [223:0] lanes_level;
         logic [255:0] lanes_posterior_q;
         logic [223:0] lanes_level_q;
 
         always_ff @(posedge clk) begin
-          lanes_posterior_q <= rotate_posterior(read_posterior_q, shift_history[ROTATE_AGE]);
-          lanes_level_q     <= rotate_level(read_level_q, shift_history[ROTATE_AGE]);
+          for (int g = 0; g < GROUPS; g++) begin
+            rotate_shift_p_q[g] <= shift_history[ROTATE_AGE-1];
+            rotate_shift_l_q[g] <= shift_history[ROTATE_AGE-1];
+          end
+        end
+
+        always_comb begin
+          for (int g = 0; g < GROUPS; g++) begin
+            logic [255:0] rotated_posterior;
+            logic [223:0] rotated_level;
+            rotated_posterior                   = rotate_posterior(read_posterior_q, rotate_shift_p_q[g]);
+            rotated_level                       = rotate_level(read_level_q, rotate_shift_l_q[g]);
+            lanes_posterior[P_BITS*g +: P_BITS] = rotated_posterior[P_BITS*g +: P_BITS];
+            lanes_level[L_BITS*g +: L_BITS]     = rotated_level[L_BITS*g +: L_BITS];
+          end
+        end
+
+        always_ff @(posedge clk) begin
+          lanes_posterior_q <= lanes_posterior;
+          lanes_level_q     <= lanes_level;
         end
 
         assign m_read_data_p[m*256 +: 256] = lanes_posterior_q;
@@ -347,6 +413,11 @@ module xbar
         assign master_posterior_data[m]    = '0;
         assign master_level_data[m]        = '0;
 
+        for (genvar g = 0; g < GROUPS; g++) begin : g_select
+          assign master_posterior_write_select[g][m] = '0;
+          assign master_level_write_select[g][m]     = '0;
+        end
+
         always_comb begin
           m_read_data_p[m*256 +: 256] = '0;
           for (int element = 0; element < Z; element++) begin
@@ -371,6 +442,20 @@ module xbar
 
       end else begin : g_fixed
 
+        // Select copies, the same as read_pairs[SELECT_AGE] and
+        // posterior_write_pairs_q
+        logic [5:0] read_select_p_q          [GROUPS];
+        logic [5:0] read_select_l_q          [GROUPS];
+        logic [5:0] posterior_write_select_q [GROUPS];
+
+        always_ff @(posedge clk) begin
+          for (int g = 0; g < GROUPS; g++) begin
+            read_select_p_q[g]          <= read_pairs[SELECT_AGE-1];
+            read_select_l_q[g]          <= read_pairs[SELECT_AGE-1];
+            posterior_write_select_q[g] <= write_p_q ? request_pairs : '0;
+          end
+        end
+
         // Read word select
         logic [255:0] read_posterior;
         logic [223:0] read_level;
@@ -381,8 +466,10 @@ module xbar
           read_posterior = '0;
           read_level     = '0;
           for (int pair = 0; pair < PAIRS; pair++) begin
-            read_posterior |= {256{read_pairs[SELECT_AGE][pair]}} & bank_posterior_data[pair];
-            read_level     |= {224{read_pairs[SELECT_AGE][pair]}} & bank_level_data[pair];
+            for (int g = 0; g < GROUPS; g++) begin
+              read_posterior[P_BITS*g +: P_BITS] |= {P_BITS{read_select_p_q[g][pair]}} & bank_posterior_data[pair][P_BITS*g +: P_BITS];
+              read_level[L_BITS*g +: L_BITS]     |= {L_BITS{read_select_l_q[g][pair]}} & bank_level_data[pair][L_BITS*g +: L_BITS];
+            end
           end
         end
 
@@ -407,14 +494,23 @@ module xbar
         logic [255:0] posterior_a_q;
         logic [223:0] level_a_q;
         logic [5:0]   level_write_pairs_q;
+        logic [5:0]   level_write_select_q [GROUPS];
 
         always_ff @(posedge clk) begin
           posterior_a_q       <= write_posterior_q;
           level_a_q           <= write_level_q;
           level_write_pairs_q <= write_l_q ? request_pairs : '0;
+          for (int g = 0; g < GROUPS; g++) begin
+            level_write_select_q[g] <= write_l_q ? request_pairs : '0;
+          end
         end
 
         assign master_level_write_pairs[m] = level_write_pairs_q;
+
+        for (genvar g = 0; g < GROUPS; g++) begin : g_select
+          assign master_posterior_write_select[g][m] = posterior_write_select_q[g];
+          assign master_level_write_select[g][m]     = level_write_select_q[g];
+        end
         assign master_level_address[m]     = address_a_q;
         assign master_posterior_data[m]    = posterior_a_q;
         assign master_level_data[m]        = level_a_q;
@@ -483,12 +579,16 @@ module xbar
         select_posterior_write[pair]   |= master_posterior_write_pairs[master][pair];
         select_posterior_address[pair] |= {8{master_read_pairs[master][pair] | master_posterior_write_pairs[master][pair]}}
                                           & master_address[master];
-        select_posterior_data[pair]    |= {256{master_posterior_write_pairs[master][pair]}} & master_posterior_data[master];
+        for (int g = 0; g < GROUPS; g++) begin
+          select_posterior_data[pair][P_BITS*g +: P_BITS] |= {P_BITS{master_posterior_write_select[g][master][pair]}}
+                                                             & master_posterior_data[master][P_BITS*g +: P_BITS];
+          select_level_data[pair][L_BITS*g +: L_BITS]     |= {L_BITS{master_level_write_select[g][master][pair]}}
+                                                             & master_level_data[master][L_BITS*g +: L_BITS];
+        end
         select_level_enable[pair]      |= master_read_pairs[master][pair] | master_level_write_pairs[master][pair];
         select_level_write[pair]       |= master_level_write_pairs[master][pair];
         select_level_address[pair]     |= ({8{master_read_pairs[master][pair]}} & master_address[master])
                                           | ({8{master_level_write_pairs[master][pair]}} & master_level_address[master]);
-        select_level_data[pair]        |= {224{master_level_write_pairs[master][pair]}} & master_level_data[master];
       end
     end
   end
