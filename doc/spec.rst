@@ -356,7 +356,7 @@ Decoders  Soft-read path, pairs 0-5  Output unit, pairs 0-5
 
 Both masters buffer enough of a packet to take block columns in the order
 their pairs come free. The soft-read path keeps a two-word queue per pair and
-six merge entries, and the output unit a three-word queue per pair.
+four merge entries, and the output unit a three-word queue per pair.
 
 8.4  Slot hand-over
 -------------------
