@@ -60,24 +60,33 @@ module xbar
   // --------------------------------------------------------------------------
   // Word formats
   // --------------------------------------------------------------------------
-  // Lane j takes element (j + shift) mod 32
-  function automatic logic [255:0] rotate_posterior(input logic [255:0] word, input logic [4:0] shift);
+  // Lane j takes element (j + shift) mod 32. Every quarter of the lanes
+  // takes its stage selects from its own copy of the shift.
+  function automatic logic [255:0] rotate_posterior(input logic [255:0] word, input logic [GROUPS-1:0][4:0] shift);
     logic [255:0] lanes;
+    logic [255:0] moved;
     lanes = word;
     for (int bit_index = 0; bit_index < 5; bit_index++) begin
-      if (shift[bit_index]) begin
-        lanes = (lanes >> (8 << bit_index)) | (lanes << (256 - (8 << bit_index)));
+      moved = (lanes >> (8 << bit_index)) | (lanes << (256 - (8 << bit_index)));
+      for (int g = 0; g < GROUPS; g++) begin
+        if (shift[g][bit_index]) begin
+          lanes[P_BITS*g +: P_BITS] = moved[P_BITS*g +: P_BITS];
+        end
       end
     end
     return lanes;
   endfunction
 
-  function automatic logic [223:0] rotate_level(input logic [223:0] word, input logic [4:0] shift);
+  function automatic logic [223:0] rotate_level(input logic [223:0] word, input logic [GROUPS-1:0][4:0] shift);
     logic [223:0] lanes;
+    logic [223:0] moved;
     lanes = word;
     for (int bit_index = 0; bit_index < 5; bit_index++) begin
-      if (shift[bit_index]) begin
-        lanes = (lanes >> (7 << bit_index)) | (lanes << (224 - (7 << bit_index)));
+      moved = (lanes >> (7 << bit_index)) | (lanes << (224 - (7 << bit_index)));
+      for (int g = 0; g < GROUPS; g++) begin
+        if (shift[g][bit_index]) begin
+          lanes[L_BITS*g +: L_BITS] = moved[L_BITS*g +: L_BITS];
+        end
       end
     end
     return lanes;
@@ -341,13 +350,11 @@ module xbar
           assign master_level_write_select[g][m]     = level_write_select_q[g];
         end
 
-        // Read rotation, each quarter of the lanes from its own shift copy
-        logic [4:0]   rotate_shift_p_q [GROUPS];
-        logic [4:0]   rotate_shift_l_q [GROUPS];
-        logic [255:0] lanes_posterior;
-        logic [223:0] lanes_level;
-        logic [255:0] lanes_posterior_q;
-        logic [223:0] lanes_level_q;
+        // Read rotation, with shift copies the same as shift_history[ROTATE_AGE]
+        logic [GROUPS-1:0][4:0] rotate_shift_p_q;
+        logic [GROUPS-1:0][4:0] rotate_shift_l_q;
+        logic [255:0]           lanes_posterior_q;
+        logic [223:0]           lanes_level_q;
 
         always_ff @(posedge clk) begin
           for (int g = 0; g < GROUPS; g++) begin
@@ -356,20 +363,9 @@ module xbar
           end
         end
 
-        always_comb begin
-          for (int g = 0; g < GROUPS; g++) begin
-            logic [255:0] rotated_posterior;
-            logic [223:0] rotated_level;
-            rotated_posterior                   = rotate_posterior(read_posterior_q, rotate_shift_p_q[g]);
-            rotated_level                       = rotate_level(read_level_q, rotate_shift_l_q[g]);
-            lanes_posterior[P_BITS*g +: P_BITS] = rotated_posterior[P_BITS*g +: P_BITS];
-            lanes_level[L_BITS*g +: L_BITS]     = rotated_level[L_BITS*g +: L_BITS];
-          end
-        end
-
         always_ff @(posedge clk) begin
-          lanes_posterior_q <= lanes_posterior;
-          lanes_level_q     <= lanes_level;
+          lanes_posterior_q <= rotate_posterior(read_posterior_q, rotate_shift_p_q);
+          lanes_level_q     <= rotate_level(read_level_q, rotate_shift_l_q);
         end
 
         assign m_read_data_p[m*256 +: 256] = lanes_posterior_q;
