@@ -244,6 +244,8 @@ module pool_sched #(
   slot_mask_t allocate;
   slot_mask_t output_mask;
   slot_mask_t release_mask;
+  slot_mask_t free_next;
+  slot_mask_t free_pick_q;
   logic [2:0] budget;
   logic       converged_event;
   logic       failed_event;
@@ -267,8 +269,36 @@ module pool_sched #(
       free_mask[i]   = (state_q[i] == FREE);
       output_mask[i] = (state_q[i] == OUTPUT);
     end
-    allocate     = incoming_q ? lowest(free_mask) : '0;
+    allocate     = incoming_q ? free_pick_q : '0;
     release_mask = out_done ? pick_oldest(output_mask, taken_q) : '0;
+    free_next    = (free_mask & ~allocate) | release_mask;
+  end
+
+  // Lowest free slot of the next cycle, registered so that the slot lookahead
+  // does not start with a search. A slot becomes FREE only by a release and
+  // leaves FREE only by an allocation, so free_next is the next free mask.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_pick_q <= slot_mask_t'(1);
+    end else begin
+      free_pick_q <= lowest(free_next);
+    end
+  end
+
+  // Free-slot pick check
+  logic checks_on;
+
+  check_arming u_check_arming (
+    .clk       (clk),
+    .rst       (rst),
+    .checks_on (checks_on)
+  );
+
+  always_ff @(posedge clk) begin
+    if (checks_on) begin
+      free_pick: assert (free_pick_q == lowest(free_mask))
+        else $error("FREE_PICK registered pick %b, lowest free slot %b", free_pick_q, lowest(free_mask));
+    end
   end
 
   always_comb begin
@@ -383,7 +413,9 @@ module pool_sched #(
       older_q[i]      <= older_d[i];
       ahead_q[i]      <= ahead_d[i];
       taken_q[i]      <= taken_d[i];
-      if (allocate[i]) begin
+      // The fields of the next free slot follow the incoming register until
+      // a descriptor takes the slot. A free slot's fields are never used.
+      if (free_pick_q[i]) begin
         tag_q[i]     <= incoming_tag_q;
         last_q[i]    <= incoming_last_q;
         address_q[i] <= incoming_address_q;
