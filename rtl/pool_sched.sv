@@ -164,6 +164,7 @@ module pool_sched #(
   logic [1:0] take_decoder;
   logic       offer_valid_q;
   logic [2:0] offer_slot_q;
+  slot_mask_t offer_pick_q;
   logic       offer_first_q;
 
   always_comb begin
@@ -222,9 +223,16 @@ module pool_sched #(
   always_ff @(posedge clk) begin
     if (req_load) begin
       req_slot_q    <= request_slot;
-      req_tag_q     <= tag_q[request_slot];
-      req_number_q  <= reads_q[request_slot];
-      req_address_q <= address_q[request_slot];
+      req_tag_q     <= '0;
+      req_number_q  <= '0;
+      req_address_q <= '0;
+      for (int i = 0; i < SLOTS; i++) begin
+        if (request_pick[i]) begin
+          req_tag_q     <= tag_q[i];
+          req_number_q  <= reads_q[i];
+          req_address_q <= address_q[i];
+        end
+      end
     end
   end
 
@@ -233,6 +241,7 @@ module pool_sched #(
   // --------------------------------------------------------------------------
   logic       out_valid_q;
   logic [2:0] out_slot_q;
+  slot_mask_t out_pick_q;
   logic       out_taken;
 
   assign out_taken = out_take & out_valid_q;
@@ -349,7 +358,7 @@ module pool_sched #(
         state_d[i] = READY;
       end
 
-      if (take_any && offer_slot_q == 3'(i)) begin
+      if (take_any && offer_pick_q[i]) begin
         state_d[i]  = DECODING;
         holder_d[i] = take_decoder;
         first_d[i]  = 1'b0;
@@ -371,7 +380,7 @@ module pool_sched #(
         end
       end
 
-      if (out_taken && out_slot_q == 3'(i)) begin
+      if (out_taken && out_pick_q[i]) begin
         state_d[i] = OUTPUT;
         taken_d[i] = ~slot_mask_t'(1 << i);
       end
@@ -388,7 +397,7 @@ module pool_sched #(
           older_d[i][j] = 1'b0;
           ahead_d[i][j] = 1'b0;
         end
-        if (out_taken && out_slot_q == 3'(j)) begin
+        if (out_taken && out_pick_q[j]) begin
           taken_d[i][j] = 1'b0;
         end
       end
@@ -484,8 +493,11 @@ module pool_sched #(
     end
   end
 
+  // The slot state takes the one-hot picks, and the encoded slots drive the
+  // ports and the field selects.
   always_ff @(posedge clk) begin
     offer_slot_q  <= offer_slot_d;
+    offer_pick_q  <= offer_pick;
     offer_first_q <= 1'b0;
     for (int i = 0; i < SLOTS; i++) begin
       if (offer_pick[i] && first_d[i]) begin
@@ -493,6 +505,7 @@ module pool_sched #(
       end
     end
     out_slot_q    <= out_slot_d;
+    out_pick_q    <= out_pick;
   end
 
   assign offer_valid = offer_valid_q;
