@@ -356,7 +356,7 @@ Decoders  Soft-read path, pairs 0-5  Output unit, pairs 0-5
 
 Both masters buffer enough of a packet to take block columns in the order
 their pairs come free. The soft-read path keeps a two-word queue per pair and
-six merge entries, and the output unit a three-word queue per pair.
+four merge entries, and the output unit a three-word queue per pair.
 
 8.4  Slot hand-over
 -------------------
@@ -446,7 +446,10 @@ decoders about 33,000 cycles.
 
 Each slot is in one of the states FREE, REQUEST, WAIT_READ, READING, READY,
 DECODING, OUTPUT_WAIT and OUTPUT. A descriptor takes the lowest free slot and
-becomes the youngest codeword in the pool. Requests leave oldest first. A
+becomes the youngest codeword in the pool. Requests leave oldest first. The
+oldest REQUEST slot is loaded into the request output register while that
+register is empty, and the slot moves to WAIT_READ in the first cycle of the
+offer, so ``req_ready`` only clears the register's valid flag. A
 packet that matches a waiting slot's number and read count moves it to
 READING, and the end of its merge to READY. The oldest READY slot is offered
 to the decoders, and the first idle decoder to reach its frame cycle 0 takes
@@ -495,7 +498,12 @@ global placement. No chain crosses between the clocks and none ends on a
 synchronizer's first stage. ASAP7 scan flops have no asynchronous reset, so
 all logic resets synchronously from a reset synchronizer in each domain.
 Every clock-gate enable is ORed with its domain's reset, so that gated
-registers see the reset, and every gate's test enable is ``scan_en``.
+registers see the reset, and every gate's test enable is ``scan_en``. The
+gates of the soft-read path take a registered copy of the core reset instead,
+one cycle later, because the reset tree does not reach their early clock pins
+in time. No register behind those gates has a reset, and each is qualified by
+a valid flag that resets from the core reset itself, so the gates run in every
+reset edge but the first and in the first cycle after it.
 
 The ring and the core exchange one four-phase handshake. The request, the
 acknowledge and the core reset flag cross through two-flop synchronizers,

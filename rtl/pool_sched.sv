@@ -145,12 +145,12 @@ module pool_sched #(
   assign desc_ready = ready_q & accept_enable;
   assign accept     = desc_valid & desc_ready;
 
+  // The fields are sampled in every cycle, so desc_valid drives no enable.
+  // They are only used while incoming_q is set.
   always_ff @(posedge clk) begin
-    if (accept) begin
-      incoming_tag_q     <= desc_data[7:0];
-      incoming_last_q    <= desc_data[8];
-      incoming_address_q <= desc_data[63:24];
-    end
+    incoming_tag_q     <= desc_data[7:0];
+    incoming_last_q    <= desc_data[8];
+    incoming_address_q <= desc_data[63:24];
   end
 
   // Reserved descriptor bits
@@ -164,6 +164,7 @@ module pool_sched #(
   logic [1:0] take_decoder;
   logic       offer_valid_q;
   logic [2:0] offer_slot_q;
+  slot_mask_t offer_pick_q;
   logic       offer_first_q;
 
   always_comb begin
@@ -195,11 +196,15 @@ module pool_sched #(
   assign req_valid = req_valid_q;
   assign req_data  = {req_address_q, 10'd0, req_number_q, req_slot_q, req_tag_q};
   assign req_sent  = req_valid_q & req_ready;
-  assign req_load  = ~req_valid_q | req_ready;
+
+  // The register is loaded only while empty, and the slot moves to WAIT_READ
+  // in the first cycle of the offer, so req_ready reaches no slot state.
+  // Requests leave at most every other cycle.
+  assign req_load  = ~req_valid_q;
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      request_mask[i] = (state_q[i] == REQUEST) && !(req_valid_q && req_slot_q == 3'(i));
+      request_mask[i] = (state_q[i] == REQUEST);
     end
     request_pick = pick_oldest(request_mask, older_q);
     request_slot = encode(request_pick);
@@ -210,15 +215,24 @@ module pool_sched #(
       req_valid_q <= 1'b0;
     end else if (req_load) begin
       req_valid_q <= |request_mask;
+    end else if (req_ready) begin
+      req_valid_q <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (req_load) begin
       req_slot_q    <= request_slot;
-      req_tag_q     <= tag_q[request_slot];
-      req_number_q  <= reads_q[request_slot];
-      req_address_q <= address_q[request_slot];
+      req_tag_q     <= '0;
+      req_number_q  <= '0;
+      req_address_q <= '0;
+      for (int i = 0; i < SLOTS; i++) begin
+        if (request_pick[i]) begin
+          req_tag_q     <= tag_q[i];
+          req_number_q  <= reads_q[i];
+          req_address_q <= address_q[i];
+        end
+      end
     end
   end
 
@@ -227,6 +241,7 @@ module pool_sched #(
   // --------------------------------------------------------------------------
   logic       out_valid_q;
   logic [2:0] out_slot_q;
+  slot_mask_t out_pick_q;
   logic       out_taken;
 
   assign out_taken = out_take & out_valid_q;
@@ -238,19 +253,61 @@ module pool_sched #(
   slot_mask_t allocate;
   slot_mask_t output_mask;
   slot_mask_t release_mask;
+  slot_mask_t free_next;
+  slot_mask_t free_pick_q;
   logic [2:0] budget;
   logic       converged_event;
   logic       failed_event;
 
   assign budget = (read_budget == 3'd0) ? 3'd1 : read_budget;
 
+  // Read budget left, registered so that the active budget reaches no slot
+  // state. It lags reads_q and the budget by one cycle, which is safe because
+  // a commit changes the budget only while the pool is empty and a pass ends
+  // thousands of cycles after the read count last changed.
+  logic [SLOTS-1:0] more_reads_q;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      more_reads_q[i] <= (reads_q[i] < budget);
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
       free_mask[i]   = (state_q[i] == FREE);
       output_mask[i] = (state_q[i] == OUTPUT);
     end
-    allocate     = incoming_q ? lowest(free_mask) : '0;
+    allocate     = incoming_q ? free_pick_q : '0;
     release_mask = out_done ? pick_oldest(output_mask, taken_q) : '0;
+    free_next    = (free_mask & ~allocate) | release_mask;
+  end
+
+  // Lowest free slot of the next cycle, registered so that the slot lookahead
+  // does not start with a search. A slot becomes FREE only by a release and
+  // leaves FREE only by an allocation, so free_next is the next free mask.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_pick_q <= slot_mask_t'(1);
+    end else begin
+      free_pick_q <= lowest(free_next);
+    end
+  end
+
+  // Free-slot pick check
+  logic checks_on;
+
+  check_arming u_check_arming (
+    .clk       (clk),
+    .rst       (rst),
+    .checks_on (checks_on)
+  );
+
+  always_ff @(posedge clk) begin
+    if (checks_on) begin
+      free_pick: assert (free_pick_q == lowest(free_mask))
+        else $error("FREE_PICK registered pick %b, lowest free slot %b", free_pick_q, lowest(free_mask));
+    end
   end
 
   always_comb begin
@@ -289,7 +346,7 @@ module pool_sched #(
         end
       end
 
-      if (req_sent && req_slot_q == 3'(i)) begin
+      if (req_valid_q && req_slot_q == 3'(i) && state_q[i] == REQUEST) begin
         state_d[i] = WAIT_READ;
       end
 
@@ -301,7 +358,7 @@ module pool_sched #(
         state_d[i] = READY;
       end
 
-      if (take_any && offer_slot_q == 3'(i)) begin
+      if (take_any && offer_pick_q[i]) begin
         state_d[i]  = DECODING;
         holder_d[i] = take_decoder;
         first_d[i]  = 1'b0;
@@ -313,7 +370,7 @@ module pool_sched #(
         if (converged) begin
           state_d[i]      = OUTPUT_WAIT;
           converged_event = 1'b1;
-        end else if (reads_q[i] < budget) begin
+        end else if (more_reads_q[i]) begin
           state_d[i] = REQUEST;
           reads_d[i] = reads_q[i] + 3'd1;
         end else begin
@@ -323,7 +380,7 @@ module pool_sched #(
         end
       end
 
-      if (out_taken && out_slot_q == 3'(i)) begin
+      if (out_taken && out_pick_q[i]) begin
         state_d[i] = OUTPUT;
         taken_d[i] = ~slot_mask_t'(1 << i);
       end
@@ -340,7 +397,7 @@ module pool_sched #(
           older_d[i][j] = 1'b0;
           ahead_d[i][j] = 1'b0;
         end
-        if (out_taken && out_slot_q == 3'(j)) begin
+        if (out_taken && out_pick_q[j]) begin
           taken_d[i][j] = 1'b0;
         end
       end
@@ -365,7 +422,9 @@ module pool_sched #(
       older_q[i]      <= older_d[i];
       ahead_q[i]      <= ahead_d[i];
       taken_q[i]      <= taken_d[i];
-      if (allocate[i]) begin
+      // The fields of the next free slot follow the incoming register until
+      // a descriptor takes the slot. A free slot's fields are never used.
+      if (free_pick_q[i]) begin
         tag_q[i]     <= incoming_tag_q;
         last_q[i]    <= incoming_last_q;
         address_q[i] <= incoming_address_q;
@@ -434,10 +493,19 @@ module pool_sched #(
     end
   end
 
+  // The slot state takes the one-hot picks, and the encoded slots drive the
+  // ports and the field selects.
   always_ff @(posedge clk) begin
     offer_slot_q  <= offer_slot_d;
-    offer_first_q <= first_d[offer_slot_d];
+    offer_pick_q  <= offer_pick;
+    offer_first_q <= 1'b0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (offer_pick[i] && first_d[i]) begin
+        offer_first_q <= 1'b1;
+      end
+    end
     out_slot_q    <= out_slot_d;
+    out_pick_q    <= out_pick;
   end
 
   assign offer_valid = offer_valid_q;

@@ -62,6 +62,19 @@ module soft_read #(
   endfunction
 
   // ==========================================================================
+  // Clock-gate reset
+  // ==========================================================================
+  // The gate enables take a local copy of the reset, one cycle late, because
+  // the reset tree cannot reach the early gate clocks in time. No register
+  // behind these gates has a reset, and every valid flag that qualifies them
+  // resets from rst itself.
+  logic gate_rst;
+
+  always_ff @(posedge clk) begin
+    gate_rst <= rst;
+  end
+
+  // ==========================================================================
   // Input register
   // ==========================================================================
   logic         beat_valid;
@@ -71,8 +84,9 @@ module soft_read #(
   logic [127:0] beat_data;
   logic         beat_last;
   logic [5:0]   beat_id;
+  logic [4:0]   beat_wait;
+  logic [14:0]  beat_read_number;
   logic         beat_match;
-  logic         match;
 
   // Ready comes from the input register alone, so a beat is taken at most
   // every other cycle. Merging needs several cycles a beat, so the bubble
@@ -92,27 +106,28 @@ module soft_read #(
 
   clock_gate u_beat_gate (
     .clk         (clk),
-    .enable      (beat_accept | rst),
+    .enable      (beat_accept | gate_rst),
     .test_enable (scan_en),
     .gated_clk   (beat_clk)
   );
 
-  // The slot state is sampled as the beat arrives. It cannot change before
-  // the beat is used, because only this unit's start clears a waiting slot.
-  always_comb begin
-    match = 1'b0;
-    for (int s = 0; s < SLOTS; s++) begin
-      if (rd_tid[2:0] == 3'(s) && slot_wait[s] && slot_read_number[3*s +: 3] == rd_tid[5:3]) begin
-        match = 1'b1;
-      end
-    end
+  // The slot state is sampled with the beat and compared with rd_tid from
+  // registers, so the port only reaches register inputs.
+  always_ff @(posedge beat_clk) begin
+    beat_data        <= rd_tdata;
+    beat_last        <= rd_tlast;
+    beat_id          <= rd_tid;
+    beat_wait        <= slot_wait;
+    beat_read_number <= slot_read_number;
   end
 
-  always_ff @(posedge beat_clk) begin
-    beat_data  <= rd_tdata;
-    beat_last  <= rd_tlast;
-    beat_id    <= rd_tid;
-    beat_match <= match;
+  always_comb begin
+    beat_match = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (beat_id[2:0] == 3'(s) && beat_wait[s] && beat_read_number[3*s +: 3] == beat_id[5:3]) begin
+        beat_match = 1'b1;
+      end
+    end
   end
 
   // ==========================================================================
@@ -222,6 +237,7 @@ module soft_read #(
     ) u_queue (
       .clk       (clk),
       .rst       (rst),
+      .gate_rst  (gate_rst),
       .scan_en   (scan_en),
       .push      (queue_push[p]),
       .push_data (queue_in[p]),
@@ -431,14 +447,14 @@ module soft_read #(
   logic                  merge_valid;
   logic [ENTRY_BITS-1:0] merge_entry;
   logic [255:0]          merge_posterior;
-  logic [223:0]          return_levels;
+  logic [223:0]          merge_levels;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     assign entry_store[e] = merge_valid & (merge_entry == ENTRY_BITS'(e));
 
     soft_read_entry u_entry (
       .clk             (clk),
-      .rst             (rst),
+      .gate_rst        (gate_rst),
       .scan_en         (scan_en),
       .allocate        (entry_allocate[e]),
       .allocate_pair   (lookahead_pair),
@@ -446,7 +462,7 @@ module soft_read #(
       .allocate_bits   (lookahead_head),
       .store           (entry_store[e]),
       .store_posterior (merge_posterior),
-      .store_levels    (return_levels),
+      .store_levels    (merge_levels),
       .pair            (entry_pair[e]),
       .word            (entry_word[e]),
       .bits            (entry_bits[e]),
@@ -459,18 +475,20 @@ module soft_read #(
   // Read return
   // ==========================================================================
   // The entry of each read travels from its decision to its read data
-  // (11 cycles). The level step is looked up as the data arrives and the
-  // posterior is added in the next cycle, so neither half of the merge
-  // shares a cycle with the wires from the crossbar.
+  // (11 cycles). The read words are registered as they arrive, with no logic
+  // behind the wires from the crossbar. The level step and the posterior sum
+  // follow in the next cycle, and the saturated word is written to its entry
+  // one cycle later.
   logic [RETURN_STAGES-1:0] return_valid;
   logic [ENTRY_BITS-1:0]    return_entry [RETURN_STAGES];
   logic                     return_capture;
   logic                     return_clk;
   logic [31:0]              return_bits;
+  logic                     arrive_valid;
+  logic [ENTRY_BITS-1:0]    arrive_entry;
+  logic [31:0]              arrive_bits;
+  logic [255:0]             arrive_posterior;
   logic [223:0]             arrive_levels;
-  logic [6:0]               arrive_step [Z];
-  logic [255:0]             return_posterior;
-  logic [6:0]               return_step [Z];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -498,54 +516,78 @@ module soft_read #(
     end
   end
 
-  // Level step and new level of each bit
-  for (genvar i = 0; i < Z; i++) begin : g_arrive
-    logic [2:0] level;
-
-    assign level                   = m_read_data_l[7*i +: 3];
-    assign arrive_levels[7*i +: 7] = {m_read_data_l[7*i+3 +: 4], level + {2'b00, return_bits[i]}};
-
-    always_comb begin
-      arrive_step[i] = '0;
-      for (int l = 0; l < LEVELS; l++) begin
-        if (level == 3'(l)) begin
-          arrive_step[i] = delta[l][return_bits[i]];
-        end
-      end
-    end
-  end
-
   clock_gate u_return_gate (
     .clk         (clk),
-    .enable      (return_capture | rst),
+    .enable      (return_capture | gate_rst),
     .test_enable (scan_en),
     .gated_clk   (return_clk)
   );
 
   always_ff @(posedge return_clk) begin
-    return_posterior <= m_read_data_p;
-    return_levels    <= arrive_levels;
-    return_step      <= arrive_step;
-    merge_entry      <= return_entry[RETURN_STAGES-1];
+    arrive_posterior <= m_read_data_p;
+    arrive_levels    <= m_read_data_l;
+    arrive_entry     <= return_entry[RETURN_STAGES-1];
+    arrive_bits      <= return_bits;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      merge_valid <= 1'b0;
+      arrive_valid <= 1'b0;
     end else begin
-      merge_valid <= return_capture;
+      arrive_valid <= return_capture;
     end
   end
 
   // ==========================================================================
-  // Posterior update
+  // Level step and posterior update
   // ==========================================================================
+  // The 9-bit sums are registered and saturated on the way to the entries,
+  // to keep the step lookup and the adder in a cycle of their own.
+  logic [9*Z-1:0] sum_posterior;
+  logic [223:0]   sum_levels;
+  logic [9*Z-1:0] merge_sum;
+  logic           merge_clk;
+
   for (genvar i = 0; i < Z; i++) begin : g_lane
+    logic [2:0]        level;
+    logic signed [6:0] step;
     logic signed [8:0] sum;
 
-    assign sum = 9'($signed(return_posterior[8*i +: 8])) + 9'($signed(return_step[i]));
+    assign level                   = arrive_levels[7*i +: 3];
+    assign sum_levels[7*i +: 7]    = {arrive_levels[7*i+3 +: 4], level + {2'b00, arrive_bits[i]}};
 
-    // Saturate to 8 bits
+    always_comb begin
+      step = '0;
+      for (int l = 0; l < LEVELS; l++) begin
+        if (level == 3'(l)) begin
+          step = delta[l][arrive_bits[i]];
+        end
+      end
+    end
+
+    assign sum                  = 9'($signed(arrive_posterior[8*i +: 8])) + 9'(step);
+    assign sum_posterior[9*i +: 9] = sum;
+  end
+
+  clock_gate u_merge_gate (
+    .clk         (clk),
+    .enable      (arrive_valid | gate_rst),
+    .test_enable (scan_en),
+    .gated_clk   (merge_clk)
+  );
+
+  always_ff @(posedge merge_clk) begin
+    merge_sum    <= sum_posterior;
+    merge_levels <= sum_levels;
+    merge_entry  <= arrive_entry;
+  end
+
+  // Saturate to 8 bits
+  for (genvar i = 0; i < Z; i++) begin : g_saturate
+    logic signed [8:0] sum;
+
+    assign sum = merge_sum[9*i +: 9];
+
     always_comb begin
       if (sum > 9'sd127) begin
         merge_posterior[8*i +: 8] = 8'sd127;
@@ -554,6 +596,14 @@ module soft_read #(
       end else begin
         merge_posterior[8*i +: 8] = sum[7:0];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      merge_valid <= 1'b0;
+    end else begin
+      merge_valid <= arrive_valid;
     end
   end
 
@@ -636,7 +686,7 @@ module soft_read #(
 
   clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (stage_write | rst),
+    .enable      (stage_write | gate_rst),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
   );
