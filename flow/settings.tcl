@@ -159,11 +159,14 @@ set macro_tap_reach    100
 set macro_tap_tries    8
 
 # ----------------------------------------------------------------------------
-# Repair margins (ps)
+# Repair margins (ps; percent for slew and capacitance)
 # ----------------------------------------------------------------------------
+# Sign-off on the layout of run L2 missed hold by 6.5 ps at FF on scan inputs
+# behind a 6 ps margin, and slew by 2% on one repeater behind a 10% margin,
+# so both margins were widened.
 set setup_margin       10
-set hold_margin        6
-set slew_margin        10
+set hold_margin        15
+set slew_margin        20
 set cap_margin         10
 
 # ----------------------------------------------------------------------------
