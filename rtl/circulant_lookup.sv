@@ -12,7 +12,7 @@ module circulant_lookup (
   output logic [7:0]  address,
   output logic [4:0]  shift,
   output logic [19:0] column_layers_out,
-  output logic [1:0]  arrival_edge
+  output logic [3:0]  arrival_edge [4]
 );
 
   import ldpc_pkg::*;
@@ -99,15 +99,21 @@ module circulant_lookup (
   // --------------------------------------------------------------------------
   // Edge index, held until the read data of its circulant arrives
   // --------------------------------------------------------------------------
-  logic [1:0] edge_delay_q [XBAR_READ_LATENCY];
+  // The last stage holds it one-hot for the lanes' selects, in one copy for
+  // every eight lanes to split the fan-out
+  logic [1:0] edge_delay_q [XBAR_READ_LATENCY - 1];
+  logic [3:0] arrival_edge_q [4];
 
   always_ff @(posedge clk) begin
     edge_delay_q[0] <= edge_q;
-    for (int stage = 1; stage < XBAR_READ_LATENCY; stage++) begin
+    for (int stage = 1; stage < XBAR_READ_LATENCY - 1; stage++) begin
       edge_delay_q[stage] <= edge_delay_q[stage - 1];
+    end
+    for (int copy = 0; copy < 4; copy++) begin
+      arrival_edge_q[copy] <= 4'b0001 << edge_delay_q[XBAR_READ_LATENCY - 2];
     end
   end
 
-  assign arrival_edge = edge_delay_q[XBAR_READ_LATENCY - 1];
+  assign arrival_edge = arrival_edge_q;
 
 endmodule

@@ -31,7 +31,13 @@ module decoder_control #(
   output logic        arrive_window,
   output logic        arrive_first,
   output logic        update_window,
-  output logic        message_read_window,
+  output logic        memory_write,
+  output logic        memory_read,
+  output logic [5:0]  memory_address,
+  output logic        message_first,
+  output logic        message_spare,
+  output logic        message_release,
+  output logic        message_arrive,
   output logic        write_window,
   output logic        store_write,
   output logic        store_read,
@@ -64,8 +70,11 @@ module decoder_control #(
   localparam int UPDATE_LAST     = UPDATE_FIRST + CIRCULANTS - 1;
   localparam int MARK_CYCLE      = UPDATE_LAST;
   localparam int MESSAGE_FIRST   = ARRIVE_LAST + 1;
-  localparam int MESSAGE_LAST    = MESSAGE_FIRST + CIRCULANTS - 1;
   localparam int PHASE2_FIRST    = MESSAGE_FIRST + 1;
+  localparam int SPARE_CYCLE     = UPDATE_FIRST + 1;
+  localparam int MEMORY_WRITE    = UPDATE_FIRST + 2;
+  localparam int MEMORY_READ     = PHASE2_FIRST;
+  localparam int MEMORY_LAST     = MEMORY_READ + CIRCULANTS - 3;
   localparam int WRITE_FIRST     = PHASE2_FIRST + 1;
   localparam int WRITE_LAST      = WRITE_FIRST + CIRCULANTS - 1;
   localparam int DECIDE_CYCLE    = WRITE_LAST + 1;
@@ -182,7 +191,12 @@ module decoder_control #(
       arrive_window       <= 1'b0;
       arrive_first        <= 1'b0;
       update_window       <= 1'b0;
-      message_read_window <= 1'b0;
+      memory_write        <= 1'b0;
+      memory_read         <= 1'b0;
+      message_first       <= 1'b0;
+      message_spare       <= 1'b0;
+      message_release     <= 1'b0;
+      message_arrive      <= 1'b0;
       write_window        <= 1'b0;
       store_write         <= 1'b0;
       store_read          <= 1'b0;
@@ -191,7 +205,12 @@ module decoder_control #(
       arrive_window       <= run_ahead && in_window(cycle_q, 7'(ARRIVE_FIRST), 7'(ARRIVE_LAST));
       arrive_first        <= run_ahead && at_cycle(cycle_q, 7'(ARRIVE_FIRST));
       update_window       <= run_ahead && in_window(cycle_q, 7'(UPDATE_FIRST), 7'(UPDATE_LAST));
-      message_read_window <= run_ahead && in_window(cycle_q, 7'(MESSAGE_FIRST), 7'(MESSAGE_LAST));
+      memory_write        <= run_ahead && in_window(cycle_q, 7'(MEMORY_WRITE), 7'(UPDATE_LAST));
+      memory_read         <= run_ahead && in_window(cycle_q, 7'(MEMORY_READ), 7'(MEMORY_LAST));
+      message_first       <= run_ahead && at_cycle(cycle_q, 7'(UPDATE_FIRST));
+      message_spare       <= run_ahead && at_cycle(cycle_q, 7'(SPARE_CYCLE));
+      message_release     <= run_ahead && at_cycle(cycle_q, 7'(PHASE2_FIRST));
+      message_arrive      <= memory_read;
       write_window        <= run_ahead && in_window(cycle_q, 7'(WRITE_FIRST), 7'(WRITE_LAST));
       store_write         <= run_ahead && in_window(cycle_q, 7'(STORE_WRITE), 7'(STORE_WRITE + 3));
       store_read          <= (run_ahead || pickup_ahead) && in_window(cycle_q, 7'(STORE_READ), 7'(STORE_READ + 3));
@@ -237,20 +256,24 @@ module decoder_control #(
   assign lookup_next    = (cycle_q == 7'(FRAME - LOOKUP_AHEAD - 1));
   assign lookup_current = (cycle_q == 7'(WRITE_FIRST - LOOKUP_AHEAD - 1));
 
-  // Circulant counters, restarted at fixed cycles of the frame
+  // Circulant counters, restarted at fixed cycles of the frame. Circulants 0
+  // and 1 never enter the message memory, so its address starts at 2.
   logic [5:0] precompute_index_q;
   logic [5:0] message_index_q;
   logic [5:0] update_index_q;
+  logic [5:0] memory_address_q;
 
   always_ff @(posedge clk) begin
     precompute_index_q <= at_cycle(cycle_q, 7'(PRECOMPUTE)) ? 6'd0 : precompute_index_q + 6'd1;
-    message_index_q    <= (at_cycle(cycle_q, 7'(ARRIVE_FIRST)) || at_cycle(cycle_q, 7'(MESSAGE_FIRST))) ? 6'd0 : message_index_q + 6'd1;
+    message_index_q    <= at_cycle(cycle_q, 7'(MESSAGE_FIRST)) ? 6'd0 : message_index_q + 6'd1;
     update_index_q     <= at_cycle(cycle_q, 7'(UPDATE_FIRST)) ? 6'd0 : update_index_q + 6'd1;
+    memory_address_q   <= (at_cycle(cycle_q, 7'(MEMORY_WRITE)) || at_cycle(cycle_q, 7'(MEMORY_READ))) ? 6'd2 : memory_address_q + 6'd1;
   end
 
   assign precompute_index = precompute_index_q;
   assign message_index    = message_index_q;
   assign update_index     = update_index_q;
+  assign memory_address   = memory_address_q;
 
   // --------------------------------------------------------------------------
   // Stop rule

@@ -13,19 +13,24 @@ module decoder_lane (
   input  logic [5:0]  precompute_index,
   input  logic        arrive,
   input  logic        arrive_first,
-  input  logic [1:0]  edge_index,
+  input  logic [3:0]  arrival_edge,
   input  logic [7:0]  posterior_in,
   input  logic [6:0]  level_in,
   output logic [6:0]  level_out,
-  output logic [7:0]  message_out,
   output logic        hard_parity,
+
+  input  logic        message_first,
+  input  logic        message_spare,
+  input  logic        message_release,
+  input  logic        message_arrive,
+  output logic [7:0]  message_out,
+  input  logic [7:0]  message_in,
 
   input  logic        update,
   input  logic [5:0]  update_index,
   input  logic [5:0]  lookahead_index,
   output logic [15:0] new_word,
 
-  input  logic [7:0]  message_in,
   output logic [7:0]  posterior_out,
   output logic        sign_changed
 );
@@ -42,6 +47,25 @@ module decoder_lane (
     end else begin
       return value[6:0];
     end
+  endfunction
+
+  // Sum or difference of an 8-bit value and a 4-bit magnitude, 9 bits wide.
+  // The upper five bits are chosen by the carry of the lower four, which
+  // keeps the carry chain at four bits.
+  function automatic logic signed [8:0] add_magnitude(input logic [7:0] value, input logic [3:0] magnitude, input logic subtract);
+    logic [4:0] low;
+    logic [4:0] high;
+    logic [4:0] high_carried;
+    low          = subtract ? {1'b0, value[3:0]} - {1'b0, magnitude} : {1'b0, value[3:0]} + {1'b0, magnitude};
+    high         = {value[7], value[7:4]};
+    high_carried = subtract ? high - 5'd1 : high + 5'd1;
+    return {low[4] ? high_carried : high, low[3:0]};
+  endfunction
+
+  function automatic logic [3:0] magnitude15(input logic signed [6:0] value);
+    logic [6:0] absolute;
+    absolute = value[6] ? 7'd0 - value : value;
+    return (absolute > 7'd15) ? 4'd15 : absolute[3:0];
   endfunction
 
   // --------------------------------------------------------------------------
@@ -80,48 +104,56 @@ module decoder_lane (
   end
 
   // --------------------------------------------------------------------------
-  // Phase 1: v2c and the new edge sign
+  // Phase 1: arrival, both v2c candidates and the level write-back
   // --------------------------------------------------------------------------
-  logic              edge_sign;
-  logic              old_negative;
-  logic signed [8:0] posterior_wide;
-  logic signed [8:0] magnitude_wide;
+  // The old parity is masked while the store holds no state for this
+  // codeword, which keeps unwritten macro contents out of the select. It is
+  // registered here because both inputs hold through phase 1.
+  logic old_sign_q;
+
+  always_ff @(posedge clk) begin
+    old_sign_q <= old_parity_q & !zero_old;
+  end
+
   logic signed [8:0] sum_plus;
   logic signed [8:0] sum_minus;
-  logic signed [6:0] v2c_plus;
-  logic signed [6:0] v2c_minus;
-  logic signed [6:0] v2c;
-  logic              new_sign;
+  logic              sign_if_set;
+  logic              sign_if_clear;
+  logic              edge_sign;
+
+  assign sum_plus  = add_magnitude(posterior_in, old_magnitude_q, 1'b0);
+  assign sum_minus = add_magnitude(posterior_in, old_magnitude_q, 1'b1);
+
+  // The new edge sign is formed for both values of the read one, so that
+  // value only selects it on its way back to the crossbar.
+  assign sign_if_set   = old_sign_q ? sum_minus[8] : sum_plus[8];
+  assign sign_if_clear = old_sign_q ? sum_plus[8] : sum_minus[8];
 
   always_comb begin
-    case (edge_index)
-      2'd0    : edge_sign = level_in[3];
-      2'd1    : edge_sign = level_in[4];
-      2'd2    : edge_sign = level_in[5];
-      default : edge_sign = level_in[6];
-    endcase
+    level_out[2:0] = level_in[2:0];
+    for (int rank = 0; rank < 4; rank++) begin
+      level_out[3 + rank] = level_in[3 + rank] ? (sign_if_set | !arrival_edge[rank]) : (sign_if_clear & arrival_edge[rank]);
+    end
   end
 
-  // Both candidates are formed before the edge sign settles, so only a mux
-  // follows it on the way to the level and message writes. The old parity is
-  // masked while the store holds no state for this codeword, which keeps
-  // unwritten macro contents out of the select.
-  assign posterior_wide = {posterior_in[7], posterior_in};
-  assign magnitude_wide = {5'd0, old_magnitude_q};
-  assign sum_plus       = posterior_wide + magnitude_wide;
-  assign sum_minus      = posterior_wide - magnitude_wide;
-  assign v2c_plus       = saturate7(sum_plus);
-  assign v2c_minus      = saturate7(sum_minus);
-  assign old_negative   = (old_parity_q & !zero_old) ^ edge_sign;
-  assign v2c            = old_negative ? v2c_plus : v2c_minus;
-  assign new_sign       = old_negative ? sum_plus[8] : sum_minus[8];
+  assign edge_sign = |(level_in[6:3] & arrival_edge);
 
-  always_comb begin
-    level_out = level_in;
-    level_out[3 + edge_index] = new_sign;
+  // Both candidates and the old c2v sign are registered, and v2c is selected
+  // in the following cycle. The sign is registered twice to split its
+  // fan-out between the v2c select and the minimum finder.
+  logic signed [6:0] v2c_plus_q;
+  logic signed [6:0] v2c_minus_q;
+  logic              old_negative_q;
+  logic              minimum_negative_q;
+  logic              posterior_sign_q;
+
+  always_ff @(posedge clk) begin
+    v2c_plus_q         <= saturate7(sum_plus);
+    v2c_minus_q        <= saturate7(sum_minus);
+    old_negative_q     <= old_sign_q ^ edge_sign;
+    minimum_negative_q <= old_sign_q ^ edge_sign;
+    posterior_sign_q   <= posterior_in[7];
   end
-
-  assign message_out = {v2c, posterior_in[7]};
 
   // Hard-decision parity
   logic hard_parity_q;
@@ -135,21 +167,20 @@ module decoder_lane (
   assign hard_parity = hard_parity_q;
 
   // --------------------------------------------------------------------------
-  // Phase 1: minimum finder, one cycle behind v2c
+  // Phase 1: v2c select and minimum finder, one cycle behind arrival
   // --------------------------------------------------------------------------
-  logic signed [6:0] v2c_q;
+  logic signed [6:0] v2c;
+  logic [7:0]        message_word;
 
-  always_ff @(posedge clk) begin
-    v2c_q <= v2c;
-  end
+  assign v2c          = old_negative_q ? v2c_plus_q : v2c_minus_q;
+  assign message_word = {v2c, posterior_sign_q};
+  assign message_out  = message_word;
 
-  logic [6:0] v2c_absolute;
   logic [3:0] message_magnitude;
   logic [3:0] message_offset;
   logic [3:0] initial_offset;
 
-  assign v2c_absolute      = v2c_q[6] ? 7'd0 - v2c_q : v2c_q;
-  assign message_magnitude = (v2c_absolute > 7'd15) ? 4'd15 : v2c_absolute[3:0];
+  assign message_magnitude = minimum_negative_q ? magnitude15(v2c_plus_q) : magnitude15(v2c_minus_q);
   assign message_offset    = subtract_offset(message_magnitude, offset);
   assign initial_offset    = 4'd15 - offset;
 
@@ -176,7 +207,7 @@ module decoder_lane (
       new_min1_offset_q <= initial_offset;
       new_min2_offset_q <= initial_offset;
     end else if (update) begin
-      new_parity_q <= new_parity_q ^ v2c_q[6];
+      new_parity_q <= new_parity_q ^ v2c[6];
       if (new_minimum) begin
         new_min1_q        <= message_magnitude;
         new_min2_q        <= new_min1_q;
@@ -193,6 +224,31 @@ module decoder_lane (
   assign new_word = {1'b0, new_parity_q, new_index_q, new_min2_q, new_min1_q};
 
   // --------------------------------------------------------------------------
+  // Message staging for phase 2
+  // --------------------------------------------------------------------------
+  // Circulants 0 and 1 bypass the message memory, whose single port is busy
+  // with the other writes and reads from then on. Circulant 0 waits in
+  // message_q and circulant 1 in spare_q.
+  logic [7:0] spare_q;
+  logic [7:0] message_q;
+
+  always_ff @(posedge clk) begin
+    if (message_spare) begin
+      spare_q <= message_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (message_first) begin
+      message_q <= message_word;
+    end else if (message_release) begin
+      message_q <= spare_q;
+    end else if (message_arrive) begin
+      message_q <= message_in;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Phase 2: posterior from the stored v2c and the new state
   // --------------------------------------------------------------------------
   // The index match is taken a cycle ahead to keep it off the adder path. In
@@ -205,25 +261,29 @@ module decoder_lane (
   end
 
   logic [3:0]        new_magnitude;
-  logic signed [7:0] stored_v2c;
-  logic signed [7:0] new_c2v_magnitude;
+  logic [7:0]        stored_v2c;
   logic              new_negative;
+  logic signed [8:0] posterior_plus;
+  logic signed [8:0] posterior_minus;
   logic [7:0]        posterior_next;
 
-  assign new_magnitude     = new_index_match_q ? new_min2_offset_q : new_min1_offset_q;
-  assign stored_v2c        = {message_in[7], message_in[7:1]};
-  assign new_c2v_magnitude = {4'd0, new_magnitude};
-  assign new_negative      = new_parity_q ^ message_in[7];
+  assign new_magnitude   = new_index_match_q ? new_min2_offset_q : new_min1_offset_q;
+  assign stored_v2c      = {message_q[7], message_q[7:1]};
+  assign new_negative    = new_parity_q ^ message_q[7];
+  assign posterior_plus  = add_magnitude(stored_v2c, new_magnitude, 1'b0);
+  assign posterior_minus = add_magnitude(stored_v2c, new_magnitude, 1'b1);
 
-  // The sum stays within -79..78, so the 8-bit posterior clamp never acts here
-  assign posterior_next = new_negative ? stored_v2c - new_c2v_magnitude : stored_v2c + new_c2v_magnitude;
+  // Sum and difference are both formed, and the sign of the new c2v picks
+  // one. The result stays within -79..78, so the 8-bit posterior clamp never
+  // acts here.
+  assign posterior_next = new_negative ? posterior_minus[7:0] : posterior_plus[7:0];
 
   logic [7:0] posterior_q;
   logic       stored_sign_q;
 
   always_ff @(posedge clk) begin
     posterior_q   <= posterior_next;
-    stored_sign_q <= message_in[0];
+    stored_sign_q <= message_q[0];
   end
 
   assign posterior_out = posterior_q;

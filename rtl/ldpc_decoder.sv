@@ -70,7 +70,13 @@ module ldpc_decoder #(
   logic        arrive_window;
   logic        arrive_first;
   logic        update_window;
-  logic        message_read_window;
+  logic        memory_write;
+  logic        memory_read;
+  logic [5:0]  memory_address;
+  logic        message_first;
+  logic        message_spare;
+  logic        message_release;
+  logic        message_arrive;
   logic        write_window;
   logic        store_write;
   logic        store_read;
@@ -113,7 +119,13 @@ module ldpc_decoder #(
     .arrive_window       (arrive_window),
     .arrive_first        (arrive_first),
     .update_window       (update_window),
-    .message_read_window (message_read_window),
+    .memory_write        (memory_write),
+    .memory_read         (memory_read),
+    .memory_address      (memory_address),
+    .message_first       (message_first),
+    .message_spare       (message_spare),
+    .message_release     (message_release),
+    .message_arrive      (message_arrive),
     .write_window        (write_window),
     .store_write         (store_write),
     .store_read          (store_read),
@@ -154,7 +166,7 @@ module ldpc_decoder #(
   // --------------------------------------------------------------------------
   // Code table and bank addresses
   // --------------------------------------------------------------------------
-  logic [1:0] arrival_edge;
+  logic [3:0] arrival_edge [4];
 
   circulant_lookup u_lookup (
     .clk               (datapath_clk),
@@ -199,9 +211,9 @@ module ldpc_decoder #(
 
   sram_64x256 u_messages (
     .clk        (clk),
-    .enable     (arrive_window | message_read_window),
-    .write      (arrive_window),
-    .address    (message_index),
+    .enable     (memory_write | memory_read),
+    .write      (memory_write),
+    .address    (memory_address),
     .write_data (message_write_word),
     .read_data  (message_read_word)
   );
@@ -222,17 +234,21 @@ module ldpc_decoder #(
       .precompute_index (precompute_index),
       .arrive           (arrive_window),
       .arrive_first     (arrive_first),
-      .edge_index       (arrival_edge),
+      .arrival_edge     (arrival_edge[lane / 8]),
       .posterior_in     (m_read_data_p[8*lane +: 8]),
       .level_in         (m_read_data_l[7*lane +: 7]),
       .level_out        (m_write_data_l[7*lane +: 7]),
-      .message_out      (message_write_word[8*lane +: 8]),
       .hard_parity      (hard_parity[lane]),
+      .message_first    (message_first),
+      .message_spare    (message_spare),
+      .message_release  (message_release),
+      .message_arrive   (message_arrive),
+      .message_out      (message_write_word[8*lane +: 8]),
+      .message_in       (message_read_word[8*lane +: 8]),
       .update           (update_window),
       .update_index     (update_index),
       .lookahead_index  (message_index),
       .new_word         (new_words[lane]),
-      .message_in       (message_read_word[8*lane +: 8]),
       .posterior_out    (m_write_data_p[8*lane +: 8]),
       .sign_changed     (sign_changed[lane])
     );
