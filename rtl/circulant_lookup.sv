@@ -19,36 +19,52 @@ module circulant_lookup (
   import ldpc_code_pkg::*;
 
   // --------------------------------------------------------------------------
-  // Table index, three cycles ahead of the request
+  // Table index, four cycles ahead of the request
   // --------------------------------------------------------------------------
   logic [4:0]  next_layer;
   logic [4:0]  index_layer;
   logic [10:0] layer_base;
+  logic [10:0] index_next;
   logic [10:0] index_q;
+  logic [7:0]  bank_index_q [5];
 
   assign next_layer  = layer + 5'd1;
   assign index_layer = start_next ? next_layer : layer;
   assign layer_base  = {1'b0, index_layer, 5'd0} + {4'd0, index_layer, 2'd0};
+  assign index_next  = (start_next || start_current) ? layer_base : index_q + 11'd1;
 
+  // Every bank reads its own copy of the index, to split the fan-out
   always_ff @(posedge clk) begin
-    if (start_next || start_current) begin
-      index_q <= layer_base;
-    end else begin
-      index_q <= index_q + 11'd1;
+    index_q <= index_next;
+    for (int bank = 0; bank < 5; bank++) begin
+      bank_index_q[bank] <= index_next[7:0];
     end
   end
 
   // --------------------------------------------------------------------------
-  // Stage 1: code table
+  // Stage 1: code table, in five banks of 256 entries
+  // --------------------------------------------------------------------------
+  logic [15:0] entry_bank_q [5];
+  logic [2:0]  entry_select_q;
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 5; bank++) begin
+      entry_bank_q[bank] <= code_entry({3'(bank), bank_index_q[bank]});
+    end
+    entry_select_q <= index_q[10:8];
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 2: table entry
   // --------------------------------------------------------------------------
   logic [15:0] entry_q;
 
   always_ff @(posedge clk) begin
-    entry_q <= code_entry(index_q);
+    entry_q <= entry_bank_q[entry_select_q];
   end
 
   // --------------------------------------------------------------------------
-  // Stage 2: pair, word within the slot and the column's layers
+  // Stage 3: pair, word within the slot and the column's layers in banks
   // --------------------------------------------------------------------------
   logic [8:0]  column;
   logic [5:0]  column_word;
@@ -57,22 +73,26 @@ module circulant_lookup (
   logic [4:0]  word_shift_q;
   logic [1:0]  word_edge_q;
   logic [2:0]  word_pair_q;
-  logic [19:0] word_layers_q;
+  logic [19:0] layers_bank_q [3];
+  logic [1:0]  layers_select_q;
 
   assign column      = entry_q[8:0];
   assign column_word = 6'(column / 9'(PAIRS));
   assign column_pair = 3'(column % 9'(PAIRS));
 
   always_ff @(posedge clk) begin
-    word_q        <= column_word;
-    word_shift_q  <= entry_q[13:9];
-    word_edge_q   <= entry_q[15:14];
-    word_pair_q   <= column_pair;
-    word_layers_q <= column_layers(column);
+    word_q       <= column_word;
+    word_shift_q <= entry_q[13:9];
+    word_edge_q  <= entry_q[15:14];
+    word_pair_q  <= column_pair;
+    for (int bank = 0; bank < 3; bank++) begin
+      layers_bank_q[bank] <= column_layers({2'(bank), column[6:0]});
+    end
+    layers_select_q <= column[8:7];
   end
 
   // --------------------------------------------------------------------------
-  // Stage 3: bank address, presented to the crossbar
+  // Stage 4: bank address, presented to the crossbar
   // --------------------------------------------------------------------------
   logic [7:0]  slot_base;
   logic [7:0]  address_q;
@@ -88,7 +108,7 @@ module circulant_lookup (
     shift_q   <= word_shift_q;
     edge_q    <= word_edge_q;
     pair_q    <= word_pair_q;
-    layers_q  <= word_layers_q;
+    layers_q  <= layers_bank_q[layers_select_q];
   end
 
   assign pair              = pair_q;

@@ -81,7 +81,7 @@ module decoder_control #(
   localparam int STORE_WRITE     = PHASE2_FIRST;
   localparam int STORE_READ      = STORE_WRITE + 4;
   localparam int PRECOMPUTE      = ARRIVE_FIRST - 1;
-  localparam int LOOKUP_AHEAD    = 3;
+  localparam int LOOKUP_AHEAD    = 4;
   localparam int LAST_CYCLE      = FRAME - 1;
 
   // Strobes are registered, so each window is decoded one cycle early
