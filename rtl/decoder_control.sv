@@ -77,7 +77,7 @@ module decoder_control #(
   localparam int MEMORY_LAST     = MEMORY_READ + CIRCULANTS - 3;
   localparam int WRITE_FIRST     = PHASE2_FIRST + 1;
   localparam int WRITE_LAST      = WRITE_FIRST + CIRCULANTS - 1;
-  localparam int DECIDE_CYCLE    = WRITE_LAST + 1;
+  localparam int DECIDE_CYCLE    = WRITE_LAST + 2;
   localparam int STORE_WRITE     = PHASE2_FIRST;
   localparam int STORE_READ      = STORE_WRITE + 4;
   localparam int PRECOMPUTE      = ARRIVE_FIRST - 1;
@@ -278,10 +278,7 @@ module decoder_control #(
   // --------------------------------------------------------------------------
   // Stop rule
   // --------------------------------------------------------------------------
-  logic [31:0] mask_q;
   logic [31:0] clear_bits;
-  logic [7:0]  budget;
-  logic        last_iteration;
 
   always_comb begin
     clear_bits = '0;
@@ -290,26 +287,52 @@ module decoder_control #(
     end
   end
 
+  // Mark and clear requests take a register stage before the mask, which
+  // puts the last clear one cycle after the last posterior write
+  logic        mark_q;
+  logic        clear_q;
+  logic [31:0] clear_bits_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mark_q  <= 1'b0;
+      clear_q <= 1'b0;
+    end else begin
+      mark_q  <= run_q && cycle_q == 7'(MARK_CYCLE) && verified;
+      clear_q <= write_window && changed;
+    end
+    clear_bits_q <= clear_bits;
+  end
+
   // Marking comes at the end of phase 1 and every clear after it, so clearing wins
+  logic [31:0] mask_q;
+
   always_ff @(posedge clk) begin
     if (rst || take) begin
       mask_q <= '0;
-    end else if (run_q && cycle_q == 7'(MARK_CYCLE) && verified) begin
+    end else if (mark_q) begin
       mask_q <= mask_q | (32'd1 << layer_q);
-    end else if (write_window && changed) begin
-      mask_q <= mask_q & ~clear_bits;
+    end else if (clear_q) begin
+      mask_q <= mask_q & ~clear_bits_q;
     end
   end
 
-  assign budget         = (pass_budget == 8'd0) ? 8'd1 : pass_budget;
-  assign last_iteration = (layer_q == 5'(LAYERS - 1)) && (iteration_q >= budget);
+  // Budget check, taken from the layer and iteration that hold through the frame
+  logic [7:0] budget;
+  logic       last_iteration_q;
+
+  assign budget = (pass_budget == 8'd0) ? 8'd1 : pass_budget;
+
+  always_ff @(posedge clk) begin
+    last_iteration_q <= (layer_q == 5'(LAYERS - 1)) && (iteration_q >= budget);
+  end
 
   always_ff @(posedge clk) begin
     if (rst || take) begin
       stop_q      <= 1'b0;
       converged_q <= 1'b0;
     end else if (run_q && cycle_q == 7'(DECIDE_CYCLE)) begin
-      stop_q      <= (&mask_q) || last_iteration;
+      stop_q      <= (&mask_q) || last_iteration_q;
       converged_q <= &mask_q;
     end
   end
