@@ -256,8 +256,8 @@ Levels, signs    6      ``fakeram7_256x256``  same address, bit i at [7i+6:7i]: 
                                               bit 3 + e, bits [255:224] zero
 Check-row state  3      ``fakeram_256x128``   macro L mod 3, word slot x 44 + (L/3) x 4 + w, checks 8w to
                                               8w + 7 of 16 bits each, 220 of 256 words
-Messages         N      ``fakeram7_64x256``   word k = circulant k of the current layer, lane j at
-                                              [8j+7:8j] = {v2c, posterior sign}, 36 of 64 words
+Messages         N      ``fakeram7_64x256``   word k = circulant k of the current layer (k = 2 to 35), lane j
+                                              at [8j+7:8j] = {v2c, posterior sign}, 34 of 64 words
 ===============  =====  ====================  ============================================================
 
 The Liberty views of the macros are typical only (0.7 V, 25 C,
@@ -294,12 +294,13 @@ k + 9        write the level-and-sign macro of circulant k, with the new edge si
 ===========  ======================================================================
 
 The frame holds 72 access cycles and 16 cycles of latency. The read data of
-circulant 35 arrives at cycle 44, and the last minimum update and the first
-message read take two more cycles. The first posterior write is presented at
-cycle 47, so the gap X between reads and writes is 9 + 2 = 11 cycles. The last
-write, presented at cycle 82, reaches the pins at cycle 87, so the 16 cycles
-are 9 for the read path, 2 for the decoder update and 5 for the write path.
-Any added stage pushes the writes past the frame and stalls the next layer.
+circulant 35 arrives at cycle 44, and the last minimum update and the phase-2
+sum of circulant 0 take two more cycles. The first posterior write is
+presented at cycle 47, so the gap X between reads and writes is 9 + 2 = 11
+cycles. The last write, presented at cycle 82, reaches the pins at cycle 87,
+so the 16 cycles are 9 for the read path, 2 for the decoder update and 5 for
+the write path. Any added stage pushes the writes past the frame and stalls
+the next layer.
 
 Consecutive layers share block columns. If a column is circulant k of layer L
 and circulant k' of layer L + 1, its read in layer L + 1 comes 41 + k' - k
@@ -369,6 +370,52 @@ presented the last posterior write of its last layer (layer cycle 87). Every
 master has the same 5-cycle latency to the pins, so a request that the
 soft-read path or the output unit presents after that reaches the macros
 after the decoder's last write.
+
+8.5  Decoder pipeline
+--------------------
+
+Inside a decoder every circulant passes the steps given in the following
+table. A cycle is the layer cycle in which the step's result is presented,
+or in which its register holds it. The decoder's accesses of section 8.1 keep
+their cycles.
+
+=============  ==================================================================
+Layer cycle    Step
+=============  ==================================================================
+k - 4          code-table index of circulant k for its read (43 + k for its write)
+8 + k          old c2v magnitude of circulant k
+9 + k          read data, level write-back, both v2c candidates formed
+10 + k         v2c selected, minimum finder updated, message word formed
+10 + k         message memory write of word k (k = 2 to 35), at cycles 12 to 45
+44 + k         message memory read of word k (k = 2 to 35), at cycles 46 to 79
+46 + k         stored message in ``message_q``, phase-2 sum of circulant k
+47 + k         posterior write of circulant k
+45             layer marked verified when the hard-decision parity is even
+48 to 83       mask bits cleared for every circulant whose posterior sign changed
+84             stop decision
+=============  ==================================================================
+
+The message memory has one port, so a word must be written and read in
+different cycles. The 36 writes cannot start before cycle 10 and the 36 reads
+must end by cycle 79, and those 70 cycles hold only 70 of the 72 accesses.
+Circulants 0 and 1 therefore bypass the memory. The message word of circulant
+0 is formed at cycle 10 and waits in ``message_q`` until its phase-2 sum at
+cycle 46. That of circulant 1 waits in ``spare_q`` from cycle 12 until
+``message_q`` takes it for cycle 47. The memory carries the writes of
+circulants 2 to 35 in cycles 12 to 45 and their reads in cycles 46 to 79, so
+no cycle holds both.
+
+Word k is written at cycle 10 + k and read at cycle 44 + k, 34 cycles later,
+so every read returns the word written in the same layer. The next layer
+writes word k at cycle 98 + k, after the read at 44 + k. Every lane starts
+the stored v2c sums of phase 2 from a register, and the macro's slow
+clock-to-output is taken up by the cycle that loads ``message_q``.
+
+The code table is read in two stages, five banks of 256 entries and a bank
+select, so its index runs four cycles ahead of the request. The mark and clear
+requests of the stop rule are registered before the mask, which puts the last
+clear at cycle 83 and the stop decision at cycle 84. The done report stays at
+cycle 87.
 
 9  Throughput
 =============
@@ -633,22 +680,24 @@ Unit                     Flops       Main contents
 =======================  ==========  ====================================================
 Crossbar core            16,735      request, rotation, pair selection and copy stages
 Bank pairs (6)           5,880       pin registers and read registers, 980 a pair
-Decoders (4)             8,708       2,177 a decoder: 32 lanes of 60, control, lookup
+Decoders (4)             13,064      3,266 a decoder: 32 lanes of 87, control, lookup
 Soft-read path           4,431       six merge entries (3,126), queues, input, steps
 Output unit              892         sign queues, beat and completion registers
 Register file            742         staged and active table, counters
 Pool scheduler           524         slot state, age masks, descriptor and request
 Check-row store          279         request and return registers
 Ring node and resets     170         ring frame, handshake, synchronizers
-Total                    38,361
+Total                    42,717
 =======================  ==========  ====================================================
 
 The total is above the 25,000 flops assumed when the pool was first sized.
-Each decoder adds about 3,900 flops with its crossbar port, so two decoders
-fewer would save about 7,700. Four decoders synthesized to 150,346 cells and
+Each decoder adds about 5,000 flops with its crossbar port, so two decoders
+fewer would save about 10,000. Four decoders synthesized to 150,346 cells and
 two to 94,071 cells with 28,547 flops (runs S1 and S2), so NUM_DECODERS is 2
-and the pool has 17 SRAM macros. The outline above follows from that
-synthesis and is not yet frozen, because RTL freeze has not been declared.
+and the pool has 17 SRAM macros. Those runs predate the decoder pipeline of
+section 8.5, which added 1,089 flops a decoder. The outline above follows
+from that synthesis and is not yet frozen, because RTL freeze has not been
+declared.
 
 15  Verification
 ================
