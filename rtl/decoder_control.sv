@@ -47,8 +47,8 @@ module decoder_control #(
   output logic [1:0]  load_word,
   output logic        lookup_next,
   output logic        lookup_current,
-  output logic [5:0]  precompute_index,
-  output logic [5:0]  message_index,
+  output logic [5:0]  precompute_index [4],
+  output logic [5:0]  message_index [4],
   output logic [5:0]  update_index,
 
   input  logic        verified,
@@ -256,18 +256,22 @@ module decoder_control #(
   assign lookup_next    = (cycle_q == 7'(FRAME - LOOKUP_AHEAD - 1));
   assign lookup_current = (cycle_q == 7'(WRITE_FIRST - LOOKUP_AHEAD - 1));
 
-  // Circulant counters, restarted at fixed cycles of the frame. Circulants 0
-  // and 1 never enter the message memory, so its address starts at 2.
-  logic [5:0] precompute_index_q;
-  logic [5:0] message_index_q;
+  // Circulant counters, restarted at fixed cycles of the frame. The two that
+  // the lanes compare with are kept in one copy for every eight lanes to
+  // split the fan-out. Circulants 0 and 1 never enter the message memory, so
+  // its address starts at 2.
+  logic [5:0] precompute_index_q [4];
+  logic [5:0] message_index_q [4];
   logic [5:0] update_index_q;
   logic [5:0] memory_address_q;
 
   always_ff @(posedge clk) begin
-    precompute_index_q <= at_cycle(cycle_q, 7'(PRECOMPUTE)) ? 6'd0 : precompute_index_q + 6'd1;
-    message_index_q    <= at_cycle(cycle_q, 7'(MESSAGE_FIRST)) ? 6'd0 : message_index_q + 6'd1;
-    update_index_q     <= at_cycle(cycle_q, 7'(UPDATE_FIRST)) ? 6'd0 : update_index_q + 6'd1;
-    memory_address_q   <= (at_cycle(cycle_q, 7'(MEMORY_WRITE)) || at_cycle(cycle_q, 7'(MEMORY_READ))) ? 6'd2 : memory_address_q + 6'd1;
+    for (int copy = 0; copy < 4; copy++) begin
+      precompute_index_q[copy] <= at_cycle(cycle_q, 7'(PRECOMPUTE)) ? 6'd0 : precompute_index_q[copy] + 6'd1;
+      message_index_q[copy]    <= at_cycle(cycle_q, 7'(MESSAGE_FIRST)) ? 6'd0 : message_index_q[copy] + 6'd1;
+    end
+    update_index_q   <= at_cycle(cycle_q, 7'(UPDATE_FIRST)) ? 6'd0 : update_index_q + 6'd1;
+    memory_address_q <= (at_cycle(cycle_q, 7'(MEMORY_WRITE)) || at_cycle(cycle_q, 7'(MEMORY_READ))) ? 6'd2 : memory_address_q + 6'd1;
   end
 
   assign precompute_index = precompute_index_q;

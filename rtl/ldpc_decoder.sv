@@ -86,8 +86,8 @@ module ldpc_decoder #(
   logic [1:0]  load_word;
   logic        lookup_next;
   logic        lookup_current;
-  logic [5:0]  precompute_index;
-  logic [5:0]  message_index;
+  logic [5:0]  precompute_index [4];
+  logic [5:0]  message_index [4];
   logic [5:0]  update_index;
   logic        verified;
   logic        changed;
@@ -231,7 +231,7 @@ module ldpc_decoder #(
       .zero_old         (zero_old),
       .load_old         (cs_read_valid && load_word == 2'(lane / 8)),
       .old_word         (cs_read_data[16*(lane % 8) +: 15]),
-      .precompute_index (precompute_index),
+      .precompute_index (precompute_index[lane / 8]),
       .arrive           (arrive_window),
       .arrive_first     (arrive_first),
       .arrival_edge     (arrival_edge[lane / 8]),
@@ -247,7 +247,7 @@ module ldpc_decoder #(
       .message_in       (message_read_word[8*lane +: 8]),
       .update           (update_window),
       .update_index     (update_index),
-      .lookahead_index  (message_index),
+      .lookahead_index  (message_index[lane / 8]),
       .new_word         (new_words[lane]),
       .posterior_out    (m_write_data_p[8*lane +: 8]),
       .sign_changed     (sign_changed[lane])
