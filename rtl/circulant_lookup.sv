@@ -27,6 +27,7 @@ module circulant_lookup (
   logic [10:0] index_next;
   logic [10:0] index_q;
   logic [7:0]  bank_index_q [5];
+  logic [2:0]  pair_count_q;
 
   assign next_layer  = layer + 5'd1;
   assign index_layer = start_next ? next_layer : layer;
@@ -41,26 +42,43 @@ module circulant_lookup (
     end
   end
 
+  // Circulant k lies in bank pair k mod 6 by the construction of the code,
+  // so the pair is counted here in place of dividing the column
+  always_ff @(posedge clk) begin
+    if (start_next || start_current || pair_count_q == 3'(PAIRS - 1)) begin
+      pair_count_q <= 3'd0;
+    end else begin
+      pair_count_q <= pair_count_q + 3'd1;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Stage 1: code table, in five banks of 256 entries
   // --------------------------------------------------------------------------
   logic [15:0] entry_bank_q [5];
   logic [2:0]  entry_select_q;
+  logic [2:0]  bank_pair_q;
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 5; bank++) begin
       entry_bank_q[bank] <= code_entry({3'(bank), bank_index_q[bank]});
     end
     entry_select_q <= index_q[10:8];
+    bank_pair_q    <= pair_count_q;
   end
 
   // --------------------------------------------------------------------------
   // Stage 2: table entry
   // --------------------------------------------------------------------------
+  // The layer banks read their own copy of the column
   logic [15:0] entry_q;
+  logic [8:0]  layers_column_q;
+  logic [2:0]  entry_pair_q;
 
   always_ff @(posedge clk) begin
-    entry_q <= entry_bank_q[entry_select_q];
+    entry_q         <= entry_bank_q[entry_select_q];
+    layers_column_q <= entry_bank_q[entry_select_q][8:0];
+    entry_pair_q    <= bank_pair_q;
   end
 
   // --------------------------------------------------------------------------
@@ -68,7 +86,6 @@ module circulant_lookup (
   // --------------------------------------------------------------------------
   logic [8:0]  column;
   logic [5:0]  column_word;
-  logic [2:0]  column_pair;
   logic [5:0]  word_q;
   logic [4:0]  word_shift_q;
   logic [1:0]  word_edge_q;
@@ -78,17 +95,16 @@ module circulant_lookup (
 
   assign column      = entry_q[8:0];
   assign column_word = 6'(column / 9'(PAIRS));
-  assign column_pair = 3'(column % 9'(PAIRS));
 
   always_ff @(posedge clk) begin
     word_q       <= column_word;
     word_shift_q <= entry_q[13:9];
     word_edge_q  <= entry_q[15:14];
-    word_pair_q  <= column_pair;
+    word_pair_q  <= entry_pair_q;
     for (int bank = 0; bank < 3; bank++) begin
-      layers_bank_q[bank] <= column_layers({2'(bank), column[6:0]});
+      layers_bank_q[bank] <= column_layers({2'(bank), layers_column_q[6:0]});
     end
-    layers_select_q <= column[8:7];
+    layers_select_q <= layers_column_q[8:7];
   end
 
   // --------------------------------------------------------------------------
