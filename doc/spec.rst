@@ -412,7 +412,9 @@ the stored v2c sums of phase 2 from a register, and the macro's slow
 clock-to-output is taken up by the cycle that loads ``message_q``.
 
 The code table is read in two stages, five banks of 256 entries and a bank
-select, so its index runs four cycles ahead of the request. The mark and clear
+select, so its index runs four cycles ahead of the request. The bank pair is
+counted as k mod 6, which rule 1 of section 2 makes equal to the column's
+residue. The mark and clear
 requests of the stop rule are registered before the mask, which puts the last
 clear at cycle 83 and the stop decision at cycle 84. The done report stays at
 cycle 87.
@@ -680,14 +682,14 @@ Unit                     Flops       Main contents
 =======================  ==========  ====================================================
 Crossbar core            16,735      request, rotation, pair selection and copy stages
 Bank pairs (6)           5,880       pin registers and read registers, 980 a pair
-Decoders (4)             13,064      3,266 a decoder: 32 lanes of 87, control, lookup
+Decoders (4)             13,276      3,319 a decoder: 32 lanes of 87, control, lookup
 Soft-read path           4,431       six merge entries (3,126), queues, input, steps
 Output unit              892         sign queues, beat and completion registers
 Register file            742         staged and active table, counters
 Pool scheduler           524         slot state, age masks, descriptor and request
 Check-row store          279         request and return registers
 Ring node and resets     170         ring frame, handshake, synchronizers
-Total                    42,717
+Total                    42,929
 =======================  ==========  ====================================================
 
 The total is above the 25,000 flops assumed when the pool was first sized.
@@ -695,7 +697,7 @@ Each decoder adds about 5,000 flops with its crossbar port, so two decoders
 fewer would save about 10,000. Four decoders synthesized to 150,346 cells and
 two to 94,071 cells with 28,547 flops (runs S1 and S2), so NUM_DECODERS is 2
 and the pool has 17 SRAM macros. Those runs predate the decoder pipeline of
-section 8.5, which added 1,089 flops a decoder. The outline above follows
+section 8.5, which added 1,142 flops a decoder. The outline above follows
 from that synthesis and is not yet frozen, because RTL freeze has not been
 declared.
 
