@@ -44,7 +44,8 @@ clock_tree_synthesis \
     -buf_list                     $tree_buffers \
     -sink_clustering_enable \
     -sink_clustering_size         $tree_cluster \
-    -sink_clustering_max_diameter $tree_diameter
+    -sink_clustering_max_diameter $tree_diameter \
+    {*}$tree_limits
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -134,7 +134,10 @@ set routing_target     0.90
 set signal_layers      M2-M7
 set clock_layers       M4-M7
 set signal_top_layer   M7
-set layer_adjustment   {M2 0.10 M3 0.05 M4-M7 0.0}
+# With the registered crossbar selects of L3, global routing left 54 tracks
+# over, one track on each of 57 M3 edges at the mouth of pair 1's channel,
+# so M3 is no longer held back either.
+set layer_adjustment   {M2 0.10 M3 0.0 M4-M7 0.0}
 set route_iterations   100
 
 # ----------------------------------------------------------------------------
@@ -150,6 +153,10 @@ set tree_max_slew      55
 set tree_typ_slew      60
 set tree_cluster       10
 set tree_diameter      20
+
+# Skew limits that only the router's own tree builder takes are added by its
+# repair settings.
+set tree_limits        {}
 
 # Macro clock taps (ps, um)
 set macro_clock_offset 40
