@@ -223,6 +223,9 @@ check-reset-random: $(RESET_STATE_DIR)/bench.f
 .PHONY: signoff ci clean
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+# A whole run at this size needs about 36 GB with four cores.
+SIGNOFF_JOBS   ?= 4
 PROJECT_CHECKS := check-slvt check-floorplan clock-report check-scan check-reset-state check-reset-random
 CI_STAGE       ?= route
 
@@ -230,7 +233,7 @@ CI_STAGE       ?= route
 # checks run even when the sign-off run fails, and any failure fails.
 signoff: finish $(ECO)
 	@rm -f $(BUILD_DIR)/failed_checks
-	@signoff run $(SIGNOFF_CONFIG) || echo "signoff run" >> $(BUILD_DIR)/failed_checks
+	@signoff run -j $(SIGNOFF_JOBS) --record $(SIGNOFF_CONFIG) || echo "signoff run" >> $(BUILD_DIR)/failed_checks
 	@for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || echo "$$check" >> $(BUILD_DIR)/failed_checks; \
 	done
