@@ -125,6 +125,8 @@ check-scripts: synth
 	! python3 scripts/slvt_share.py $(BUILD_DIR)/bad/all_slvt.v
 	sed -e '0,/INVx1_ASAP7_75t_R /s//INVx9_ASAP7_75t_R /' $(BUILD_DIR)/1_synth.v > $(BUILD_DIR)/bad/unknown_cell.v
 	! python3 scripts/unit_counts.py $(BUILD_DIR)/bad/unknown_cell.v
+	printf 'worst slack max -12.5\nworst slack min 3.0\n' > $(BUILD_DIR)/bad/route.log
+	! scripts/route_slack $(BUILD_DIR)/bad/route.log $(BUILD_DIR)/bad/no_pending
 
 # Insertion delay and skew of the trees on the last database after the tree,
 # at the slow and the typical corner
@@ -242,8 +244,10 @@ signoff: finish $(ECO)
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
 	$(MAKE) --no-print-directory $(CI_STAGE)
+	scripts/route_slack $(BUILD_DIR)/logs/6_route.log signoff/pending
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/4_place.def
 	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-scripts
 	$(MAKE) --no-print-directory equiv
 
 clean:
