@@ -242,7 +242,7 @@ signoff: finish $(ECO)
 	@if [ -s $(BUILD_DIR)/failed_checks ]; then echo "failed:"; cat $(BUILD_DIR)/failed_checks; exit 1; fi
 
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) --no-print-directory $(CI_STAGE)
 	scripts/route_slack $(BUILD_DIR)/logs/6_route.log signoff/pending
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/4_place.def
