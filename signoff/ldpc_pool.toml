@@ -122,6 +122,51 @@ what   = "unread_input"
 names  = ["desc_data[9]", "desc_data[10]", "desc_data[11]", "desc_data[12]", "desc_data[13]", "desc_data[14]", "desc_data[15]", "desc_data[16]", "desc_data[17]", "desc_data[18]", "desc_data[19]", "desc_data[20]", "desc_data[21]", "desc_data[22]", "desc_data[23]"]
 reason = "descriptor bits 23:9 are reserved and ignored by the specification"
 
+[[allow]]
+what   = "constant_output"
+names  = ["req_data[14]", "req_data[15]", "req_data[16]", "req_data[17]", "req_data[18]", "req_data[19]", "req_data[20]", "req_data[21]", "req_data[22]", "req_data[23]"]
+reason = "request bits 23:14 are zero by the interface specification"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset.u_sync.stage1_q"]
+modes  = ["func"]
+reason = "asynchronous core reset pin, asserted at once and released through a two-stage synchronizer on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset.u_sync.stage1_q"]
+modes  = ["func"]
+reason = "asynchronous ring reset pin, asserted at once and released through a two-stage synchronizer on ring_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.rst_q"]
+modes  = ["func"]
+reason = "the synchronized core reset flag reaches the ring node through a two-stage synchronizer on ring_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regfile.access_ack", "u_ring_node.access_request"]
+reason = "four-phase register-access handshake, each level through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.access_address", "u_ring_node.access_write", "u_ring_node.access_write_data"]
+to     = ["u_regfile.address_q", "u_regfile.write_q", "u_regfile.write_data_q"]
+reason = "held by the ring node from before the request rises until the acknowledge is seen, and taken by the register file on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regfile.access_read_data", "u_regfile.access_status"]
+to     = ["u_ring_node.answer_data_q", "u_ring_node.answer_status_q"]
+reason = "held by the register file from before the acknowledge rises until the request falls, and taken by the ring node on the synchronized acknowledge"
+
 # ----------------------------------------------------------------------------
 # Scan ports: a fifth of each mode's core period outside the block
 # ----------------------------------------------------------------------------
