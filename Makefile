@@ -75,23 +75,24 @@ cts: place
 route: cts
 	$(call layout_stage,6_route,5_cts.odb)
 
+# An ECO is a file of edits in eco/ applied to the routed database as stage
+# 6_eco, and runs only where that file exists. Finishing then starts from it.
+ECO_EDITS := eco/edits.tcl
+ECO       := $(if $(wildcard $(ECO_EDITS)),eco)
+ROUTED    := $(if $(ECO),6_eco,6_route)
+
+eco: route
+	$(call layout_stage,6_eco,6_route.odb,$(ECO_EDITS),,ECO_EDITS=$(ECO_EDITS))
+
 # The finishing stage also writes the final netlist, LEF, SPEF, the Liberty
 # view of each corner and the GDS. The hand-off SDC is the functional mode
 # with its common file written in place.
 HANDOFF := $(BUILD_DIR)/7_finish.v $(BUILD_DIR)/$(DESIGN).lef $(BUILD_DIR)/$(DESIGN).spef \
            $(BUILD_DIR)/$(DESIGN)_slow.lib $(BUILD_DIR)/$(DESIGN)_fast.lib $(BUILD_DIR)/$(DESIGN).gds
 
-finish: route
-	$(call layout_stage,7_finish,6_route.odb,flow/7_views.tcl flow/gds_merge.py,$(HANDOFF))
+finish: route $(ECO)
+	$(call layout_stage,7_finish,$(ROUTED).odb,flow/7_views.tcl flow/gds_merge.py,$(HANDOFF),FINISH_FROM=$(ROUTED))
 	@sed -e '/^source .*common.sdc/{r constraints/common.sdc' -e 'd;}' constraints/func.sdc > $(BUILD_DIR)/$(DESIGN).sdc
-
-# An ECO is a file of edits in eco/ applied to the finished database, and
-# runs only where that file exists.
-ECO_EDITS := eco/edits.tcl
-ECO       := $(if $(wildcard $(ECO_EDITS)),eco)
-
-eco: finish
-	$(call layout_stage,eco,7_finish.odb,$(ECO_EDITS),$(BUILD_DIR)/eco.v,ECO_EDITS=$(ECO_EDITS))
 
 # ----------------------------------------------------------------------------
 # Project checks
@@ -109,7 +110,7 @@ units:
 
 # Both checks take the last placed design, and the SLVT share falls back on
 # the netlist before placement.
-LAST_DEF := $(lastword $(wildcard $(foreach stage,4_place 5_cts 6_route 7_finish eco,$(BUILD_DIR)/$(stage).def)))
+LAST_DEF := $(lastword $(wildcard $(foreach stage,4_place 5_cts 6_route 6_eco 7_finish,$(BUILD_DIR)/$(stage).def)))
 
 check-slvt:
 	python3 scripts/slvt_share.py $(or $(LAST_DEF),$(BUILD_DIR)/1_synth.v)
@@ -130,7 +131,7 @@ check-scripts: synth
 
 # Insertion delay and skew of the trees on the last database after the tree,
 # at the slow and the typical corner
-LAST_TREE_ODB := $(lastword $(wildcard $(foreach stage,5_cts 6_route 7_finish eco,$(BUILD_DIR)/$(stage).odb)))
+LAST_TREE_ODB := $(lastword $(wildcard $(foreach stage,5_cts 6_route 6_eco 7_finish,$(BUILD_DIR)/$(stage).odb)))
 
 clock-report:
 	@test -n "$(LAST_TREE_ODB)" || { echo "clock-report: no database with a clock tree"; exit 1; }
@@ -141,7 +142,7 @@ clock-report:
 	done
 
 # Equivalence of the last netlist of the flow with the RTL
-LAST_ODB := $(lastword $(wildcard $(foreach stage,2_floorplan 3_pdn 4_place 5_cts 6_route 7_finish eco,$(BUILD_DIR)/$(stage).odb)))
+LAST_ODB := $(lastword $(wildcard $(foreach stage,2_floorplan 3_pdn 4_place 5_cts 6_route 6_eco 7_finish,$(BUILD_DIR)/$(stage).odb)))
 
 equiv: synth
 ifeq ($(LAST_ODB),)
@@ -155,7 +156,7 @@ endif
 
 # Scan chains of the last layout, traced and shifted in simulation. A netlist
 # given as SCAN_NETLIST is checked as it is.
-LAST_LAYOUT := $(lastword $(wildcard $(foreach stage,4_place 5_cts 6_route 7_finish eco,$(BUILD_DIR)/$(stage).odb)))
+LAST_LAYOUT := $(lastword $(wildcard $(foreach stage,4_place 5_cts 6_route 6_eco 7_finish,$(BUILD_DIR)/$(stage).odb)))
 SCAN_DIR    := $(BUILD_DIR)/scan
 
 check-scan:
@@ -233,7 +234,7 @@ CI_STAGE       ?= route
 
 # Every result is rebuilt from committed files first. The project's own
 # checks run even when the sign-off run fails, and any failure fails.
-signoff: finish $(ECO)
+signoff: finish
 	@rm -f $(BUILD_DIR)/failed_checks
 	@signoff run -j $(SIGNOFF_JOBS) --record $(SIGNOFF_CONFIG) || echo "signoff run" >> $(BUILD_DIR)/failed_checks
 	@for check in $(PROJECT_CHECKS); do \

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : incremental change on the routed database
+# 6_eco.tcl : incremental change on the routed database
 # ============================================================================
 
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
@@ -7,12 +7,26 @@ set_thread_count $threads
 
 # The edits come from a Tcl file of netlist and placement commands, kept with
 # the ECO's own patch and sign-off configuration.
-set edits      [file normalize $::env(ECO_EDITS)]
-set eco_source [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "7_finish"}]
+set edits [file normalize $::env(ECO_EDITS)]
+set routed_spef [file join $build_dir 6_eco_routed.spef]
+
+# Extraction drops the router's patches from the database it runs on, so the
+# routed design is extracted in a session of its own.
+if {[info exists ::env(ECO_EXTRACT)]} {
+    read_physical
+    read_db [file join $build_dir 6_route.odb]
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+    write_spef $routed_spef
+    exit
+}
+set ::env(ECO_EXTRACT) 1
+exec [info nameofexecutable] -exit [file normalize [info script]] >& [file join $build_dir 6_eco_extract.log]
+unset ::env(ECO_EXTRACT)
 
 read_physical
 read_libraries {slow fast}
-read_db [file join $build_dir $eco_source.odb]
+read_db [file join $build_dir 6_route.odb]
 repair_settings
 set ::clock_tree_built 1
 read_constraints
@@ -22,8 +36,10 @@ set_routing_resources
 
 set block [ord::get_db_block]
 
-read_spef [file join $build_dir $design.spef]
-remove_fillers
+# The edits are judged on extracted parasitics, as sign-off sees them
+foreach corner {slow fast} {
+    read_spef -corner $corner $routed_spef
+}
 
 # ----------------------------------------------------------------------------
 # Snapshot
@@ -55,8 +71,11 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 source $edits
 
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# On extracted parasitics the repair mends only what misses. With the
+# routing stage's 15 ps hold margin it added 4,941 hold buffers for ends that
+# sign-off passes, which took the cell count near its limit.
+repair_timing -setup
+repair_timing -hold
 
 # Only new and resized cells move
 set locked {}
@@ -90,24 +109,22 @@ global_route -end_incremental
 # Route and finish
 # ----------------------------------------------------------------------------
 detailed_route \
-    -output_drc           [file join $build_dir eco_drc.rpt] \
+    -output_drc           [file join $build_dir 6_eco_drc.rpt] \
     -bottom_routing_layer [lindex [split $signal_layers -] 0] \
     -top_routing_layer    [lindex [split $signal_layers -] 1] \
     -verbose 1
-filler_placement $fill_masters
 global_connect
 check_placement
 
 set violations 0
-set handle [open [file join $build_dir eco_drc.rpt]]
+set handle [open [file join $build_dir 6_eco_drc.rpt]]
 while {[gets $handle line] >= 0} {
     if {[string match "violation type:*" $line]} { incr violations }
 }
 close $handle
 puts "ECO: $violations router violations"
 
-write_checkpoint_files eco
-write_verilog -remove_cells [concat $tap_master $fill_masters] [file join $build_dir eco.v]
+write_checkpoint_files 6_eco
 if {$violations > 0} {
-    error "eco: $violations router violations left (see eco_drc.rpt)"
+    error "eco: $violations router violations left (see 6_eco_drc.rpt)"
 }

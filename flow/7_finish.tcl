@@ -7,7 +7,8 @@ set_thread_count $threads
 
 read_physical
 read_libraries slow
-read_db [file join $build_dir 6_route.odb]
+set finish_from [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "6_route"}]
+read_db [file join $build_dir $finish_from.odb]
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
