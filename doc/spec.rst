@@ -618,8 +618,8 @@ The same figures hold when both resets are asserted together, in any order.
 -----------
 
 The outline is a rectangle of 1.4:1 at 56% starting utilization, counting
-cells and macros over the core, and is fixed at RTL freeze from the first
-synthesis. The macro areas from their LEF views are given in the following
+cells and macros over the core, and is fixed at RTL freeze from the
+synthesis of the frozen RTL. The macro areas from their LEF views are given in the following
 table.
 
 =====================  =====  =================  ===========
@@ -634,17 +634,30 @@ Total                  19                        43,954
 The planned cell area is about 15,000 um2, so the core needs (43,954 +
 15,000) / 0.56 = 105,270 um2, which at 1.4:1 is near 384 x 274 um. The
 registers of the RTL alone (section 14) take about 14,000 um2 as scan flops
-(0.3645 um2 each), so the cell area will be larger than planned. The first
-synthesis run record gives the cell area, and the outline follows from it.
+(0.3645 um2 each), so the cell area will be larger than planned. The
+synthesis of the frozen RTL gives the cell area, and the outline follows
+from it.
 The planned and final figures are given in the following table.
 
-=====================  ======================  ==========================
-Item                   Planned                 Fixed at RTL freeze
-=====================  ======================  ==========================
-Cell area              15,000 um2              16,862 um2 at scan-flop area (run L1)
-Core                   384 x 274 um            378.9 x 272.2 um (run L1)
+=====================  ======================  ==========================================
+Item                   Planned                 Fixed at RTL freeze (run L4)
+=====================  ======================  ==========================================
+Cell area              15,000 um2              18,808 um2 at scan-flop area
+Macro area             43,954 um2 (19)         40,842 um2 (17, two decoders)
+Core                   384 x 274 um            385.344 x 276.480 um (106,540 um2, 1.394:1)
+Die                    core and 2.16 um a side 389.664 x 280.800 um (109,418 um2, 1.388:1)
 Utilization            56%                     56%
-=====================  ======================  ==========================
+=====================  ======================  ==========================================
+
+13.3  RTL freeze
+----------------
+
+The RTL is frozen at commit 4908fde with NUM_DECODERS = 2. At that commit
+synthesis gives 106,274 cells and 32,015 registers, and the placed and routed
+layout of run L4 holds 154,499 cells besides 12,588 taps and 17 macros. The
+outline in the table above is fixed from then on. A later change to the RTL
+needs a reason from a report, a review finding or a failing test, and is
+recorded with it in ``runs/``.
 
 13.2  Arrangement
 -----------------
@@ -680,34 +693,28 @@ are free and SLVT cells are held to 35% of cells.
 14  Flop budget
 ===============
 
-The registers were counted on the RTL as written, by elaborating the full
-design with four decoders and summing register bits by unit after registers
-with a constant input were removed. Synthesis may merge or remove more. The
-counts are given in the following table.
+The registers of the frozen RTL were counted by unit in a second synthesis
+that keeps every unit as a module (``make units``), with NUM_DECODERS = 2.
+The counts are given in the following table.
 
 =======================  ==========  ====================================================
 Unit                     Flops       Main contents
 =======================  ==========  ====================================================
-Crossbar core            16,735      request, rotation, pair selection and copy stages
-Bank pairs (6)           5,880       pin registers and read registers, 980 a pair
-Decoders (4)             13,276      3,319 a decoder: 32 lanes of 87, control, lookup
-Soft-read path           4,431       six merge entries (3,126), queues, input, steps
-Output unit              892         sign queues, beat and completion registers
-Register file            742         staged and active table, counters
-Pool scheduler           524         slot state, age masks, descriptor and request
-Check-row store          279         request and return registers
+Crossbar and bank pairs  18,222      pair pin and read registers, selection, rotation
+Decoders (2)             6,626       3,313 a decoder: 32 lanes, control, lookup
+Soft-read path           4,522       four merge entries, queues, input, steps
+Output unit              906         sign queues, beat and completion registers
+Register file            743         staged and active table, counters
+Pool scheduler           555         slot state, picks, descriptor and request
+Check-row store          281         request and return registers
 Ring node and resets     170         ring frame, handshake, synchronizers
-Total                    42,929
+Total                    32,025
 =======================  ==========  ====================================================
 
-The total is above the 25,000 flops assumed when the pool was first sized.
-Each decoder adds about 5,000 flops with its crossbar port, so two decoders
-fewer would save about 10,000. Four decoders synthesized to 150,346 cells and
-two to 94,071 cells with 28,547 flops (runs S1 and S2), so NUM_DECODERS is 2
-and the pool has 17 SRAM macros. Those runs predate the decoder pipeline of
-section 8.5, which added 1,142 flops a decoder. The outline above follows
-from that synthesis and is not yet frozen, because RTL freeze has not been
-declared.
+The flat synthesis keeps 32,015 of them. The total is above the 25,000 flops
+assumed when the pool was first sized for four decoders. Four decoders
+synthesized to 150,346 cells (run S1), beyond what sign-off fits on one
+level, so NUM_DECODERS is 2 and the pool has 17 SRAM macros.
 
 15  Verification
 ================
