@@ -105,9 +105,11 @@ following table.
        macro.
      - All master selection sits in the crossbar core. Each pair exchanges
        one write word and one read word, about 1,000 wires.
-     - Run L1 (runs/layout_first.rst): global routing left 2 tracks of
-       overflow at the channel mouths beside the macro row, cleared by
-       detailed routing with no router violation.
+     - Runs L1 and L4 (runs/layout_first.rst, runs/layout_second.rst):
+       global routing left 2 and 1 tracks of overflow at the channel mouths,
+       cleared by detailed routing with no router violation. L3 left 54
+       tracks on M3 at pair 1's channel mouth, which L4 cleared by giving M3
+       its full capacity.
    * - DR9
      - medium
      - 11,000 um2 of cells is below the design's own registers (about 25,000
@@ -119,7 +121,8 @@ following table.
        will be larger still.
      - Runs S1 and S2 (runs/synth_sizing.rst): 150,346 cells with four
        decoders, so NUM_DECODERS was set to 2, which gives 94,071 cells and
-       28,547 flops.
+       28,547 flops. The frozen RTL gives 106,274 cells and 32,015 flops
+       (run L4), and the whole sign-off run R1 was made at that size.
    * - SR1
      - high
      - After a core reset, decoding could resume with an all-zero LLR table

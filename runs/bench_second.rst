@@ -186,3 +186,27 @@ four-state reset run        not written         pass, fails on 2 ns
 
 The four-state run and the random start cover the RTL only. The netlists
 were not simulated here, and the gate-level runs of sign-off were not run.
+
+5  After the RTL timing changes
+===============================
+
+The bench, coverage and mutant checks were run again on commit 4908fde, which
+holds the RTL timing changes of ``runs/layout_second.rst`` (runs B3 and B4).
+All twelve runs pass with the same workload figures (2,816 and 10,670
+cycles), coverage stays at 100% of lines and branches with the same two
+exclusions, and the mutant check passes with 27 of 30 mutants caught (control
+20 of 20) and three survivors. Two are the
+equivalent mutants of section 2 (``ring_node`` state and the check-row spare
+bit). The third is new:
+
+::
+
+    survivor 12 (all): rtl/column_queue.sv:32: u_soft_read.gate_rst stuck at 0 in
+    'push | gate_rst', in the logic of u_soft_read.g_queue[0].u_queue.u_gate.enable
+
+The mutant keeps the queue's clock gate closed in reset, where it should be
+forced open. The queue's storage has no reset, its occupancy count is reset,
+and a word is read only below the count, so a storage that misses the reset
+edges holds nothing that is read afterwards. The mutant is equivalent at the
+ports, and no bench test can kill it. Forcing the gates open in reset is a
+rule of the project's clocking with no effect at the ports.
