@@ -23,6 +23,19 @@ SC1    43c0aca  scan trace and shift, layout of   finish      n/a       n/a     
                 L1
 B2     6deded0  bench, coverage, mutants and      RTL         n/a       n/a         n/a        n/a       n/a    n/a
                 the four-state reset run
+L2     0aa776d  placement repair, port buffers,   placement   -74       -0.17       not run    n/a       n/a    not read
+                RTL of L1
+L2     0aa776d  (same run)                        clock tree  -98       -0.63       +6         n/a       n/a    not read
+L2     0aa776d  (same run)                        route       -48       -0.43       +6         11 (GR)   0      not read
+L3     4908fde  RTL timing changes (frozen RTL)   placement   -64       -0.17       not run    n/a       n/a    not read
+L3     4908fde  (same run)                        clock tree  -77       -0.10       +15        n/a       n/a    not read
+L3     4908fde  (same run)                        route       stopped   n/a         n/a        54 (GR)   n/a    n/a
+L4     a51d385  M3 at full capacity, tree skew    placement   +15       0           not run    n/a       n/a    62,047
+                bounded
+L4     a51d385  (same run)                        clock tree  +1        0           +15        n/a       n/a    63,606
+L4     a51d385  (same run)                        route       +27       0           +15        1 (GR)    0      not read
+B4     4908fde  bench, coverage, mutants on the   RTL         n/a       n/a         n/a        n/a       n/a    n/a
+                frozen RTL
 =====  =======  ================================  ==========  ========  ==========  =========  ========  =====  ==============
 
 2 Records
@@ -34,7 +47,9 @@ B2     6deded0  bench, coverage, mutants and      RTL         n/a       n/a     
 - ``scan_first.rst``: SC1, the first scan trace and shift simulation of the
   16 chains.
 - ``bench_second.rst``: B2, coverage, the mutant survivors of B1 and the
-  four-state reset run.
+  four-state reset run, and B4 on the frozen RTL.
+- ``layout_second.rst``: L2 to L4, repair at placement, the RTL timing
+  changes and the layouts that closed timing.
 
 3 Sign-off runs
 ===============
@@ -59,3 +74,22 @@ worst setup path at SS starts at a message macro, whose typical-only view is
 derated by 10%, so its figure is an estimate. The slew misses are on the
 scan-enable tree, which the layout buffers for fanout but not for slew at its
 leaves.
+
+T2 is the same command on the finished layout of L2. Setup missed by 46 ps at
+SS on 11 endpoints (``req_ready`` to the scheduler), hold by 6.5 ps at FF on
+five scan inputs, slew by 7 ps on one repeater, and the port-register skew
+by 7 ps on one register (42.4 ps against 35.5 ps). The port buffers and the
+clock-pin slew passed. Its clocks check took 1,650 s.
+
+T3 is ``--only slack,electrical`` on the finished layout of L4::
+
+    FAIL  electrical   7 of 13 items passed, 1198 s
+          fail slew/func/SS: 6 pins over; worst _128469_/Y 0.3445 ns (at most 0.32), rebuffer9247/A 0.3432 ns (at most 0.32)
+          fail slew/func/TT: 1 pins over; worst rebuffer3845/A 0.3268 ns (at most 0.32)
+          fail slew/func/FF: 3 pins over; worst rebuffer3845/A 0.3335 ns (at most 0.32), rebuffer9853/A 0.3247 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed, 1202 s
+    figures: period_ns=0.7092 setup_slack_ns=0.030392 hold_slack_ns=0.004406
+
+Setup and hold pass in both modes at every corner, with the SRAM paths
+estimated from their typical-only views. The slew misses led to the ECO stage
+of commit b70ceea.
