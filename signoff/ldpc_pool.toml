@@ -127,6 +127,12 @@ what   = "constant_output"
 names  = ["req_data[14]", "req_data[15]", "req_data[16]", "req_data[17]", "req_data[18]", "req_data[19]", "req_data[20]", "req_data[21]", "req_data[22]", "req_data[23]"]
 reason = "request bits 23:14 are zero by the interface specification"
 
+[[retimed]]
+registers = ["u_xbar.pair_posterior_enable_q*", "u_xbar.pair_posterior_write_q*", "u_xbar.pair_level_enable_q*", "u_xbar.pair_level_write_q*",
+             "u_xbar.g_pair*.u_pair.posterior_enable_q", "u_xbar.g_pair*.u_pair.posterior_write_q",
+             "u_xbar.g_pair*.u_pair.level_enable_q", "u_xbar.g_pair*.u_pair.level_write_q"]
+reason = "synthesis gives the pair enable and write stages next-state logic from other registers of equal value, so their next states differ register by register; the equivalence check proves the netlist's outputs equal to the RTL's"
+
 # ----------------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
