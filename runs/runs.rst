@@ -36,6 +36,8 @@ L4     a51d385  (same run)                        clock tree  +1        0       
 L4     a51d385  (same run)                        route       +27       0           +15        1 (GR)    0      not read
 B4     4908fde  bench, coverage, mutants on the   RTL         n/a       n/a         n/a        n/a       n/a    n/a
                 frozen RTL
+R1     e0caaf5  make signoff, no ECO (stopped)    finish      +30 (T3)  0           +4 (T3)    1 (GR)    0      not read
+R2     aadc23a  make signoff with the ECO stage   ECO         +17 (T4)  0           +1 (T4)    1 (GR)    0      not read
 =====  =======  ================================  ==========  ========  ==========  =========  ========  =====  ==============
 
 2 Records
@@ -50,6 +52,7 @@ B4     4908fde  bench, coverage, mutants on the   RTL         n/a       n/a     
   four-state reset run, and B4 on the frozen RTL.
 - ``layout_second.rst``: L2 to L4, repair at placement, the RTL timing
   changes and the layouts that closed timing.
+- ``signoff_first.rst``: R1 and R2, the whole sign-off runs.
 
 3 Sign-off runs
 ===============
@@ -93,3 +96,14 @@ T3 is ``--only slack,electrical`` on the finished layout of L4::
 Setup and hold pass in both modes at every corner, with the SRAM paths
 estimated from their typical-only views. The slew misses led to the ECO stage
 of commit b70ceea.
+
+T4 is ``--only slack,electrical`` on the layout of L4 after the ECO stage of
+commit b70ceea (294 slew buffers, 803 hold buffers, 2,217 nets rerouted, no
+router violation), finished in the working build folder::
+
+    PASS  electrical   13 of 13 items passed, 906 s
+    PASS  slack        36 of 36 items passed, 909 s
+    figures: period_ns=0.7092 setup_slack_ns=0.016722 hold_slack_ns=0.001257
+
+R1 and R2 are whole ``make signoff`` runs from clean clones, recorded in
+``signoff_first.rst``.
