@@ -157,7 +157,7 @@ endif
 # Scan chains of the last layout, traced and shifted in simulation. A netlist
 # given as SCAN_NETLIST is checked as it is.
 LAST_LAYOUT := $(lastword $(wildcard $(foreach stage,4_place 5_cts 6_route 6_eco 7_finish,$(BUILD_DIR)/$(stage).odb)))
-SCAN_DIR    := $(BUILD_DIR)/scan
+SCAN_DIR    := $(abspath $(BUILD_DIR)/scan)
 
 check-scan:
 ifeq ($(SCAN_NETLIST),)
