@@ -372,7 +372,7 @@ soft-read path or the output unit presents after that reaches the macros
 after the decoder's last write.
 
 8.5  Decoder pipeline
---------------------
+---------------------
 
 Inside a decoder every circulant passes the steps given in the following
 table. A cycle is the layer cycle in which the step's result is presented,
