@@ -645,7 +645,7 @@ Item                   Planned                 Fixed at RTL freeze (run L4)
 Cell area              15,000 um2              18,808 um2 at scan-flop area
 Macro area             43,954 um2 (19)         40,842 um2 (17, two decoders)
 Core                   384 x 274 um            385.344 x 276.480 um (106,540 um2, 1.394:1)
-Die                    core and 2.16 um a side 389.664 x 280.800 um (109,418 um2, 1.388:1)
+Die                    core, 2.16 um margin    389.664 x 280.800 um (109,418 um2, 1.388:1)
 Utilization            56%                     56%
 =====================  ======================  ==========================================
 
