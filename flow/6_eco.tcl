@@ -5,8 +5,7 @@
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
 set_thread_count $threads
 
-# The edits come from a Tcl file of netlist and placement commands, kept with
-# the ECO's own patch and sign-off configuration.
+# The edits come from a Tcl file of netlist and repair commands in eco/.
 set edits [file normalize $::env(ECO_EDITS)]
 set routed_spef [file join $build_dir 6_eco_routed.spef]
 

@@ -191,7 +191,7 @@ were not simulated here, and the gate-level runs of sign-off were not run.
 ===============================
 
 The bench, coverage and mutant checks were run again on commit 4908fde, which
-holds the RTL timing changes of ``runs/layout_second.rst`` (runs B3 and B4).
+holds the RTL timing changes of ``runs/layout_second.rst`` (run B4).
 All twelve runs pass with the same workload figures (2,816 and 10,670
 cycles), coverage stays at 100% of lines and branches with the same two
 exclusions, and the mutant check passes with 27 of 30 mutants caught (control

@@ -36,8 +36,8 @@ L4     a51d385  (same run)                        clock tree  +1        0       
 L4     a51d385  (same run)                        route       +27       0           +15        1 (GR)    0      not read
 B4     4908fde  bench, coverage, mutants on the   RTL         n/a       n/a         n/a        n/a       n/a    n/a
                 frozen RTL
-R1     e0caaf5  make signoff, no ECO (stopped)    finish      +30 (T3)  0           +4 (T3)    1 (GR)    0      not read
-R2     aadc23a  make signoff with the ECO stage   ECO         +17 (T4)  0           +1 (T4)    1 (GR)    0      not read
+R1     e0caaf5  make signoff, no ECO (stopped)    finish      pass      not read    pass       not read  n/a    not read
+R2     aadc23a  make signoff with the ECO stage   ECO         +16.7     0           +1.3       not read  12     23,785
 =====  =======  ================================  ==========  ========  ==========  =========  ========  =====  ==============
 
 2 Records
@@ -53,6 +53,8 @@ R2     aadc23a  make signoff with the ECO stage   ECO         +17 (T4)  0       
 - ``layout_second.rst``: L2 to L4, repair at placement, the RTL timing
   changes and the layouts that closed timing.
 - ``signoff_first.rst``: R1 and R2, the whole sign-off runs.
+- ``signoff.csv``: the figures of R2, written by the sign-off command's
+  ``--record``.
 
 3 Sign-off runs
 ===============
@@ -99,7 +101,10 @@ of commit b70ceea.
 
 T4 is ``--only slack,electrical`` on the layout of L4 after the ECO stage of
 commit b70ceea (294 slew buffers, 803 hold buffers, 2,217 nets rerouted, no
-router violation), finished in the working build folder::
+router violation), finished in the working build folder. A first try of the
+stage from the working tree, with the routing stage's 15 ps hold margin, had
+added 4,941 hold buffers for ends that T3 passed, so the stage repairs only
+what misses::
 
     PASS  electrical   13 of 13 items passed, 906 s
     PASS  slack        36 of 36 items passed, 909 s

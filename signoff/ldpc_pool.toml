@@ -131,7 +131,7 @@ reason = "request bits 23:14 are zero by the interface specification"
 registers = ["u_xbar.pair_posterior_enable_q*", "u_xbar.pair_posterior_write_q*", "u_xbar.pair_level_enable_q*", "u_xbar.pair_level_write_q*",
              "u_xbar.g_pair*.u_pair.posterior_enable_q", "u_xbar.g_pair*.u_pair.posterior_write_q",
              "u_xbar.g_pair*.u_pair.level_enable_q", "u_xbar.g_pair*.u_pair.level_write_q"]
-reason = "synthesis gives the pair enable and write stages next-state logic from other registers of equal value, so their next states differ register by register; the equivalence check proves the netlist's outputs equal to the RTL's"
+reason = "the register check of run R1 found the next states of these pair enable and write stages different from the RTL's, while the equivalence check of the same run proved the netlist's outputs equal; the cause inside synthesis was not traced"
 
 # ----------------------------------------------------------------------------
 # Clock-domain crossings
