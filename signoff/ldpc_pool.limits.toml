@@ -105,3 +105,9 @@ max = 2900
 figure = "decoder_cycles_per_codeword"    # 5,800 cycles a codeword with four decoders
 value = "bench_codeword_interval_cycles * bench_decoders"
 max = 23200
+
+# Outline fixed at RTL freeze: die 389.664 x 280.800 um (56% start utilization, 1.39:1)
+[[goal]]
+figure = "die_area_um2"
+min = 109400
+max = 109440
