@@ -444,10 +444,7 @@ Decoders  Interval (8 iterations)   Limit         Decoder-cycles
 ========  ========================  ============  ===============
 
 The margin is 584 decoder-cycles (2.5%) at every count. The sustained
-workload (test=workload) measures the longest iteration and the interval.
-With two decoders it gives 2,816 cycles an iteration and 10,670 cycles
-between codewords, or 21,340 decoder-cycles (run B1). The interval is below
-11,308 because some workload codewords converge within their eighth iteration.
+workload of section 9.4 measures the longest iteration and the interval.
 
 9.2  Soft reads and output
 --------------------------
@@ -489,6 +486,89 @@ The figure scales with the iterations a codeword needs, because the interval
 is 88 x (1 + 32 x iterations) / 4 cycles. With three decoders there are two
 spare slots and the return time may reach about 14,400 cycles, and with two
 decoders about 33,000 cycles.
+
+9.4  Sustained workload
+-----------------------
+
+The workload run (test=workload) queues sixteen codewords in four commands
+of four, with offset 2, pass budget 8, read budget 7 and table A. Descriptors
+and read beats come without gaps, and the flash side starts each read packet
+8 to 40 core cycles after its request, so the soft reads keep ahead of the
+decoders. The case generator selects codewords that decode in one read and
+exactly eight iterations, and the testbench refuses a workload case that
+holds any other.
+
+All sixteen codewords converge in their eighth iteration and none converges
+earlier. None reaches layer 31 of the eighth iteration either, because the
+stop rule ends each one in the layer in which its mask becomes full. A
+codeword that ends in layer L of its eighth iteration holds its decoder for
+88 x (226 + L) cycles. The last layer of each codeword, from the reference
+model (``model/ldpc_model.py --case tests/cases/workload --index N``), and its
+hold are given in the following table.
+
+========  ==========  =======  =============
+Codeword  Last layer  Frames   Hold (cycles)
+========  ==========  =======  =============
+0         1           227      19,976
+1         12          238      20,944
+2         8           234      20,592
+3         10          236      20,768
+4         17          243      21,384
+5         24          250      22,000
+6         18          244      21,472
+7         26          252      22,176
+8         26          252      22,176
+9         29          255      22,440
+10        17          243      21,384
+11        1           227      19,976
+12        14          240      21,120
+13        22          248      21,824
+14        7           233      20,504
+15        7           233      20,504
+========  ==========  =======  =============
+
+The holds average 240.9 frames (about 21,200 cycles) against the 257 frames of
+section 9.1, which is why the measured interval lies below 11,308 cycles. In
+the simulation every completion reports eight iterations and one read. The
+two decoders take the codewords in turn, and each retirement follows the one
+two codewords earlier by exactly the hold of the table (codewords 0 and 2
+retire at cycles 29,431 and 50,023, 20,592 cycles apart), so a decoder takes
+its next codeword in the frame that follows its done report.
+
+The share of cycles in which the least busy decoder holds a codeword is
+taken from the busy-decoder bits of STATUS (interface specification, section
+8.1), which the testbench reads without pause over the register ring from the
+pool's enable until past the last retirement. Each sample is dated halfway
+between its request and its answer and stands until the next sample, which
+is about 140 core cycles later. For each decoder the busy cycles between the
+first and the last retirement (the first and the last completion accepted)
+are summed. The smallest sum over the decoders, as a share of that window, is
+printed as ``FIGURE decoder_busy_pct`` in percent with one decimal, rounded
+down. Each change of a busy bit is placed to within one sample spacing, about
+0.1% of the window. The run fails when no codeword retires, when the window
+is empty, when the samples do not cover it, or when two samples inside it are
+more than 500 core cycles apart. The plusarg ``+status_poll=N`` spaces the
+STATUS reads by N ring cycles, and N = 100 fails the run in this way. The
+share is reported and not held to a limit, while the run also requires that
+STATUS shows every decoder busy at least once.
+
+The figures of the workload run are given in the following table.
+
+================================  ============================================
+Figure                            Run B5
+================================  ============================================
+Longest iteration                 2,816 cycles (limit 2,900)
+Codeword interval                 10,670 cycles
+Decoders                          2
+Decoder-cycles a codeword         21,340 (limit 23,200)
+Least busy decoder                98.8% (148,404 of 150,196 cycles)
+Other decoder                     99.8% (149,953 of 150,196 cycles)
+STATUS samples                    1,218, at most 141 cycles apart in the window
+================================  ============================================
+
+Neither decoder was seen idle between two codewords. The idle cycles of the
+least busy decoder lie at the end of the window, after its last codeword and
+before the other decoder's last retirement.
 
 10  Pool scheduling
 ===================
@@ -740,12 +820,14 @@ both_resets        both resets, together and in turn
 stale              a packet from before a core reset is discarded
 dr2                one wrong bit at full strength, where an earlier stop rule
                    never fired
-workload           sixteen codewords of eight iterations, every decoder busy
+workload           sixteen codewords of eight iterations, every decoder busy,
+                   decoder busy share
 =================  ============================================================
 
 The crossbar checks in every run that no macro receives two requests in one
 cycle from any of the six masters, and that the soft-read path and the output
 unit keep to the slot table. The workload run prints ``FIGURE
 iteration_cycles``, ``FIGURE codeword_interval_cycles`` and ``FIGURE
-decoders``, which sign-off holds to 2,900 and to a product of 23,200. The
-same run gives the activity for power.
+decoders``, which sign-off holds to 2,900 and to a product of 23,200, and
+``FIGURE decoder_busy_pct`` of section 9.4. The same run gives the activity
+for power.

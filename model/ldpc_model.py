@@ -222,6 +222,7 @@ class Decoder:
         self.posterior_high = 0
         self.agreeing_layers = 0
         self.longest_agreement = 0
+        self.last_layer = 0
 
     def _track(self):
         self.posterior_low = min(self.posterior_low, int(self.posterior.min()))
@@ -313,7 +314,7 @@ class Decoder:
     # One pass
 
     def run_pass(self, trace=None):
-        """Return (converged, iterations) of one pass."""
+        """Return (converged, iterations) of one pass, and keep the layer it ended in."""
         mask = 0
         for iteration in range(1, self.config.pass_budget + 1):
             for layer in range(LAYERS):
@@ -322,8 +323,10 @@ class Decoder:
                     trace(self, iteration, layer, mask)
                 if mask == FULL_MASK:
                     self.first_iteration = False
+                    self.last_layer = layer
                     return True, iteration
             self.first_iteration = False
+        self.last_layer = LAYERS - 1
         return False, self.config.pass_budget
 
     def hard_decisions(self):
@@ -338,7 +341,7 @@ def decode(code, config, read_source, trace=None):
     while True:
         converged, iterations = decoder.run_pass(trace)
         result.iterations += iterations
-        result.passes.append((decoder.reads, iterations, converged))
+        result.passes.append((decoder.reads, iterations, converged, decoder.last_layer))
         if converged:
             break
         if decoder.reads >= config.read_budget:
@@ -595,9 +598,9 @@ def main():
         index = args.index
         result = decode(code, case.config(index), lambda n: case.read(index, n),
                         print_layer if args.trace else None)
-        for reads, iterations, converged in result.passes:
-            print("pass at read %d: %d iterations, %s"
-                  % (reads, iterations, "converged" if converged else "unconverged"))
+        for reads, iterations, converged, last_layer in result.passes:
+            print("pass at read %d: %d iterations, %s at the end of layer %d"
+                  % (reads, iterations, "converged" if converged else "unconverged", last_layer))
         matches = result.status() == case.status[index] and \
             bool((result.data == case.expected_data(index)).all())
         print("status %08x, expected %08x, data %s"

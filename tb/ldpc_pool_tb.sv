@@ -42,6 +42,8 @@ module ldpc_pool_tb;
   localparam int  ITERATION_LIMIT_CYCLES  = 2900;
   localparam int  ITERATION_CYCLES        = 2816;
   localparam int  DECODER_CYCLES_LIMIT    = 23200;
+  localparam int  WORKLOAD_ITERATIONS     = 8;
+  localparam int  STATUS_GAP_LIMIT        = 500;
 
   // Ring timing, in ring cycles
   localparam int  RING_TIMEOUT            = 200;
@@ -240,6 +242,7 @@ module ldpc_pool_tb;
   int              decoders                   = 0;
   int              seed                       = 1;
   int              sweep_step                 = 1;
+  int              status_poll_gap            = 0;
 
   // Core reset tracking
   bit              core_pin_low               = 1'b1;
@@ -283,6 +286,8 @@ module ldpc_pool_tb;
   int              cw_next_read [MAX_CODEWORDS];
   int              cw_slot [MAX_CODEWORDS];
   int              cw_done_count [MAX_CODEWORDS];
+  logic [63:0]     cw_completion [MAX_CODEWORDS];
+  longint          cw_retired_cycle [MAX_CODEWORDS];
   bit              cw_outstanding [MAX_CODEWORDS];
   int              accepted_order [$];
   int              desc_queue [$];
@@ -294,6 +299,11 @@ module ldpc_pool_tb;
   int              max_read_counts            = 0;
   longint          completion_cycle [$];
   logic [7:0]      slots_seen                 = '0;
+
+  // STATUS samples of the workload run
+  longint          status_sample_cycle [$];
+  logic [3:0]      status_sample_busy [$];
+  longint          decoder_busy_cycles [4];
 
   // Descriptor source
   bit              desc_taken                 = 1'b0;
@@ -683,6 +693,8 @@ module ldpc_pool_tb;
     end
     cw_state[index] = CW_DONE;
     cw_done_count[index]++;
+    cw_completion[index]    = word;
+    cw_retired_cycle[index] = cycle;
     cpl_taken          = 1'b1;
     completion_waiting = -1;
     done_count++;
@@ -2174,6 +2186,86 @@ module ldpc_pool_tb;
     finish_run();
   endtask
 
+  // ==========================================================================
+  // Decoder busy share
+  // ==========================================================================
+  function automatic longint last_retirement();
+    return completion_cycle.size() == 0 ? -1 : completion_cycle[completion_cycle.size() - 1];
+  endfunction
+
+  // A STATUS sample is dated halfway between its request and its answer and
+  // stands until the next sample. Only the cycles between the first and the
+  // last retirement count. Returns the window's length, or 0 after a failure.
+  function automatic longint measure_decoder_busy();
+    longint window_start;
+    longint window_end;
+    longint from;
+    longint to;
+    longint busy_from;
+    longint widest_gap;
+    int     samples;
+    string  stretches;
+    if (completion_cycle.size() == 0) begin
+      bench_fail("no codeword retired, so the decoder busy share cannot be measured");
+      return 0;
+    end
+    window_start = completion_cycle[0];
+    window_end   = last_retirement();
+    if (window_end <= window_start) begin
+      bench_fail($sformatf("the retirement window from cycle %0d to %0d is empty, so the decoder busy share cannot be measured",
+                           window_start, window_end));
+      return 0;
+    end
+    samples = status_sample_cycle.size();
+    if (samples < 2 || status_sample_cycle[0] > window_start || status_sample_cycle[samples - 1] < window_end) begin
+      bench_fail($sformatf("%0d STATUS samples do not span the retirement window from cycle %0d to %0d", samples,
+                           window_start, window_end));
+      return 0;
+    end
+
+    // Busy cycles inside the window
+    foreach (decoder_busy_cycles[decoder]) begin
+      decoder_busy_cycles[decoder] = 0;
+    end
+    widest_gap = 0;
+    for (int n = 0; n + 1 < samples; n++) begin
+      from = status_sample_cycle[n] > window_start ? status_sample_cycle[n] : window_start;
+      to   = status_sample_cycle[n + 1] < window_end ? status_sample_cycle[n + 1] : window_end;
+      if (to > from && status_sample_cycle[n + 1] - status_sample_cycle[n] > widest_gap) begin
+        widest_gap = status_sample_cycle[n + 1] - status_sample_cycle[n];
+      end
+      if (to > from && status_sample_cycle[n + 1] - status_sample_cycle[n] > STATUS_GAP_LIMIT) begin
+        bench_fail($sformatf("STATUS samples at cycles %0d and %0d lie more than %0d cycles apart inside the retirement window",
+                             status_sample_cycle[n], status_sample_cycle[n + 1], STATUS_GAP_LIMIT));
+        return 0;
+      end
+      for (int decoder = 0; decoder < decoders && to > from; decoder++) begin
+        if (status_sample_busy[n][decoder]) begin
+          decoder_busy_cycles[decoder] += to - from;
+        end
+      end
+    end
+
+    // Busy stretches over the whole run
+    $display("run workload: %0d STATUS samples, at most %0d cycles apart in the window from cycle %0d to %0d", samples,
+             widest_gap, window_start, window_end);
+    for (int decoder = 0; decoder < decoders; decoder++) begin
+      stretches = "";
+      busy_from = -1;
+      for (int n = 0; n < samples; n++) begin
+        if (status_sample_busy[n][decoder] && busy_from < 0) begin
+          busy_from = status_sample_cycle[n];
+        end else if (!status_sample_busy[n][decoder] && busy_from >= 0) begin
+          stretches = {stretches, $sformatf(" %0d to %0d", busy_from, status_sample_cycle[n])};
+          busy_from = -1;
+        end
+      end
+      $display("run workload: decoder %0d busy for %0d of the window's %0d cycles, seen busy from cycle%s", decoder,
+               decoder_busy_cycles[decoder], window_end - window_start, stretches);
+    end
+    return window_end - window_start;
+  endfunction
+
   // Every decoder busy with codewords of eight iterations
   task automatic run_workload();
     logic [31:0] value;
@@ -2183,6 +2275,18 @@ module ldpc_pool_tb;
     int          interval;
     int          iteration_cycles;
     bit          all_busy;
+    longint      sent;
+    int          eighth;
+    int          earlier;
+    longint      window_cycles;
+    longint      least;
+    int          busy_permille;
+    for (int index = 0; index < codewords; index++) begin
+      if (cw_iterations(index) != WORKLOAD_ITERATIONS || cw_reads(index) != 1 || cw_failed(index)) begin
+        bench_fail($sformatf("workload codeword %0d takes %0d iterations and %0d reads, not %0d iterations of one read",
+                             index, cw_iterations(index), cw_reads(index), WORKLOAD_ITERATIONS));
+      end
+    end
     queue_codewords(0, codewords - 1);
     start_run();
     configure_and_enable();
@@ -2191,18 +2295,27 @@ module ldpc_pool_tb;
     if (window < decoders) begin
       bench_fail($sformatf("the workload case needs more than %0d codewords", 2 * decoders));
     end
+
+    // STATUS samples until one lies beyond the last retirement
     all_busy = 1'b0;
-    while (completion_cycle.size() < skip + window / 2) begin
+    status_sample_cycle.delete();
+    status_sample_busy.delete();
+    while (status_sample_cycle.size() == 0 || done_count < codewords ||
+           status_sample_cycle[status_sample_cycle.size() - 1] <= last_retirement()) begin
+      sent = cycle;
       reg_read(REG_STATUS, value);
+      status_sample_cycle.push_back((sent + cycle) / 2);
+      status_sample_busy.push_back(value[10:7]);
       if (value[10:7] == 4'((1 << decoders) - 1)) begin
         all_busy = 1'b1;
       end
-      wait_ring(50);
+      for (int count = 0; count < status_poll_gap && done_count < codewords; count++) begin
+        @(posedge ring_clk);
+      end
     end
     if (!all_busy) begin
       mismatch("STATUS never showed every decoder busy");
     end
-    wait_all_done();
 
     // Completions that lie a whole number of rounds apart
     span     = completion_cycle[skip + window] - completion_cycle[skip];
@@ -2219,6 +2332,34 @@ module ldpc_pool_tb;
       mismatch($sformatf("codeword interval %0d cycles with %0d decoders, over %0d decoder cycles a codeword",
                          interval, decoders, DECODER_CYCLES_LIMIT));
     end
+
+    // Least busy decoder over the retirement window
+    window_cycles = measure_decoder_busy();
+    least         = decoder_busy_cycles[0];
+    for (int decoder = 1; decoder < decoders; decoder++) begin
+      if (decoder_busy_cycles[decoder] < least) begin
+        least = decoder_busy_cycles[decoder];
+      end
+    end
+    if (window_cycles > 0) begin
+      busy_permille = int'(least * 1000 / window_cycles);
+      $display("FIGURE decoder_busy_pct %0d.%0d", busy_permille / 10, busy_permille % 10);
+    end
+
+    // Iterations of each codeword, as its completion reports them
+    eighth  = 0;
+    earlier = 0;
+    for (int index = 0; index < codewords; index++) begin
+      $display("run workload: codeword %0d retired at cycle %0d after %0d iterations of %0d read", index,
+               cw_retired_cycle[index], cw_completion[index][20:13], cw_completion[index][12:10]);
+      if (int'(cw_completion[index][20:13]) == WORKLOAD_ITERATIONS) begin
+        eighth++;
+      end else if (int'(cw_completion[index][20:13]) < WORKLOAD_ITERATIONS) begin
+        earlier++;
+      end
+    end
+    $display("run workload: %0d codewords converged in iteration %0d, %0d earlier", eighth, WORKLOAD_ITERATIONS,
+             earlier);
     finish_run();
   endtask
 
@@ -2232,6 +2373,7 @@ module ldpc_pool_tb;
     void'($value$plusargs("period_ns=%f", core_period_ns));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("sweep_step=%d", sweep_step));
+    void'($value$plusargs("status_poll=%d", status_poll_gap));
     case_folder = {"tests/cases/", test_name};
     void'($value$plusargs("cases=%s", case_folder));
     void'($urandom(seed));
