@@ -640,11 +640,39 @@ and the address, data and status words are held while their strobe is high.
 Every path between the clocks is bounded to one core period, so the held
 words settle before the synchronized strobe samples them.
 
-The macro clock is planned to come from an earlier tap of the clock tree
-than the register clock, by about 40 ps, to give the macro inputs hold margin
-and the read path time.
+12.2  Clock tree
+----------------
 
-12.2  Reset windows
+The ``core_clk`` pin lies on the west edge at y = 205 um, and the tree must
+reach 31,848 registers, 17 macros and the clock gates over a die of 390 x
+281 um. The farthest register is 552 um of Manhattan wire from the pin, and
+the mean register 229 um. The insertion delay is therefore set by the
+repeated wire to the far corner, because a balanced tree brings every
+register to the latency of the farthest one.
+
+At SS the platform gives M5 19.3 ohm/um and 0.17 fF/um. An SLVT BUFx12f
+every 75 um then costs about 25 ps of cell and 9 ps of wire, or 0.45 ps/um,
+so the run to the farthest register takes about 250 ps. A clock gate adds
+about 30 ps and two leaf levels about 35 ps each. The planned insertion
+delay at SS is given in the following table.
+
+=============================  ===========  ======================================
+Item                           SS (ps)      Basis
+=============================  ===========  ======================================
+Repeated wire, 552 um          250          0.45 ps/um with SLVT repeaters
+Clock gate                     30           ICGx3 to ICGx8 at their loads
+Two leaf levels                70           10 registers a leaf buffer
+Insertion delay                about 350    every register, balanced to the far one
+Spread                         45           bound given to the tree builder
+=============================  ===========  ======================================
+
+LVT repeaters are about 20% slower, which puts the tree near 420 ps. The
+tree uses SLVT repeaters for that reason. Their 3,900 cells raise the SLVT
+share by about 2.5 points, well inside the 35% bound. The macro clocks are
+planned to come from an earlier tap of the tree than the register clock, by
+about 40 ps, to give the macro inputs hold margin and the read path time.
+
+12.3  Reset windows
 -------------------
 
 Each reset pin passes through a two-flop synchronizer and one distribution
@@ -657,7 +685,7 @@ edge 3 of the rise, and again from edge 4 of the rise. What is accepted at
 edges 1 to 3 of the fall is cleared by the reset. The windows seen at the
 ports are tabled in the interface specification.
 
-12.3  Minimum reset lengths
+12.4  Minimum reset lengths
 ---------------------------
 
 A core reset must clear the core's own pipelines and the handshake with the
@@ -729,7 +757,7 @@ Die                    core, 2.16 um margin    389.664 x 280.800 um (109,418 um2
 Utilization            56%                     56%
 =====================  ======================  ==========================================
 
-13.3  RTL freeze
+13.2  RTL freeze
 ----------------
 
 The RTL is frozen at commit 4908fde with NUM_DECODERS = 2. At that commit
@@ -739,7 +767,7 @@ outline in the table above is fixed from then on. A later change to the RTL
 needs a reason from a report, a review finding or a failing test, and is
 recorded with it in ``runs/``.
 
-13.2  Arrangement
+13.3  Arrangement
 -----------------
 
 The arrangement follows the data flow. Every macro has its pins on one

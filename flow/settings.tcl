@@ -107,7 +107,10 @@ set m9_width           0.60
 set m9_pitch           4.32
 set m9_offset          1.35
 set stack_columns      4
-set m8_width           0.80
+# A macro grid's via stack from M5 to M8 lands on M6 with a pad as tall as
+# the M8 strap less 44 nm, and M6 may be at most 640 nm tall, so the M8
+# straps stay under 0.68 um.
+set m8_width           0.60
 set m8_pitch           10.80
 set m8_offset          1.08
 set macro_m5_width     0.504
@@ -143,11 +146,14 @@ set route_iterations   100
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# LVT repeaters took 80 ps off the insertion delay of RVT ones. The slew aim
-# is for the slow corner. An aim of 75 ps left 89 ps at the slow corner and
-# 67 ps at the typical one, over its 60 ps limit, so the aim is lowered.
-set tree_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set tree_root          BUFx24_ASAP7_75t_L
+# The pin sits on the west edge, about 560 um of wire from the farthest
+# registers, so most of the insertion delay is repeated wire. SLVT repeaters
+# took it from 372-455 ps to 330-406 ps and hold buffers from 11,600 to 7,100
+# (the tree plan in the specification). The slew aim is for the slow corner.
+# An aim of 75 ps left 89 ps at the slow corner and 67 ps at the typical one,
+# over its 60 ps limit, so the aim is lowered.
+set tree_buffers       {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set tree_root          BUFx24_ASAP7_75t_SL
 set tree_wire_layer    M5
 set tree_max_slew      55
 set tree_typ_slew      60
