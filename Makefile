@@ -54,7 +54,7 @@ layout_stage = $(call stage,$(1),$(BUILD_DIR)/$(2) $(SDC_FILES) $(FLOW_SETTINGS)
 # ----------------------------------------------------------------------------
 # Flow
 # ----------------------------------------------------------------------------
-.PHONY: synth floorplan pdn place cts route finish eco
+.PHONY: synth floorplan pdn place cts route final finish views eco
 
 synth:
 	$(call stage,1_synth,$(RTL_FILES) $(wildcard design.json) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk,\
@@ -84,21 +84,46 @@ ROUTED    := $(if $(ECO),6_eco,6_route)
 eco: route
 	$(call layout_stage,6_eco,6_route.odb,$(ECO_EDITS),,ECO_EDITS=$(ECO_EDITS))
 
-# The finishing stage also writes the final netlist, LEF, SPEF, the Liberty
-# view of each corner and the GDS. The hand-off SDC is the functional mode
-# with its common file written in place.
-HANDOFF := $(BUILD_DIR)/7_finish.v $(BUILD_DIR)/$(DESIGN).lef $(BUILD_DIR)/$(DESIGN).spef \
-           $(BUILD_DIR)/$(DESIGN)_slow.lib $(BUILD_DIR)/$(DESIGN)_fast.lib $(BUILD_DIR)/$(DESIGN).gds
+# The finishing stage also writes the final netlist, LEF, SPEF and GDS.
+FINAL_FILES := $(BUILD_DIR)/7_finish.v $(BUILD_DIR)/$(DESIGN).lef $(BUILD_DIR)/$(DESIGN).spef $(BUILD_DIR)/$(DESIGN).gds
 
-finish: route $(ECO)
-	$(call layout_stage,7_finish,$(ROUTED).odb,flow/7_views.tcl flow/gds_merge.py,$(HANDOFF),FINISH_FROM=$(ROUTED))
-	@sed -e '/^source .*common.sdc/{r constraints/common.sdc' -e 'd;}' constraints/func.sdc > $(BUILD_DIR)/$(DESIGN).sdc
+final: route $(ECO)
+	$(call layout_stage,7_finish,$(ROUTED).odb,flow/gds_merge.py,$(FINAL_FILES),FINISH_FROM=$(ROUTED))
+
+finish: views
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Each mode's SDC has the common file written in place of its source line.
+# The timing views take the functional one without its driving cells, one
+# session a corner, and the pin table comes from the final database.
+VIEW_CORNERS := slow typ fast
+VIEW_FILES   := $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(DESIGN)_$(corner).lib) \
+                $(BUILD_DIR)/$(DESIGN)_func.sdc $(BUILD_DIR)/$(DESIGN)_shift.sdc $(BUILD_DIR)/$(DESIGN)_pins.txt
+VIEW_INPUTS  := $(BUILD_DIR)/7_finish.odb $(BUILD_DIR)/$(DESIGN).spef $(SDC_FILES) $(FLOW_SETTINGS) \
+                flow/7_views.tcl scripts/pin_order.tcl tools/tools.mk
+
+inline_sdc = sed -e '/^source .*common.sdc/{r constraints/common.sdc' -e 'd;}' constraints/$(1).sdc
+
+views_recipe = { for mode in func shift; do \
+    $(call inline_sdc,$$mode) > $(BUILD_DIR)/$(DESIGN)_$$mode.sdc || exit 1; \
+  done; \
+  grep -v set_driving_cell $(BUILD_DIR)/$(DESIGN)_func.sdc > $(BUILD_DIR)/$(DESIGN)_views.sdc; \
+  for corner in $(VIEW_CORNERS); do \
+    $(call pnr_recipe,flow/7_views.tcl,7_views_$$corner,VIEW_CORNER=$$corner VIEW_SDC=$(BUILD_DIR)/$(DESIGN)_views.sdc); \
+    grep -h '^worst slack' $(BUILD_DIR)/logs/7_views_$$corner.log | sed -e "s/^/$$corner: /"; \
+  done; \
+  $(call pnr_recipe,scripts/pin_order.tcl,pin_order_views,PIN_LAYOUT=$(BUILD_DIR)/7_finish.odb PIN_TABLE=$(BUILD_DIR)/$(DESIGN)_pins.txt); }
+
+views: final
+	$(call stage,7_views,$(VIEW_INPUTS),$(VIEW_FILES),$(views_recipe))
 
 # ----------------------------------------------------------------------------
 # Project checks
 # ----------------------------------------------------------------------------
-.PHONY: units check-slvt check-floorplan check-scripts clock-report equiv check-scan check-scan-faults \
-        check-reset-state check-reset-state-short check-reset-random
+.PHONY: units check-slvt check-floorplan check-pin-order check-views check-views-faults check-scripts clock-report \
+        equiv check-scan check-scan-faults check-reset-state check-reset-state-short check-reset-random
 
 # Count by unit from a second synthesis that keeps every unit as a module.
 units:
@@ -118,8 +143,49 @@ check-slvt:
 check-floorplan:
 	scripts/check_floorplan $(or $(LAST_DEF),$(BUILD_DIR)/4_place.def)
 
+# North and west pin order of the final routed database, or of the layout
+# given as PIN_LAYOUT (a database or a DEF)
+PIN_LAYOUT ?= $(BUILD_DIR)/7_finish.odb
+
+check-pin-order:
+	@mkdir -p $(BUILD_DIR)/reports $(BUILD_DIR)/logs
+	@$(call pnr_recipe,scripts/pin_order.tcl,pin_order,PIN_LAYOUT=$(PIN_LAYOUT) PIN_TABLE=$(BUILD_DIR)/reports/pin_order.txt)
+	@grep -E '^(ok|FAIL|pin_order)' $(BUILD_DIR)/logs/pin_order.log
+
+# Each hand-off view read back once: the LEF and the pin table against the
+# final DEF, both modes' SDC on the flat block, and each timing view as one
+# cell against the flat block.
+check-views: views
+	@mkdir -p $(BUILD_DIR)/readback
+	BUILD_DIR=$(BUILD_DIR) openroad -no_init -no_splash -exit scripts/view_abstract.tcl > $(BUILD_DIR)/readback/abstract.log 2>&1 || \
+	  { grep -E '^(FAIL|view_abstract)' $(BUILD_DIR)/readback/abstract.log; tail -5 $(BUILD_DIR)/readback/abstract.log; exit 1; }
+	@grep -E '^(ok|note|FAIL|view_abstract)' $(BUILD_DIR)/readback/abstract.log
+	@for corner in $(VIEW_CORNERS); do \
+	  for step in flat shift ports model; do \
+	    $(call pnr_recipe,scripts/view_timing.tcl,view_$${step}_$$corner,VIEW_CORNER=$$corner VIEW_STEP=$$step) || exit 1; \
+	  done; \
+	  cat $(BUILD_DIR)/readback/shift_$$corner.txt $(BUILD_DIR)/readback/compare_$$corner.txt; \
+	done
+
+# The read-back must fail on a LEF with a pin moved and the M3 obstruction
+# dropped, on a pin table with two rows swapped, and on the fast timing view
+# given as the slow one.
+check-views-faults: check-views
+	@mkdir -p $(BUILD_DIR)/bad
+	scripts/view_fault lef $(BUILD_DIR)/$(DESIGN).lef 'rd_tdata[0]' M3 > $(BUILD_DIR)/bad/moved_pin.lef
+	scripts/view_fault table $(BUILD_DIR)/$(DESIGN)_pins.txt 'desc_data[63]' 'dec_tdata[0]' > $(BUILD_DIR)/bad/swapped_rows.txt
+	! BUILD_DIR=$(BUILD_DIR) VIEW_LEF=$(BUILD_DIR)/bad/moved_pin.lef VIEW_PINS=$(BUILD_DIR)/bad/swapped_rows.txt \
+	  openroad -no_init -no_splash -exit scripts/view_abstract.tcl > $(BUILD_DIR)/bad/abstract.log 2>&1
+	grep -F 'FAIL rd_tdata[0] has 1 shapes in the DEF and 1 in the LEF, and the LEF lacks' $(BUILD_DIR)/bad/abstract.log
+	grep -F 'FAIL DEF shapes on M3' $(BUILD_DIR)/bad/abstract.log
+	grep -F 'FAIL desc_data[63] is' $(BUILD_DIR)/bad/abstract.log
+	! ( $(call pnr_recipe,scripts/view_timing.tcl,view_model_given,VIEW_CORNER=slow VIEW_STEP=model VIEW_LIB=$(BUILD_DIR)/$(DESIGN)_fast.lib) ) > /dev/null
+	grep -c '^FAIL' $(BUILD_DIR)/logs/view_model_given.log
+
 # Each project check must fail on a bad input: a netlist with every cell
-# turned to SLVT, and one with a cell that no library has.
+# turned to SLVT, and one with a cell that no library has, a route log with
+# negative slack, and layouts with two north pins swapped and with pins on
+# the wrong layer and edge.
 check-scripts: synth
 	@mkdir -p $(BUILD_DIR)/bad
 	sed -e 's/_ASAP7_75t_[LR] /_ASAP7_75t_SL /' $(BUILD_DIR)/1_synth.v > $(BUILD_DIR)/bad/all_slvt.v
@@ -128,15 +194,24 @@ check-scripts: synth
 	! python3 scripts/unit_counts.py $(BUILD_DIR)/bad/unknown_cell.v
 	printf 'worst slack max -12.5\nworst slack min 3.0\n' > $(BUILD_DIR)/bad/route.log
 	! scripts/route_slack $(BUILD_DIR)/bad/route.log $(BUILD_DIR)/bad/no_pending
+	@test -n "$(LAST_DEF)" || { echo "check-scripts: no placed or routed DEF for the pin order"; exit 1; }
+	scripts/pin_fault $(LAST_DEF) --swap 'desc_data[63]' 'dec_tdata[0]' > $(BUILD_DIR)/bad/swapped_pins.def
+	! ( $(call pnr_recipe,scripts/pin_order.tcl,pin_order_swapped,PIN_LAYOUT=$(BUILD_DIR)/bad/swapped_pins.def) ) > /dev/null
+	grep -F 'FAIL order: dec_tdata[0]' $(BUILD_DIR)/logs/pin_order_swapped.log
+	scripts/pin_fault $(LAST_DEF) --layer 'rd_tid[2]' M6 --south 'req_data[7]' > $(BUILD_DIR)/bad/misplaced_pins.def
+	! ( $(call pnr_recipe,scripts/pin_order.tcl,pin_order_misplaced,PIN_LAYOUT=$(BUILD_DIR)/bad/misplaced_pins.def) ) > /dev/null
+	grep -F 'FAIL rd_tid[2] is on M6' $(BUILD_DIR)/logs/pin_order_misplaced.log
+	grep -F 'FAIL req_data[7] is on the south edge' $(BUILD_DIR)/logs/pin_order_misplaced.log
+	@rm -f $(BUILD_DIR)/bad/swapped_pins.def $(BUILD_DIR)/bad/misplaced_pins.def
 
 # Insertion delay and skew of the trees on the last database after the tree,
-# at the slow and the typical corner
+# at the slow, typical and fast corners
 LAST_TREE_ODB := $(lastword $(wildcard $(foreach stage,5_cts 6_route 6_eco 7_finish,$(BUILD_DIR)/$(stage).odb)))
 
 clock-report:
 	@test -n "$(LAST_TREE_ODB)" || { echo "clock-report: no database with a clock tree"; exit 1; }
 	@mkdir -p $(BUILD_DIR)/reports
-	@for corner in slow typ; do \
+	@for corner in slow typ fast; do \
 	  $(call pnr_recipe,scripts/clock_report.tcl,clock_$$corner,CLOCK_CORNER=$$corner CLOCK_DATABASE=$(LAST_TREE_ODB)) && \
 	  cat $(BUILD_DIR)/reports/clock_$$corner.txt || exit 1; \
 	done
@@ -229,7 +304,8 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 # A whole run at this size needs about 36 GB with four cores.
 SIGNOFF_JOBS   ?= 4
-PROJECT_CHECKS := check-slvt check-floorplan clock-report check-scan check-reset-state check-reset-random
+PROJECT_CHECKS := check-slvt check-floorplan check-pin-order clock-report check-scan check-reset-state check-reset-random
+FINAL_DEF      := $(BUILD_DIR)/7_finish.def
 CI_STAGE       ?= route
 
 # Every result is rebuilt from committed files first. The project's own
@@ -238,7 +314,7 @@ signoff: finish
 	@rm -f $(BUILD_DIR)/failed_checks
 	@signoff run -j $(SIGNOFF_JOBS) --record $(SIGNOFF_CONFIG) || echo "signoff run" >> $(BUILD_DIR)/failed_checks
 	@for check in $(PROJECT_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || echo "$$check" >> $(BUILD_DIR)/failed_checks; \
+	  $(MAKE) --no-print-directory $$check LAST_DEF=$(FINAL_DEF) || echo "$$check" >> $(BUILD_DIR)/failed_checks; \
 	done
 	@if [ -s $(BUILD_DIR)/failed_checks ]; then echo "failed:"; cat $(BUILD_DIR)/failed_checks; exit 1; fi
 

@@ -53,39 +53,6 @@ foreach net {VDD VSS} {
 }
 
 # ----------------------------------------------------------------------------
-# Timing views, one session a corner
-# ----------------------------------------------------------------------------
-# Several corners loaded together give the fast view the slow clock-to-output,
-# and a driving cell on the clock port adds its delay to every arc, so each
-# view is written alone from a copy of the constraints without driving cells.
-# The mode file sources its common part from its own folder, so the common
-# part is written in place of that line.
-set view_sdc [file join $build_dir ${design}_views.sdc]
-set view_handle [open $view_sdc w]
-set source_handle [open $sdc_func]
-while {[gets $source_handle line] >= 0} {
-    if {[regexp {^\s*source\s.*common\.sdc} $line]} {
-        set common_handle [open [file join [file dirname $sdc_func] common.sdc]]
-        while {[gets $common_handle common_line] >= 0} {
-            if {![regexp {^\s*set_driving_cell\M} $common_line]} { puts $view_handle $common_line }
-        }
-        close $common_handle
-    } elseif {![regexp {^\s*set_driving_cell\M} $line]} {
-        puts $view_handle $line
-    }
-}
-close $source_handle
-close $view_handle
-
-foreach corner {slow fast} {
-    set ::env(VIEW_CORNER) $corner
-    set ::env(VIEW_SDC)    $view_sdc
-    exec [info nameofexecutable] -exit [file join $flow_dir 7_views.tcl] \
-        >& [file join $build_dir 7_views_$corner.log]
-    puts "Finish: $corner timing view written"
-}
-
-# ----------------------------------------------------------------------------
 # Stream out
 # ----------------------------------------------------------------------------
 set gds_files {}

@@ -5,13 +5,26 @@
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
 set_thread_count $threads
 
-set corner $::env(VIEW_CORNER)
+# Each corner is written in a session of its own, because with several
+# corners loaded the fast view takes the slow clock-to-output. A driving cell
+# on the clock port would add its delay to every arc, so the constraints come
+# without set_driving_cell lines.
+set corner   $::env(VIEW_CORNER)
+set view_sdc $::env(VIEW_SDC)
+
+set handle [open $view_sdc]
+set constraints [read $handle]
+close $handle
+if {[regexp {set_driving_cell} $constraints]} {
+    error "views: $view_sdc holds set_driving_cell"
+}
 
 read_physical
 read_libraries $corner
 read_db [file join $build_dir 7_finish.odb]
 set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
+set ::sdc_no_driving_cells 1
+read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 read_spef [file join $build_dir $design.spef]
 

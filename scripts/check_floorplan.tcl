@@ -213,55 +213,12 @@ if {$open_mouths} {
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-set top_level [[[ord::get_db_tech] findLayer $signal_top_layer] getRoutingLevel]
-set north {}
-set west  {}
-set elsewhere {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} continue
-    set pins [$bterm getBPins]
-    if {[llength $pins] != 1} {
-        fail "port [plain_name $bterm] has [llength $pins] pins"
-        continue
-    }
-    set box [lindex [[lindex $pins 0] getBoxes] 0]
-    if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
-        fail "port [plain_name $bterm] on [[$box getTechLayer] getName], above $signal_top_layer"
-    }
-    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
-    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {[$box yMax] == [$die yMax]} {
-        lappend north [list $cx [plain_name $bterm]]
-    } elseif {[$box xMin] == [$die xMin]} {
-        lappend west [list $cy [plain_name $bterm]]
-    } else {
-        lappend elsewhere [plain_name $bterm]
-    }
-}
-if {[llength $elsewhere]} { fail "[llength $elsewhere] ports off the north and west edges, such as [lrange $elsewhere 0 4]" }
-
-proc check_order {edge found wanted} {
-    set names [lmap item $found { lindex $item 1 }]
-    if {$names eq $wanted} {
-        pass "[llength $names] pins on the $edge edge in order, [lindex $names 0] to [lindex $names end]"
-        return
-    }
-    if {[llength $names] != [llength $wanted]} {
-        fail "[llength $names] pins on the $edge edge, expected [llength $wanted]"
-    }
-    for {set index 0} {$index < min([llength $names], [llength $wanted])} {incr index} {
-        if {[lindex $names $index] ne [lindex $wanted $index]} {
-            fail "$edge edge position $index holds [lindex $names $index], expected [lindex $wanted $index]"
-            return
-        }
-    }
-}
-check_order north [lsort -integer -index 0 $north] [expand_pins $north_pins]
-check_order west [lsort -integer -decreasing -index 0 $west] [expand_pins $west_pins]
+source [file join [file dirname [file normalize [info script]]] pin_order.tcl]
 
 # ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
+set top_level [[[ord::get_db_tech] findLayer $signal_top_layer] getRoutingLevel]
 if {[lindex [split $signal_layers -] 1] ne $signal_top_layer || $signal_top_layer ne "M7"} {
     fail "settings route signals up to [lindex [split $signal_layers -] 1], limit M7"
 }

@@ -1,0 +1,242 @@
+# ============================================================================
+# view_timing.tcl : port slack of the flat block and its timing view
+# ============================================================================
+
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow settings.tcl]
+if {[llength [info commands set_thread_count]]} { set_thread_count $threads }
+
+set corner    $::env(VIEW_CORNER)
+set step      $::env(VIEW_STEP)
+set tolerance [expr {[info exists ::env(VIEW_TOLERANCE)] ? $::env(VIEW_TOLERANCE) : 2.0}]
+set work      [file join $build_dir readback]
+set latency   [file join $work latency_$corner.tcl]
+set wrapper   [file join $work ${design}_wrapper.v]
+
+# VIEW_LIB gives another timing view to read in place of the built one.
+set view_lib  [file join $build_dir ${design}_$corner.lib]
+set tag       $corner
+if {[info exists ::env(VIEW_LIB)]} {
+    set view_lib $::env(VIEW_LIB)
+    set tag      ${corner}_given
+}
+file mkdir $work
+
+# Worst setup and hold slack through each data port, in ps
+proc port_slacks {file} {
+    set handle [open $file w]
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {$name in {core_clk ring_clk VDD VSS}} continue
+        puts $handle [format "%-20s %s %s" $name [get_property $port slack_max] [get_property $port slack_min]]
+    }
+    close $handle
+}
+
+proc read_slacks {file} {
+    set slacks {}
+    set handle [open $file]
+    while {[gets $handle line] >= 0} {
+        lassign $line name setup hold
+        dict set slacks $name [list $setup $hold]
+    }
+    close $handle
+    return $slacks
+}
+
+switch $step {
+    flat {
+        # ----------------------------------------------------------------
+        # Flat block under the hand-off SDC of the functional mode
+        # ----------------------------------------------------------------
+        read_physical
+        read_libraries $corner
+        read_db [file join $build_dir 7_finish.odb]
+        set ::clock_tree_built 1
+        read_sdc [file join $build_dir ${design}_func.sdc]
+        set_propagated_clock [all_clocks]
+
+        # The reference pins of the port budgets are asked for again before
+        # the parasitics come in, as they were while the SDC was read.
+        set references {}
+        foreach clock {core_clk ring_clk} {
+            set options [at_mean_arrival $clock]
+            set at [lsearch $options -reference_pin]
+            if {$at < 0} { error "views: no reference pin for $clock" }
+            dict set references $clock [lindex $options [expr {$at + 1}]]
+        }
+
+        read_spef [file join $build_dir $design.spef]
+        report_worst_slack -max
+        report_worst_slack -min
+        port_slacks [file join $work flat_$corner.txt]
+
+        # Clock arrival at those pins
+        set handle [open $latency w]
+        puts $handle "# Clock arrival at the reference pins at the $corner corner, ps"
+        puts $handle "set view_latency {}"
+        dict for {clock pin} $references {
+            set early [get_property $pin arrival_min_rise]
+            set late  [get_property $pin arrival_max_rise]
+            puts "$clock reference [get_full_name $pin]: early $early ps, late $late ps"
+            puts $handle "dict set view_latency $clock {early $early late $late}"
+        }
+        close $handle
+
+        # Wrapper that holds the block as one cell, port for port
+        set widths {}
+        set directions {}
+        foreach bterm [[ord::get_db_block] getBTerms] {
+            if {[$bterm getSigType] in {POWER GROUND}} continue
+            set name [plain_name $bterm]
+            set bit -1
+            regexp {^(.*)\[([0-9]+)\]$} $name -> name bit
+            dict set directions $name [string tolower [$bterm getIoType]]
+            set width [expr {[dict exists $widths $name] ? [dict get $widths $name] : 0}]
+            dict set widths $name [expr {max($width, $bit + 1)}]
+        }
+        set names [lsort -dictionary [dict keys $widths]]
+        set handle [open $wrapper w]
+        puts $handle "// ${design} as one cell, written by scripts/view_timing.tcl"
+        puts $handle "module ${design}_wrapper ([join $names {, }]);"
+        foreach name $names {
+            set width [dict get $widths $name]
+            set range [expr {$width ? "\[[expr {$width - 1}]:0\] " : ""}]
+            puts $handle "  [dict get $directions $name] ${range}$name;"
+        }
+        puts $handle "  $design u_block ([join [lmap name $names { format ".%s(%s)" $name $name }] {, }]);"
+        puts $handle "endmodule"
+        close $handle
+    }
+    shift {
+        # ----------------------------------------------------------------
+        # Flat block under the hand-off SDC of the shift mode
+        # ----------------------------------------------------------------
+        read_physical
+        read_libraries $corner
+        read_db [file join $build_dir 7_finish.odb]
+        set ::clock_tree_built 1
+        read_sdc [file join $build_dir ${design}_shift.sdc]
+        set_propagated_clock [all_clocks]
+        read_spef [file join $build_dir $design.spef]
+        set handle [open [file join $work shift_$corner.txt] w]
+        puts $handle [format "shift mode at the %s corner: worst setup slack %.2f ps, worst hold slack %.2f ps" \
+            $corner [worst_slack -max] [worst_slack -min]]
+        close $handle
+        puts [exec cat [file join $work shift_$corner.txt]]
+    }
+    ports {
+        # ----------------------------------------------------------------
+        # Flat block with the latency given as numbers
+        # ----------------------------------------------------------------
+        read_physical
+        read_libraries $corner
+        read_db [file join $build_dir 7_finish.odb]
+        source $latency
+        read_sdc [file join $repo_dir scripts view_ports.sdc]
+        read_spef [file join $build_dir $design.spef]
+        report_worst_slack -max
+        report_worst_slack -min
+        port_slacks [file join $work ports_$corner.txt]
+    }
+    model {
+        # ----------------------------------------------------------------
+        # Timing view in the wrapper, with the same port constraints
+        # ----------------------------------------------------------------
+        foreach file [liberty_files $corner] { read_liberty $file }
+        read_liberty $view_lib
+        read_verilog $wrapper
+        link_design ${design}_wrapper
+        source $latency
+        read_sdc [file join $repo_dir scripts view_ports.sdc]
+        report_worst_slack -max
+        report_worst_slack -min
+        port_slacks [file join $work model_$tag.txt]
+
+        # ----------------------------------------------------------------
+        # Comparison by port group
+        # ----------------------------------------------------------------
+        set flat  [read_slacks [file join $work flat_$corner.txt]]
+        set ports [read_slacks [file join $work ports_$corner.txt]]
+        set model [read_slacks [file join $work model_$tag.txt]]
+        set groups {
+            stream  {rd_* dec_*}
+            command {desc_* req_* cpl_*}
+            ring    {ring_in_* ring_out_*}
+            scan    {scan_*}
+            reset   {*_rst_n}
+        }
+
+        # The view holds a reset input as a setup arc to the clock, with the
+        # clock latency in it, and not as the mode's bound that ignores the
+        # latency, so its reset slack is listed but not compared.
+        set listed_only {reset}
+        set failures 0
+        set lines [list "Port slack at the $corner corner of [file tail $view_lib], ps, worst of each group" \
+            [format "%-8s %5s %-5s %10s %10s %10s %9s  %s" group ports check "mode SDC" flat view "view-flat" "worst port"]]
+        foreach {group patterns} $groups {
+            set members {}
+            foreach name [dict keys $model] {
+                foreach pattern $patterns {
+                    if {[string match $pattern $name]} { lappend members $name; break }
+                }
+            }
+            foreach check {setup hold} index {0 1} {
+                set worst_flat INF
+                set worst_ports INF
+                set worst_model INF
+                set worst_gap 0.0
+                set worst_name -
+                foreach name $members {
+                    if {![dict exists $ports $name] || ![dict exists $flat $name]} {
+                        puts "FAIL $name has no flat slack"
+                        incr failures
+                        continue
+                    }
+                    set value_flat  [lindex [dict get $flat $name] $index]
+                    set value_ports [lindex [dict get $ports $name] $index]
+                    set value_model [lindex [dict get $model $name] $index]
+                    if {($value_ports eq "INF") != ($value_model eq "INF") && $group ni $listed_only} {
+                        puts "FAIL $check of $name: flat $value_ports, view $value_model"
+                        incr failures
+                        continue
+                    }
+                    if {$value_model eq "INF"} continue
+                    set gap [expr {$value_model - $value_ports}]
+                    if {abs($gap) > abs($worst_gap)} {
+                        set worst_gap $gap
+                        set worst_name $name
+                    }
+                    if {abs($gap) > $tolerance && $group ni $listed_only} {
+                        puts [format "FAIL %s of %s: view %.2f, flat %.2f" $check $name $value_model $value_ports]
+                        incr failures
+                    }
+                    foreach {variable value} [list worst_flat $value_flat worst_ports $value_ports worst_model $value_model] {
+                        if {[set $variable] eq "INF" || ($value ne "INF" && $value < [set $variable])} { set $variable $value }
+                    }
+                }
+                lappend lines [format "%-8s %5d %-5s %10s %10s %10s %9.2f  %s" $group [llength $members] $check \
+                    [expr {$worst_flat eq "INF" ? "-" : [format %.2f $worst_flat]}] \
+                    [expr {$worst_ports eq "INF" ? "-" : [format %.2f $worst_ports]}] \
+                    [expr {$worst_model eq "INF" ? "-" : [format %.2f $worst_model]}] $worst_gap $worst_name]
+            }
+        }
+        set missing [lmap name [dict keys $ports] { expr {[dict exists $model $name] ? [continue] : $name} }]
+        if {[llength $missing]} {
+            puts "FAIL [llength $missing] ports of the block missing from the view, such as [lrange $missing 0 4]"
+            incr failures
+        }
+        lappend lines "Tolerance $tolerance ps between the view and the flat block with the same constraints"
+        set handle [open [file join $work compare_$tag.txt] w]
+        puts $handle [join $lines \n]
+        close $handle
+        puts [join $lines \n]
+        if {$failures} {
+            puts "view_timing: $failures failures at the $corner corner"
+            exit 1
+        }
+        puts "view_timing: the $corner view matches the flat block within $tolerance ps"
+    }
+    default {
+        error "views: unknown step $step"
+    }
+}
