@@ -9,37 +9,102 @@ EUROPA-LDPC decoder pool: integration notes
 1  Block
 ========
 
-``ldpc_pool`` is a flat hard macro in ASAP7 with 19 SRAM macros, signed off at
-SS, 0.63 V, 100 C with 5% OCV, and for hold also at FF. It sits south of its
-flash-channel neighbour, which abuts its north edge. The controller carries
-two pools. The outline is fixed at RTL freeze from the first synthesis and is
-to be filled in, and the planned core is near 384 x 274 um. The block is not
-signed off yet, and no hand-off view has been built.
+``ldpc_pool`` is a flat hard macro in ASAP7 with 17 SRAM macros at two
+decoders (NUM_DECODERS=2). It is signed off at SS, 0.63 V, 100 C with 5% OCV,
+and for hold also at FF. It sits south of its flash-channel neighbour, which
+abuts its north edge. The controller carries two pools. The die is 389.664 x
+280.800 um, fixed at RTL freeze.
 
-2  Pins
-=======
+**The block is not signed off.** The views and figures below are those of
+run V1 (``runs/views_first.rst``) on the layout of commit 33b792a unless a
+table names another run. Each figure stands in a table with its run, so that
+it can be replaced by that of the final sign-off run.
 
-Every wide port is on the north edge in the order of the flash-channel
-neighbour, on M5, west to east and each bus LSB first:
+2  Hand-off views
+=================
 
-- ``rd_tdata[0..127]``, ``rd_tvalid``, ``rd_tready``, ``rd_tlast``, ``rd_tid[0..5]``
-- ``desc_valid``, ``desc_ready``, ``desc_data[0..63]``
-- ``dec_tdata[0..127]``, ``dec_tvalid``, ``dec_tready``, ``dec_tlast``, ``dec_tuser[0..7]``
-- ``req_valid``, ``req_ready``, ``req_data[0..63]``
-- ``cpl_valid``, ``cpl_ready``, ``cpl_data[0..63]``
+``make views``, which ``make finish`` also reaches, builds the views under
+``build/ldpc_pool/``. None is committed. The views are given in the following
+table.
 
-That is 474 pins. The ring, clocks, resets and scan are on the west edge on
-M4, north to south:
+==================================  ==================================================  ===================================
+View                                Produced by                                         Read back in V1
+==================================  ==================================================  ===================================
+``ldpc_pool.gds``                   finishing stage, DEF merged with the cell and        no
+                                    SRAM layouts in KLayout
+``ldpc_pool.lef``                   finishing stage, abstract with every used layer      pins and obstructions against the
+                                    obstructed over the die                              final DEF
+``ldpc_pool_slow.lib``,             one session a corner, functional SDC without         each as one cell in a wrapper,
+``_typ.lib``, ``_fast.lib``         driving cells, extracted parasitics                  port slack against the flat block
+``7_finish.v``                      finishing stage, fill and tap cells left out         no
+``ldpc_pool.spef``                  finishing stage, the kit's one extraction rule       by the timing sessions only
+                                    set, so one SPEF for every corner
+``ldpc_pool_func.sdc``,             mode SDC with the common file written in             both on the flat block
+``ldpc_pool_shift.sdc``
+``ldpc_pool_pins.txt``              ``scripts/pin_order.tcl`` on the final database      against the LEF
+==================================  ==================================================  ===================================
 
-- ``ring_in_valid``, ``ring_in_data[0..63]``, ``ring_out_valid``, ``ring_out_data[0..63]``
-- ``ring_clk``, ``ring_rst_n``, ``core_clk``, ``core_rst_n``
-- ``scan_en``, ``scan_in[0..15]``, ``scan_out[0..15]``
+``make check-views`` repeats the read-back on the current layout.
 
-That is 167 pins. The pin order is checked on the placed design. Signals use
-M1 to M7 inside the block, and M8 and M9 carry its power grid, so no chip
-signal may cross the block.
+3  Pins and abutment
+====================
 
-3  Clocks
+Every wide port is on the north edge on M5, west to east in the order of the
+flash-channel neighbour, each bus LSB first. The ring, clocks, resets and
+scan ports are on the west edge on M4, north to south. Each pin is a
+0.024 x 0.084 um shape at the die edge, and the pitch is 0.768 to 0.816 um on
+the north edge and 0.528 to 0.576 um on the west edge. The groups are given
+in the following table. The offset is that of the pin centre from the die's
+south-west corner, along the edge (run V1).
+
+===================  =====  ======  ====  =====  ==============  ==============
+Group                Pins   Dir     Edge  Layer  First (um)      Last (um)
+===================  =====  ======  ====  =====  ==============  ==============
+``rd_tdata``         128    in      N     M5     9.996           109.260
+``rd_tvalid``        1      in      N     M5     110.028
+``rd_tready``        1      out     N     M5     110.796
+``rd_tlast``         1      in      N     M5     111.612
+``rd_tid``           6      in      N     M5     112.380         116.268
+``desc_valid``       1      in      N     M5     117.084
+``desc_ready``       1      out     N     M5     117.852
+``desc_data``        64     in      N     M5     118.620         167.868
+``dec_tdata``        128    out     N     M5     168.636         267.900
+``dec_tvalid``       1      out     N     M5     268.668
+``dec_tready``       1      in      N     M5     269.484
+``dec_tlast``        1      out     N     M5     270.252
+``dec_tuser``        8      out     N     M5     271.020         276.492
+``req_valid``        1      out     N     M5     277.260
+``req_ready``        1      in      N     M5     278.076
+``req_data``         64     out     N     M5     278.844         328.092
+``cpl_valid``        1      out     N     M5     328.860
+``cpl_ready``        1      in      N     M5     329.628
+``cpl_data``         64     out     N     M5     330.444         379.644
+``ring_in_valid``    1      in      W     M4     274.812
+``ring_in_data``     64     in      W     M4     274.284         240.924
+``ring_out_valid``   1      out     W     M4     240.396
+``ring_out_data``    64     out     W     M4     239.868         206.556
+``ring_clk``         1      in      W     M4     206.028
+``ring_rst_n``       1      in      W     M4     205.500
+``core_clk``         1      in      W     M4     204.972
+``core_rst_n``       1      in      W     M4     204.444
+``scan_en``          1      in      W     M4     203.916
+``scan_in``          16     in      W     M4     203.340         195.420
+``scan_out``         16     out     W     M4     194.892         186.972
+===================  =====  ======  ====  =====  ==============  ==============
+
+That is 474 pins on the north edge and 167 on the west edge. The pin table
+lists each of them. ``make check-pin-order`` checks order, edge and layer on
+the final routed database, and ``make signoff`` runs it.
+
+The block's signals use M1 to M7, and M8 and M9 carry its grid. The LEF
+obstructs M1 to M9 over the whole die, so no chip signal or grid strap may
+cross the block below the Pad layer. Every pin lies under the obstruction of
+its own layer, so the chip's router must take the block's pin shapes as
+open, which was not tried with a top. The outputs ``req_data[23:14]`` are tied
+low, as the interface specification gives, and have no timing arc in the
+views.
+
+4  Clocks
 =========
 
 The clocks are given in the following table.
@@ -58,13 +123,40 @@ crossing between them is a handshake through two-flop synchronizers inside
 the block, and the chip needs no constraint between them beyond treating
 them as asynchronous.
 
-4  Resets
+The latency from the clock pin to the block's registers, as the late
+arrival of the rising edge with extracted parasitics, is given in the
+following table in ps (run V1, ``make clock-report``). The SRAMs are clocked
+ahead of the registers on purpose. The port registers are those that a data
+port reaches through logic alone.
+
+======  =====================  ========================  ===============  ================
+Corner  ``core_clk`` register  ``core_clk`` port         SRAMs ahead of   ``ring_clk``
+        mean (spread)          registers (min to max)    register mean    registers
+======  =====================  ========================  ===============  ================
+SS      404.7 (108.4)          377.2 to 410.9            43.1             100.4 to 101.7
+TT      305.6 (93.4)           283.2 to 309.8            29.5             73.2 to 75.1
+FF      249.6 (85.3)           230.4 to 252.9            21.7             57.8 to 60.2
+======  =====================  ========================  ===============  ================
+
+5  Resets
 =========
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous, active low, and
-synchronized inside the block. Their quiet windows at the ports and their
-minimum lengths are given in the interface specification, section 9. Both
-clocks must run while either reset is low.
+synchronized inside the block. Each passes a two-flop synchronizer and one
+distribution register. Their minimum lengths are given in the following
+table, from the interface specification, section 9.4, and hold for each reset
+alone and for both together. Both clocks must run while either reset is low.
+
+==============  ===================================================================  ==============
+Pin             Held low for at least                                                At nominal
+==============  ===================================================================  ==============
+``core_rst_n``  64 ``core_clk`` cycles, and 4 ``ring_clk`` plus 4 ``core_clk``       45.4 ns
+                cycles
+``ring_rst_n``  8 ``ring_clk`` cycles                                                80 ns
+==============  ===================================================================  ==============
+
+The windows in which the ports still transfer, and those in which they are
+held idle, are in the interface specification, section 9.3.
 
 The north neighbours share ``core_rst_n`` with the pool. With it they must
 drop every outstanding soft-read request and any packet in progress on
@@ -73,13 +165,69 @@ request from before the reset from a valid one. The ring neighbours should
 share ``ring_rst_n``, because a node in ring reset drops the frames that reach
 it.
 
-5  Timing budgets
-=================
+6  Power
+========
+
+The block's grid has M1 and M2 rails under the rows (0.018 um at a 0.54 um
+pitch) tied to M9 straps by via stacks. Over each SRAM a macro grid of M5
+straps joins the macro's M4 supply pins and reaches the M9 straps through M8
+straps. The supply pins are the M9 straps, given in the following table.
+
+=======  ======  ======  ===========  ===========  ==================================
+Net      Layer   Count   Width (um)   Pitch (um)   Extent
+=======  ======  ======  ===========  ===========  ==================================
+VDD      M9      89      0.60         4.32         y 2.15 to 278.65 um
+VSS      M9      89      0.60         4.32         y 2.15 to 278.65 um, 2.16 um from
+                                                   VDD
+=======  ======  ======  ===========  ===========  ==================================
+
+The LEF obstructs M9 over the die, so the chip grid joins the M9 straps from
+the Pad layer through V9. The static
+IR drop figures are given in the following table. The macro powers are the
+specification's: 4 mW for each of the 12 256x256 macros, all taken as active,
+and 2 mW for each of the other five, 58 mW in all.
+
+=========================================  ===========  ===========  ==============  ======
+Analysis                                   VDD          VSS          Power           Run
+=========================================  ===========  ===========  ==============  ======
+Finishing stage, SS, 0.63 V, every M9      1.86%        2.08%        301 mW          V1
+strap a source                             (11.7 mV)    (13.1 mV)
+Sign-off command, TT (0.70 V)              2.22%        not read     243.9 mW        R2
+                                           (15.5 mV)                 (power check)
+=========================================  ===========  ===========  ==============  ======
+
+The limit is 3% a rail at the block. The chip grid's own drop adds to it, so
+the chip must share its IR-drop limit between the levels. The sign-off figure
+is of R2's layout, and the chip's real bumps were not given as sources.
+
+7  Scan
+=======
+
+Full scan has 16 chains, stitched by location after global placement. The
+chains are given in the following table (run V1, ``check_floorplan`` on the
+final DEF).
+
+==========  ===========================  ============================  ============  ==============
+Chains      Input                        Output                        Clock         Flops a chain
+==========  ===========================  ============================  ============  ==============
+0 to 14     ``scan_in[0]`` to ``[14]``   ``scan_out[0]`` to ``[14]``   ``core_clk``  2,123 or 2,124
+15          ``scan_in[15]``              ``scan_out[15]``              ``ring_clk``  167
+==========  ===========================  ============================  ============  ==============
+
+That is 32,015 scan flops, and ``scan_en`` also reaches the test enable of all
+27 clock gates. In the shift mode ``scan_en`` is 1 and both clocks run at
+100 MHz. Every ASAP7 scan flop has only an inverted output, so each chain
+inverts its data once per flop. The tester gets a fifth of its chain's clock
+period on either side of the scan ports.
+
+8  Port budgets
+===============
 
 The port budgets are given in the following table. Each budget is the
 external delay on either side of the boundary, with a minimum of 0 ps, and
 the neighbour abuts. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs
-carry 2 fF.
+carry 2 fF. The SDC counts each budget from the block's clock arrival at a
+register, not from the clock pin.
 
 ==================================  ==========  ==========================
 Ports                               Budget      Clock
@@ -92,58 +240,61 @@ Scan ports                          20% of the  own chain clock
 ``core_rst_n``, ``ring_rst_n``      one period  first synchronizer stage
 ==================================  ==========  ==========================
 
-The Liberty views of the block carry the timing of these ports at both
-corners. Their SRAM arcs rest on typical-only views with a 10% derate, so
-they are estimates.
+The worst port slack that the timing views give under these budgets, with
+the clock arrival that the router took as the reference, is given in the
+following table in ps (run V1). It agrees with the flat block within 1.4 ps.
 
-6  Soft-read return time
-========================
+==================================  ==============  ==============  ==============
+Ports                               SS setup, hold  TT setup, hold  FF setup, hold
+==================================  ==============  ==============  ==============
+``rd_*``, ``dec_*``                 39.3, 46.3      175.5, 38.1     224.4, 23.3
+``desc_*``, ``req_*``, ``cpl_*``    21.3, -6.6      130.1, 11.7     172.2, 13.0
+``ring_in_*``, ``ring_out_*``       4746.4, 36.6    4982.7, 19.1    5115.4, 12.3
+Scan ports                          67.0, 27.3      217.1, 25.4     293.7, 13.7
+==================================  ==============  ==============  ==============
 
-With four decoders and one spare slot, every decoder stays busy only while
-the flash side returns a soft read within about 4,900 core cycles (3.5 us)
-of the request's acceptance, for codewords that need eight iterations. The
-figure shrinks in proportion for codewords that converge sooner, and it
-grows to about 14,400 cycles with three decoders and 33,000 with two. The
-derivation is in the design specification, section 9.3. A slower return
-does not lose data, but the pool then retires fewer codewords than the
-5,800-cycle target.
+9  Using the timing views
+=========================
 
-7  Power
+The views time the functional mode only. The following points are needed to
+use them at the top.
+
+- The setup and hold arcs hold the block's own 5% OCV and the SRAMs' 10%
+  derate. The clock-to-output arcs are nominal, so the chip's cell derate
+  must apply to the block's cell as to any other cell.
+- The arcs count from the block's clock pins, and the budgets assume that
+  the block's registers and the neighbours' are clocked together. The chip's
+  tree must therefore reach ``core_clk`` ahead of the neighbours' registers
+  by the latency of section 4.
+- The views hold each reset input as a setup arc that includes the clock
+  latency. The reset ports must be bounded at the top from the SDC's rule
+  (one period, clock latency ignored), not from the view.
+- The hand-off SDCs source the sign-off command's clock-arrival helper
+  (``at_mean_arrival``), so they are read on the flat block with that helper.
+- Each view has the power pins VDD and VSS and its corner's conditions:
+  0.63 V and 100 C (SS), 0.70 V and 25 C (TT), 0.77 V and 0 C (FF).
+
+10  Estimates
+=============
+
+The SRAMs have typical-only timing views, which the constraints derate by
+10% either way. Every slack on a path through an SRAM, the SRAMs' clock
+arrival and the Liberty arcs that pass an SRAM are therefore estimates. The
+IR drop rests on the macro powers of section 6 and is also an estimate.
+
+11  Open
 ========
 
-The figures to use for the power grid and IR drop are given in the following
-table.
+The following items are open.
 
-=============================  =====  ==========  ==============
-Item                           Count  Per item    Total
-=============================  =====  ==========  ==============
-256x256 macro, active          12     4 mW        48 mW
-256x128 and 64x256 macros      7      2 mW        14 mW
-Standard cells                                    to be measured
-=============================  =====  ==========  ==============
-
-The cell power is to be measured by the power run on the activity of the
-sustained workload (test=workload). The block holds static IR drop to 3% per
-rail from its M8 and M9 straps. The chip grid's own drop adds to it, so the
-chip must share its IR-drop limit between the levels.
-
-8  Hand-off views
-=================
-
-The Makefile builds the views listed in the following table from the routed
-database.
-
-================  =================================================================
-View              Content
-================  =================================================================
-GDS               merged layout with the SRAM macros
-LEF               abstract with pins, obstructions and the M8 and M9 straps
-Liberty           timing model at the slow and the fast corner
-Netlist           Verilog gate-level netlist with scan stitched
-SPEF              extracted parasitics
-SDC               constraints of the ``func`` and ``shift`` modes
-Pin order         north and west edges as placed
-================  =================================================================
-
-None of the views has been built yet. Every timing figure in them rests on
-the typical-only SRAM models and is an estimate.
+- The block is not signed off. R2's DRC run found 12 markers of the M6
+  maximum width over one SRAM (``runs/signoff_first.rst``).
+- The figures are of the layout of commit 33b792a and are to be replaced by
+  those of the final sign-off run.
+- The router took an SRAM clock pin as the reference of the port budgets,
+  about 49 ps ahead of the register mean at SS (``runs/views_first.rst``).
+  Under it the flat block reads -7.30 ps of hold on ``req_ready`` at SS, which
+  is the router's figure and not the sign-off command's.
+- The GDS and the netlist were not read back in V1, and the LEF was not read
+  by a top's router.
+- The shift mode has no timing view.
