@@ -269,8 +269,9 @@ use them at the top.
 - The views hold each reset input as a setup arc that includes the clock
   latency. The reset ports must be bounded at the top from the SDC's rule
   (one period, clock latency ignored), not from the view.
-- The hand-off SDCs source the sign-off command's clock-arrival helper
-  (``at_mean_arrival``), so they are read on the flat block with that helper.
+- The hand-off SDCs source the sign-off command's clock-arrival procedures
+  (``at_mean_arrival``), so they are read on the flat block where that
+  command is installed.
 - Each view has the power pins VDD and VSS and its corner's conditions:
   0.63 V and 100 C (SS), 0.70 V and 25 C (TT), 0.77 V and 0 C (FF).
 
