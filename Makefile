@@ -221,6 +221,47 @@ check-reset-random: $(RESET_STATE_DIR)/bench.f
 	@grep -v warning $(RESET_STATE_DIR)/random.log | tail -1 | grep -q 'BENCH PASS'
 
 # ----------------------------------------------------------------------------
+# Layout analysis
+# ----------------------------------------------------------------------------
+.PHONY: hold-buffers hold-buffers-bad floorplan-picture layout-pictures
+
+# Hold buffers of the final layout by endpoint class, or of HOLD_DATABASE
+FINAL_ODB     := $(lastword $(wildcard $(foreach stage,6_route 6_eco 7_finish,$(BUILD_DIR)/$(stage).odb)))
+HOLD_DATABASE ?= $(FINAL_ODB)
+
+hold-buffers:
+	@test -n "$(HOLD_DATABASE)" || { echo "hold-buffers: no routed database in $(BUILD_DIR)"; exit 1; }
+	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	@rm -f $(BUILD_DIR)/reports/hold_buffers.txt
+	@$(call pnr_recipe,scripts/hold_buffers.tcl,hold_buffers,HOLD_DATABASE=$(HOLD_DATABASE))
+	@cat $(BUILD_DIR)/reports/hold_buffers.txt
+
+# The count must refuse a database it can't read and the placed database,
+# which holds no hold buffer.
+hold-buffers-bad:
+	@test -n "$(FINAL_ODB)" || { echo "hold-buffers-bad: no routed database in $(BUILD_DIR)"; exit 1; }
+	@mkdir -p $(BUILD_DIR)/bad $(BUILD_DIR)/logs
+	@head -c 1000000 $(FINAL_ODB) > $(BUILD_DIR)/bad/truncated.odb
+	@for database in $(BUILD_DIR)/bad/truncated.odb $(BUILD_DIR)/4_place.odb; do \
+	  if ( $(call pnr_recipe,scripts/hold_buffers.tcl,hold_buffers_bad,HOLD_DATABASE=$$database HOLD_REPORT=$(BUILD_DIR)/bad/hold_buffers) ) > /dev/null; then \
+	    echo "hold-buffers-bad: $$database was counted"; exit 1; \
+	  fi; \
+	  echo "hold-buffers-bad: refused $$database: $$(grep -m1 -E 'hold_buffers:|ERROR' $(BUILD_DIR)/logs/hold_buffers_bad.log)"; \
+	done
+
+# Floorplan picture of the documents, from the last placed DEF
+floorplan-picture:
+	@test -n "$(LAST_DEF)" || { echo "floorplan-picture: no placed DEF in $(BUILD_DIR)"; exit 1; }
+	$(or $(PYTHON_EXE),python3) scripts/floorplan_picture.py $(LAST_DEF) doc/floorplan.png
+
+# Routed picture and global-route congestion map, kept in the build folder
+layout-pictures:
+	@test -n "$(LAST_DEF)" || { echo "layout-pictures: no placed DEF in $(BUILD_DIR)"; exit 1; }
+	@mkdir -p $(BUILD_DIR)/pictures
+	scripts/layout_picture $(LAST_DEF) $(BUILD_DIR)/pictures/routed.png layout 1600
+	THREADS=$(THREADS) scripts/congestion_picture $(LAST_DEF) $(BUILD_DIR)/pictures/congestion.png 1600
+
+# ----------------------------------------------------------------------------
 # Sign-off and CI
 # ----------------------------------------------------------------------------
 .PHONY: signoff ci clean
