@@ -345,7 +345,8 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 # A whole run at this size needs about 36 GB with four cores.
 SIGNOFF_JOBS   ?= 4
-PROJECT_CHECKS := check-slvt check-floorplan check-pin-order clock-report check-scan check-reset-state check-reset-random
+PROJECT_CHECKS := check-slvt check-floorplan check-pin-order clock-report check-scan check-reset-state check-reset-random \
+                  check-views hold-buffers
 FINAL_DEF      := $(BUILD_DIR)/7_finish.def
 CI_STAGE       ?= route
 

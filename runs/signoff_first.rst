@@ -40,8 +40,11 @@ macros passed. The structure and crossing failures were missing entries in
 the configuration: the request bits 23:14 are zero by the interface
 specification, and the reset synchronizers, the register-access handshake
 and its held data had no crossing entry. The register check failed on the
-crossbar's pair enable and write stages, which synthesis builds from other
-registers of equal value, while the equivalence check passed. The
+crossbar's pair enable and write stages, while the equivalence check
+passed. The cause was first put down to synthesis building them from other
+registers of equal value. Runs A2 and A3 (``analysis_first.rst``) showed
+instead that synthesis keeps them all, and that the check reads the RTL's
+unpacked one-bit arrays of those stages in reverse order. The
 electrical failure was the six slew misses of T3, which the ECO stage mends.
 DRC, routing, antennas, gate-level simulation, mutants and goals had not
 reported.

@@ -131,7 +131,7 @@ reason = "request bits 23:14 are zero by the interface specification"
 registers = ["u_xbar.pair_posterior_enable_q*", "u_xbar.pair_posterior_write_q*", "u_xbar.pair_level_enable_q*", "u_xbar.pair_level_write_q*",
              "u_xbar.g_pair*.u_pair.posterior_enable_q", "u_xbar.g_pair*.u_pair.posterior_write_q",
              "u_xbar.g_pair*.u_pair.level_enable_q", "u_xbar.g_pair*.u_pair.level_write_q"]
-reason = "the register check of run R1 found the next states of these pair enable and write stages different from the RTL's, while the equivalence check of the same run proved the netlist's outputs equal; the cause inside synthesis was not traced"
+reason = "synthesis keeps every one of these 72 registers under its own name, none merged, dropped or retimed (runs A2 and A3). The register check reads each one-bit unpacked array of the crossbar's pair stages with element 0 on the top bit, so its u_xbar.pair_posterior_enable_q[k] holds pair 5-k where the netlist's holds pair k, and the next states then differ; with the arrays declared packed in a copy of the RTL the check passed on the same layout without this entry, and the equivalence check proves the netlist equal to the RTL"
 
 # ----------------------------------------------------------------------------
 # Clock-domain crossings
