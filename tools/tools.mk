@@ -118,3 +118,61 @@ define equiv_recipe
 	  > logs/equiv.log 2>&1 || { tail -20 logs/equiv.log; exit 1; }
 	@tail -3 $(BUILD_DIR)/logs/equiv.log
 endef
+
+# ----------------------------------------------------------------------------
+# Equivalence of a mutant's RTL with the RTL
+# ----------------------------------------------------------------------------
+# The mutant's copy of the RTL is synthesized by flags, with every register
+# kept, and proved against a reference of the unchanged RTL on one unit. A
+# behavioural model given as MODELS makes its macro logic in both designs, and
+# that macro's Liberty view is then left out. Only exit code 0 passes.
+MUTANT_EQUIV_WALL_S := 1500
+MUTANT_DONT_USE     := DFFHQx4_ASAP7_75t_* SDF* DFFLQ* DFFASRHQN* *x1p*_ASAP7* *xp*_ASAP7*
+
+mutant_libs  = $(filter-out $(foreach model,$(notdir $(basename $(1))),%/$(model).lib),$(KIT_LIBS))
+mutant_space := $(subst ,, )
+mutant_comma := ,
+job_map      = {$(subst ;,$(mutant_comma)$(mutant_space),$(subst =,:$(mutant_space),$(subst $(mutant_space),;,$(strip $(1)))))}
+
+# $(call mutant_equiv_recipe,WORK FOLDER,UNIT,PARAMETERS,MUTANT RTL,MODELS,CLOCKS,RESETS,HELD INPUTS)
+# PARAMETERS, RESETS and HELD INPUTS are NAME=VALUE words.
+define mutant_equiv_recipe
+	@mkdir -p $(1)/equiv $(1)/logs
+	@echo "mutant equiv: reference of the RTL, unit $(2)"
+	@$(SYNTH) ref --top $(2) $(addprefix -G ,$(3)) $(addprefix --lib ,$(call mutant_libs,$(5))) \
+	  -o $(1)/equiv/ref.v --findings $(1)/equiv/ref.findings $(if $(filter $(DESIGN),$(2)),--remove-port scan_out) \
+	  $(RTL_FILES) $(5) > $(1)/logs/ref.log 2>&1 || { tail -30 $(1)/logs/ref.log; exit 1; }
+	@echo "mutant equiv: synthesis of the mutant's RTL"
+	@$(SYNTH) --top $(2) $(addprefix -G ,$(3)) $(addprefix --lib ,$(call mutant_libs,$(5))) \
+	  --registers keep --same-polarity --mem-max-bits 40000 $(foreach cell,$(MUTANT_DONT_USE),--dont-use '$(cell)') \
+	  --threads $(THREADS) --stages $(1)/stages -o $(1)/synth.v $(4) $(5) \
+	  > $(1)/logs/synth.log 2>&1 || { tail -30 $(1)/logs/synth.log; exit 1; }
+	@perl -0777 -pe 's{^(module\s+$(DESIGN)\s*\()([^;]*?)(\);)}{my ($$head, $$ports, $$tail) = ($$1, $$2, $$3); \
+	  $$ports =~ s/\s*\bscan_out\b\s*,?//; $$ports =~ s/,\s*$$//; "$$head$$ports$$tail"}me; \
+	  s/^(\s*)output\s+(\[15:0\]\s*)?scan_out;/$$1wire $$2scan_out;/m' $(1)/synth.v > $(1)/equiv/net.v
+	@unknown=free; grep -q -E '^(x|undriven|full_case|parallel_case)\b' $(1)/equiv/ref.findings && unknown=dont_care; \
+	libraries=$$(printf "'%s', " $(call mutant_libs,$(5))); \
+	{ echo "input_paths:"; \
+	  echo "  - ['equiv/ref.v', 'equiv/ref.v.boxes']"; \
+	  echo "  - ['equiv/net.v', 'equiv/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(2)'"; \
+	  echo "verilog_design2_top: '$(2)'"; \
+	  echo "liberty_files: [$${libraries%, }]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: $$unknown"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $(mutant_space),$(mutant_comma) ,$(foreach clock,$(6),'$(clock)'))]"; \
+	  $(if $(word 2,$(6)),echo "control_rule: off";) \
+	  $(if $(8),echo "constants: $(call job_map,$(8))";) \
+	  echo "reset: $(call job_map,$(7))"; \
+	  echo "reset_cycles: 8"; \
+	  echo "hints: ['stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(MUTANT_EQUIV_WALL_S)"; \
+	  echo "report_json: 'equiv/report.json'"; \
+	  echo "log_file: 'equiv/equiv.log'"; \
+	  echo "trace_vcd: 'equiv/difference.vcd'"; } > $(1)/equiv/job.yaml
+	@echo "mutant equiv: the mutant's netlist against the RTL"
+	@cd -P $(1) && timeout $$(( $(MUTANT_EQUIV_WALL_S) + 120 )) $(EQUIV) --config equiv/job.yaml > logs/equiv.log 2>&1; \
+	  status=$$?; grep -v 'search is at work' logs/equiv.log | tail -6; exit $$status
+endef
