@@ -220,6 +220,50 @@ check-reset-random: $(RESET_STATE_DIR)/bench.f
 	@grep -E '^run |BENCH' $(RESET_STATE_DIR)/random.log
 	@grep -v warning $(RESET_STATE_DIR)/random.log | tail -1 | grep -q 'BENCH PASS'
 
+# Equivalence of a survivor of the sign-off mutant draw with the RTL, on the
+# smallest unit that holds the logic that masks it. MUTANT is a name of
+# scripts/mutant_rtl. scan_en is held at 0, as in the sign-off runs, unless
+# MUTANT_HELD is given empty.
+MUTANT_DIR      := $(BUILD_DIR)/mutants
+MUTANT_WORK     := $(MUTANT_DIR)/$(MUTANT)
+POOL_DECODERS   := $(shell sed -n 's/.*parameter int NUM_DECODERS = \([0-9]*\).*/\1/p' rtl/$(DESIGN).sv)
+POOL_CLOCKS     := core_clk ring_clk
+POOL_RESETS     := core_rst_n=0 ring_rst_n=0
+
+MUTANT_UNIT_check_row_spare   := $(DESIGN)
+MUTANT_MODELS_check_row_spare := tb/models/fakeram_256x128.sv
+MUTANT_CLOCKS_check_row_spare := $(POOL_CLOCKS)
+MUTANT_RESETS_check_row_spare := $(POOL_RESETS)
+MUTANT_HELD_check_row_spare   := scan_en=0
+
+MUTANT_UNIT_check_row_used    := $(DESIGN)
+MUTANT_MODELS_check_row_used  := tb/models/fakeram_256x128.sv
+MUTANT_CLOCKS_check_row_used  := $(POOL_CLOCKS)
+MUTANT_RESETS_check_row_used  := $(POOL_RESETS)
+MUTANT_HELD_check_row_used    := scan_en=0
+
+MUTANT_UNIT_queue_gate_reset       := soft_read
+MUTANT_PARAMETERS_queue_gate_reset := NUM_DECODERS=$(POOL_DECODERS)
+MUTANT_CLOCKS_queue_gate_reset     := clk
+MUTANT_RESETS_queue_gate_reset     := rst=1
+MUTANT_HELD_queue_gate_reset       := scan_en=0
+
+MUTANT_UNIT_ring_node_complete   := ring_node
+MUTANT_CLOCKS_ring_node_complete := clk
+MUTANT_RESETS_ring_node_complete := rst=1
+
+MUTANT_HELD ?= $(MUTANT_HELD_$(MUTANT))
+
+.PHONY: mutant-equiv
+
+mutant-equiv:
+	@test -n "$(MUTANT_UNIT_$(MUTANT))" || { echo "mutant-equiv: MUTANT names no change of scripts/mutant_rtl"; exit 1; }
+	@rm -rf $(MUTANT_WORK)
+	@scripts/mutant_rtl $(MUTANT) $(MUTANT_WORK)/source
+	$(call mutant_equiv_recipe,$(MUTANT_WORK),$(MUTANT_UNIT_$(MUTANT)),$(MUTANT_PARAMETERS_$(MUTANT)),\
+	  $(addprefix $(MUTANT_WORK)/source/,$(RTL_FILES)),$(MUTANT_MODELS_$(MUTANT)),$(MUTANT_CLOCKS_$(MUTANT)),\
+	  $(MUTANT_RESETS_$(MUTANT)),$(MUTANT_HELD))
+
 # ----------------------------------------------------------------------------
 # Sign-off and CI
 # ----------------------------------------------------------------------------
