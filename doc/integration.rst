@@ -15,10 +15,10 @@ and for hold also at FF. It sits south of its flash-channel neighbour, which
 abuts its north edge. The controller carries two pools. The die is 389.664 x
 280.800 um, fixed at RTL freeze.
 
-**The block is not signed off.** The views and figures below are those of
-run V1 (``runs/views_first.rst``) on the layout of commit 33b792a unless a
-table names another run. Each figure stands in a table with its run, so that
-it can be replaced by that of the final sign-off run.
+The block is signed off by run R3, ``make signoff`` from a clean checkout of
+commit 2fa0816 (``runs/signoff_second.rst``). The figures below are those of R3 unless a table names another
+run. V1 (``runs/views_first.rst``) is the first build and read-back of the
+views, on the layout of commit 33b792a.
 
 2  Hand-off views
 =================
@@ -28,7 +28,7 @@ it can be replaced by that of the final sign-off run.
 table.
 
 ==================================  ==================================================  ===================================
-View                                Produced by                                         Read back in V1
+View                                Produced by                                         Read back in V1 and R3
 ==================================  ==================================================  ===================================
 ``ldpc_pool.gds``                   finishing stage, DEF merged with the cell and        no
                                     SRAM layouts in KLayout
@@ -55,7 +55,8 @@ scan ports are on the west edge on M4, north to south. Each pin is a
 0.024 x 0.084 um shape at the die edge, and the pitch is 0.768 to 0.816 um on
 the north edge and 0.528 to 0.576 um on the west edge. The groups are given
 in the following table. The offset is that of the pin centre from the die's
-south-west corner, along the edge (run V1).
+south-west corner, along the edge (runs V1 and R3, which placed the pins
+alike).
 
 ===================  =====  ======  ====  =====  ==============  ==============
 Group                Pins   Dir     Edge  Layer  First (um)      Last (um)
@@ -125,7 +126,7 @@ them as asynchronous.
 
 The latency from the clock pin to the block's registers, as the late
 arrival of the rising edge with extracted parasitics, is given in the
-following table in ps (run V1, ``make clock-report``). The SRAMs are clocked
+following table in ps (run R3, ``make clock-report``). The SRAMs are clocked
 ahead of the registers on purpose. The port registers are those that a data
 port reaches through logic alone.
 
@@ -133,9 +134,9 @@ port reaches through logic alone.
 Corner  ``core_clk`` register  ``core_clk`` port         SRAMs ahead of   ``ring_clk``
         mean (spread)          registers (min to max)    register mean    registers
 ======  =====================  ========================  ===============  ================
-SS      404.7 (108.4)          377.2 to 410.9            43.1             100.4 to 101.7
-TT      305.6 (93.4)           283.2 to 309.8            29.5             73.2 to 75.1
-FF      249.6 (85.3)           230.4 to 252.9            21.7             57.8 to 60.2
+SS      350.9 (110.7)          329.1 to 364.3            41.0             79.8 to 82.3
+TT      271.9 (88.4)           256.5 to 282.6            31.1             59.1 to 61.6
+FF      229.8 (74.8)           218.1 to 239.8            25.8             48.2 to 50.9
 ======  =====================  ========================  ===============  ================
 
 5  Resets
@@ -190,22 +191,24 @@ and 2 mW for each of the other five, 58 mW in all.
 =========================================  ===========  ===========  ==============  ======
 Analysis                                   VDD          VSS          Power           Run
 =========================================  ===========  ===========  ==============  ======
-Finishing stage, SS, 0.63 V, every M9      1.86%        2.08%        301 mW          V1
-strap a source                             (11.7 mV)    (13.1 mV)
-Sign-off command, TT (0.70 V)              2.22%        not read     243.9 mW        R2
-                                           (15.5 mV)                 (power check)
+Finishing stage, SS, 0.63 V, every M9      2.39%        1.66%        298 mW          R3
+strap a source                             (15.1 mV)    (10.4 mV)
+Sign-off command, TT (0.70 V)              2.88%        2.34%        245.7 mW        R3
+                                           (20.2 mV)    (16.4 mV)    (power check)
 =========================================  ===========  ===========  ==============  ======
 
 The limit is 3% a rail at the block. The chip grid's own drop adds to it, so
-the chip must share its IR-drop limit between the levels. The sign-off figure
-is of R2's layout, and the chip's real bumps were not given as sources.
+the chip must share its IR-drop limit between the levels. The chip's real
+bumps were not given as sources. The sign-off figure on VDD is near the
+limit (2.88% of 3%), and its worst point is a leaf clock buffer at (235.7,
+86.7) um.
 
 7  Scan
 =======
 
 Full scan has 16 chains, stitched by location after global placement. The
-chains are given in the following table (run V1, ``check_floorplan`` on the
-final DEF).
+chains are given in the following table (run R3, ``check_floorplan`` on the
+final DEF and the scan shift through every chain).
 
 ==========  ===========================  ============================  ============  ==============
 Chains      Input                        Output                        Clock         Flops a chain
@@ -242,15 +245,15 @@ Scan ports                          20% of the  own chain clock
 
 The worst port slack that the timing views give under these budgets, with
 the clock arrival that the router took as the reference, is given in the
-following table in ps (run V1). It agrees with the flat block within 1.4 ps.
+following table in ps (run R3). It agrees with the flat block within 1.8 ps.
 
 ==================================  ==============  ==============  ==============
 Ports                               SS setup, hold  TT setup, hold  FF setup, hold
 ==================================  ==============  ==============  ==============
-``rd_*``, ``dec_*``                 39.3, 46.3      175.5, 38.1     224.4, 23.3
-``desc_*``, ``req_*``, ``cpl_*``    21.3, -6.6      130.1, 11.7     172.2, 13.0
-``ring_in_*``, ``ring_out_*``       4746.4, 36.6    4982.7, 19.1    5115.4, 12.3
-Scan ports                          67.0, 27.3      217.1, 25.4     293.7, 13.7
+``rd_*``, ``dec_*``                 87.7, 59.7      165.0, 31.1     222.2, 9.1
+``desc_*``, ``req_*``, ``cpl_*``    58.4, 29.4      141.6, 17.3     173.9, 9.7
+``ring_in_*``, ``ring_out_*``       4842.6, 36.6    5044.8, 19.4    5158.5, 12.3
+Scan ports                          114.4, 49.5     236.1, 26.7     293.6, 14.2
 ==================================  ==============  ==============  ==============
 
 9  Using the timing views
@@ -288,14 +291,15 @@ IR drop rests on the macro powers of section 6 and is also an estimate.
 
 The following items are open.
 
-- The block is not signed off. R2's DRC run found 12 markers of the M6
-  maximum width over one SRAM (``runs/signoff_first.rst``).
-- The figures are of the layout of commit 33b792a and are to be replaced by
-  those of the final sign-off run.
+- DRC checked 558 of the die's 1,131 windows over four draws, with no judged
+  marker (``runs/layout_third.rst``). The SRAMs are black boxes in DRC and
+  LVS.
 - The router took an SRAM clock pin as the reference of the port budgets,
   about 49 ps ahead of the register mean at SS (``runs/views_first.rst``).
-  Under it the flat block reads -7.30 ps of hold on ``req_ready`` at SS, which
-  is the router's figure and not the sign-off command's.
-- The GDS and the netlist were not read back in V1, and the LEF was not read
-  by a top's router.
+  On V1's layout the flat block read -7.30 ps of hold on ``req_ready`` at SS
+  under it, which is the router's figure and not the sign-off command's. On
+  R3's layout the same reading is +29.4 ps.
+- The GDS was read back only by the sign-off command's DRC and LVS, the
+  netlist ``7_finish.v`` was not read back, and the LEF was not read by a
+  top's router.
 - The shift mode has no timing view.

@@ -1,16 +1,51 @@
 .. ============================================================================
-.. bench_third.rst : runs B5 and B6, the three mutant survivors
+.. bench_third.rst : runs B5 to B7, busy share and mutant survivors
 .. ============================================================================
 
-==========================================
-Runs B5 and B6: the three mutant survivors
-==========================================
+======================================================
+Runs B5 to B7: decoder busy share and mutant survivors
+======================================================
 
-1  Runs
-=======
+1  Decoder busy share (B5)
+==========================
+
+The workload run now prints the share of cycles in which the least busy
+decoder holds a codeword, between the first and the last retirement
+(``FIGURE decoder_busy_pct``). The testbench may not reach inside the pool,
+so it reads the STATUS register's busy-decoder bits over the register ring
+without pause and counts each sample until the next one (specification,
+section 9.4). The run fails if nothing retires, if the window is empty, if
+the samples do not cover it, or if two samples inside it lie more than 500
+cycles apart. With ``+status_poll=100``, a testbench-only plusarg that spaces
+the reads, the run failed as it should::
+
+    STATUS samples at cycles 28395 and 29945 lie more than 500 cycles apart inside the retirement window
+
+B5 is ``signoff run --only bench`` at commit d39893a, which passed 16 of 16
+items in 44 s. Its figures are given in the following table.
+
+=================================  ================================
+Figure                             B5
+=================================  ================================
+Longest iteration                  2,816 cycles
+Interval between codewords         10,670 cycles
+Decoder-cycles per codeword        21,340 (two decoders)
+Busy share, least busy decoder     98.8% (148,404 of 150,196 cycles)
+Busy share, other decoder          99.8%
+STATUS samples                     1,218, at most 141 cycles apart
+=================================  ================================
+
+All 16 workload codewords converge in their eighth iteration and none
+earlier, in the model and in the simulation. The share is sampled, so a gap
+shorter than about 140 cycles can be missed, and the specification sets no
+limit on it. The failures for no retirement and an empty window were not
+triggered.
+
+2  Mutant runs
+==============
 
 The sign-off command's design, bench, coverage and mutants checks were run on
-four cores at commit 33b792a (run B5) and again at commit e0fc337 (run B6).
+four cores at commit 33b792a (run B6) and again at commit e0fc337 (run B7).
 Between the two, only ``scripts/mutant_rtl``, the target ``make mutant-equiv``
 and its recipe and notes in ``tools/`` were added. The RTL and the testbench are the same in both.
 
@@ -22,7 +57,7 @@ Every check passed in both runs, and the same three mutants survived. The
 times are given in the following table.
 
 ==========  ==============  ==============
-Check       B5              B6
+Check       B6              B7
 ==========  ==============  ==============
 design      4 s             14 s
 bench       71 s            108 s
@@ -49,7 +84,7 @@ The command's own proof of each survivor ran into its time limit. For 21 it
 found the macro pin itself different, as every macro pin is an output of
 that proof.
 
-2  Method
+3  Method
 =========
 
 ``scripts/mutant_rtl`` writes a copy of the RTL with the source form of one
@@ -71,7 +106,7 @@ Mutant  Name                    Source form                                     
 kept in ``tools/logs/mutant_equivalence.txt``. The runs of the recipe used
 four threads and a budget of 1,500 s.
 
-3  Spare check-row bit (21)
+4  Spare check-row bit (21)
 ===========================
 
 The check-row state is 16 bits, of which bits 14 to 0 carry min1, min2, idx
@@ -100,7 +135,7 @@ Survivor 21 is therefore proved equivalent at the ports, under the
 behavioural model of the check-row macro and with ``scan_en`` at 0. No bench
 test can kill it, and the bench was not changed for it.
 
-4  Soft-read queue gate (12)
+5  Soft-read queue gate (12)
 ============================
 
 The mutant keeps the clock gate of soft-read queue 0 closed during reset,
@@ -149,7 +184,7 @@ testbench sees only the ports and cannot observe the gate. No bench test was
 found, and the survivor stays listed: equivalent at the ports by reasoning,
 not proved.
 
-5  Ring node state (10)
+6  Ring node state (10)
 =======================
 
 With ``state_q[0]`` stuck at 1, ``complete`` is also true in IDLE while the
@@ -176,13 +211,13 @@ can kill the mutant, because the specification gives no outcome for a
 shorter core reset. The survivor stays listed as equivalent under the
 specification's input rules, not proved.
 
-6  Results
+7  Results
 ==========
 
 The results before and after are given in the following table.
 
 =================================  ========================  ========================
-Item                               B5 (commit 33b792a)       B6 (commit e0fc337)
+Item                               B6 (commit 33b792a)       B7 (commit e0fc337)
 =================================  ========================  ========================
 bench, 12 runs                     pass                      pass
 coverage, lines and branches       pass, same exclusions     pass, same exclusions
@@ -197,7 +232,7 @@ The sign-off figure does not change, because the command counts only its own
 proofs. With survivor 21 taken as equivalent, the bench catches 27 of 29
 mutants (93.1%).
 
-7  Not checked
+8  Not checked
 ==============
 
 - No survivor was killed, and the testbench was not changed.

@@ -38,6 +38,27 @@ B4     4908fde  bench, coverage, mutants on the   RTL         n/a       n/a     
                 frozen RTL
 R1     e0caaf5  make signoff, no ECO (stopped)    finish      pass      not read    pass       not read  n/a    not read
 R2     aadc23a  make signoff with the ECO stage   ECO         +16.7     0           +1.3       not read  12     23,785
+B5     d39893a  workload busy share, bench only   RTL         n/a       n/a         n/a        n/a       n/a    n/a
+B6     33b792a  bench, coverage, mutants; the     RTL         n/a       n/a         n/a        n/a       n/a    n/a
+                three survivors reproduced
+B7     e0fc337  B6 again, mutant equivalence      RTL         n/a       n/a         n/a        n/a       n/a    n/a
+                runs added
+V1     33b792a  hand-off views and read-back      finish      +32 view  n/a         +2 view    n/a       n/a    n/a
+A1     33b792a  hold buffers by endpoint class    finish      n/a       n/a         n/a        n/a       n/a    n/a
+A2     33b792a  register check, no retimed entry  finish      n/a       n/a         n/a        n/a       n/a    n/a
+A3     33b792a  register check, packed arrays     finish      n/a       n/a         n/a        n/a       n/a    n/a
+C1     33b792a  tree of R2's flow (LVT)           clock tree  +0.6      0           +15.0      n/a       n/a    63,606
+C2     33b792a  LVT, 20 registers a leaf          clock tree  -3.2      -0.006      +4.2       n/a       n/a    63,381
+C3     33b792a  SLVT, 20 registers a leaf         clock tree  +14.4     0           +14.9      n/a       n/a    63,124
+C4     33b792a  SLVT, 10 registers a leaf         clock tree  +18.6     0           +14.9      n/a       n/a    63,589
+L5     6af55ed  M8 straps 0.60 um, SLVT tree      clock tree  +22.6     0           +15.0      n/a       n/a    63,741
+L5     6af55ed  (same run)                        route       +30.3     0           +15.0      1 (GR)    0      not read
+T5     6af55ed  sign-off slack, electrical,       finish      +38.4     0           +9.8       n/a       n/a    n/a
+                clocks on L5
+D1     6af55ed  DRC alone, seed 12                finish      n/a       n/a         n/a        n/a       0      n/a
+D2     6af55ed  DRC alone, seed 13                finish      n/a       n/a         n/a        n/a       0      n/a
+D3     6af55ed  DRC alone, seed 14                finish      n/a       n/a         n/a        n/a       0      n/a
+R3     2fa0816  make signoff, clean checkout      ECO         +38.4     0           +9.8       1 (GR)    0      23,232
 =====  =======  ================================  ==========  ========  ==========  =========  ========  =====  ==============
 
 2 Records
@@ -53,8 +74,16 @@ R2     aadc23a  make signoff with the ECO stage   ECO         +16.7     0       
 - ``layout_second.rst``: L2 to L4, repair at placement, the RTL timing
   changes and the layouts that closed timing.
 - ``signoff_first.rst``: R1 and R2, the whole sign-off runs.
-- ``signoff.csv``: the figures of R2, written by the sign-off command's
-  ``--record``.
+- ``bench_third.rst``: B5, the decoder busy share, and B6 and B7, the mutant
+  survivors and their equivalence runs.
+- ``views_first.rst``: V1, the hand-off views and their read-back.
+- ``analysis_first.rst``: A1 to A3, hold buffers by endpoint class and the
+  crossbar pair registers in the register check.
+- ``layout_third.rst``: C1 to C4, L5, T5 and D1 to D3, the macro grids' M6
+  width and the clock tree.
+- ``signoff_second.rst``: R3, the whole sign-off run of the final layout.
+- ``signoff.csv``: the figures of the last whole run (R3), written by the sign-off
+  command's ``--record``.
 
 3 Sign-off runs
 ===============
