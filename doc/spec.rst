@@ -667,8 +667,8 @@ Spread                         45           bound given to the tree builder
 =============================  ===========  ======================================
 
 LVT repeaters are about 20% slower, which puts the tree near 420 ps. The
-tree uses SLVT repeaters for that reason. Their 3,900 cells raise the SLVT
-share by about 2.5 points, well inside the 35% bound. The macro clocks are
+tree uses SLVT repeaters for that reason. Their 3,800 cells are about 2.6%
+of the placed cells, well inside the 35% bound on SLVT. The macro clocks are
 planned to come from an earlier tap of the tree than the register clock, by
 about 40 ps, to give the macro inputs hold margin and the read path time.
 
