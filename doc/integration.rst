@@ -16,8 +16,9 @@ abuts its north edge. The controller carries two pools. The die is 389.664 x
 280.800 um, fixed at RTL freeze.
 
 The block is signed off by run R3, ``make signoff`` from a clean checkout of
-commit 2fa0816 (``runs/signoff_second.rst``). The figures below are those of R3 unless a table names another
-run. V1 (``runs/views_first.rst``) is the first build and read-back of the
+commit 2fa0816 (``runs/signoff_second.rst``), and release 1.0 (tag ``1.0``,
+run R4) is made from that layout. The figures below are those of R3 unless a
+table names another run. V1 (``runs/views_first.rst``) is the first build and read-back of the
 views, on the layout of commit 33b792a.
 
 2  Hand-off views

@@ -59,6 +59,7 @@ D1     6af55ed  DRC alone, seed 12                finish      n/a       n/a     
 D2     6af55ed  DRC alone, seed 13                finish      n/a       n/a         n/a        n/a       0      n/a
 D3     6af55ed  DRC alone, seed 14                finish      n/a       n/a         n/a        n/a       0      n/a
 R3     2fa0816  make signoff, clean checkout      ECO         +38.4     0           +9.8       1 (GR)    0      23,232
+R4     2fa0816  release bars on R3's layout       ECO         +38.4     0           +9.8       n/a       0      23,232
 =====  =======  ================================  ==========  ========  ==========  =========  ========  =====  ==============
 
 2 Records
@@ -81,7 +82,8 @@ R3     2fa0816  make signoff, clean checkout      ECO         +38.4     0       
   crossbar pair registers in the register check.
 - ``layout_third.rst``: C1 to C4, L5, T5 and D1 to D3, the macro grids' M6
   width and the clock tree.
-- ``signoff_second.rst``: R3, the whole sign-off run of the final layout.
+- ``signoff_second.rst``: R3, the whole sign-off run of the final layout,
+  and R4, the release run of release 1.0.
 - ``signoff.csv``: the figures of the last whole run (R3), written by the sign-off
   command's ``--record``.
 

@@ -1,10 +1,10 @@
 .. ============================================================================
-.. signoff_second.rst : run R3, the whole sign-off of the final layout
+.. signoff_second.rst : runs R3 and R4, sign-off and release 1.0
 .. ============================================================================
 
-============================================
-Run R3: whole sign-off of the final layout
-============================================
+========================================================
+Runs R3 and R4: sign-off of the final layout and release
+========================================================
 
 1  Run
 ======
@@ -128,7 +128,24 @@ macros.
 .. image:: congestion_r3.png
    :width: 600
 
-6  Not checked
+6  Release 1.0 (R4)
+===================
+
+R4 is ``signoff run signoff/ldpc_pool.toml --release -j 4`` in the clone of
+R3, on R3's layout, with its own output folder. It started while R3's DRC
+was running and took 90 minutes. Its verdict::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS ldpc_pool: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Every check that R3 passed, passed again under the release bars, with the
+same figures, and the record check found all 20 figures equal to those that
+R3 wrote to ``runs/signoff.csv``. ``signoff/pending`` was empty. The lock
+check is not applicable in a clone outside the project folder, so
+``signoff run --only lock`` was run in the project folder at commit fd497c1
+and passed (2 of 2 items). Commit 2fa0816 is tagged ``1.0``.
+
+7  Not checked
 ==============
 
 DRC ran on a sample of 227 windows in R3, and with D1 to D3 on 558 of the
