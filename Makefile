@@ -109,9 +109,8 @@ inline_sdc = sed -e '/^source .*common.sdc/{r constraints/common.sdc' -e 'd;}' c
 views_recipe = { for mode in func shift; do \
     $(call inline_sdc,$$mode) > $(BUILD_DIR)/$(DESIGN)_$$mode.sdc || exit 1; \
   done; \
-  grep -v set_driving_cell $(BUILD_DIR)/$(DESIGN)_func.sdc > $(BUILD_DIR)/$(DESIGN)_views.sdc; \
   for corner in $(VIEW_CORNERS); do \
-    $(call pnr_recipe,flow/7_views.tcl,7_views_$$corner,VIEW_CORNER=$$corner VIEW_SDC=$(BUILD_DIR)/$(DESIGN)_views.sdc); \
+    $(call pnr_recipe,flow/7_views.tcl,7_views_$$corner,VIEW_CORNER=$$corner VIEW_SDC=$(BUILD_DIR)/$(DESIGN)_func.sdc); \
     grep -h '^worst slack' $(BUILD_DIR)/logs/7_views_$$corner.log | sed -e "s/^/$$corner: /"; \
   done; \
   $(call pnr_recipe,scripts/pin_order.tcl,pin_order_views,PIN_LAYOUT=$(BUILD_DIR)/7_finish.odb PIN_TABLE=$(BUILD_DIR)/$(DESIGN)_pins.txt); }

@@ -299,7 +299,9 @@ The following items are open.
   about 49 ps ahead of the register mean at SS (``runs/views_first.rst``).
   On V1's layout the flat block read -7.30 ps of hold on ``req_ready`` at SS
   under it, which is the router's figure and not the sign-off command's. On
-  R3's layout the same reading is +29.4 ps.
+  R3's layout the same reading is +29.4 ps, but the views' own session at TT
+  reads -6.5 ps of hold from ``req_ready`` to
+  ``u_pool_sched.event_requested``, where sign-off reads +20.5 ps at TT.
 - The GDS was read back only by the sign-off command's DRC and LVS, the
   netlist ``7_finish.v`` was not read back, and the LEF was not read by a
   top's router.

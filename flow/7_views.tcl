@@ -7,17 +7,10 @@ set_thread_count $threads
 
 # Each corner is written in a session of its own, because with several
 # corners loaded the fast view takes the slow clock-to-output. A driving cell
-# on the clock port would add its delay to every arc, so the constraints come
-# without set_driving_cell lines.
+# on the clock port would add its delay to every arc, so the constraints are
+# read with ::sdc_no_driving_cells set.
 set corner   $::env(VIEW_CORNER)
 set view_sdc $::env(VIEW_SDC)
-
-set handle [open $view_sdc]
-set constraints [read $handle]
-close $handle
-if {[regexp {set_driving_cell} $constraints]} {
-    error "views: $view_sdc holds set_driving_cell"
-}
 
 read_physical
 read_libraries $corner

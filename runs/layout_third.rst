@@ -37,13 +37,13 @@ shapes under 0.3 um, which drops the signal wires.
    :width: 450
 
 The macro grids' M8 straps were narrowed to 0.60 um in ``flow/settings.tcl``.
-The stacks then land on M6 with shapes of 0.436 x 0.600 and 0.444 x 0.578 um,
-at all 516 stacks, and neither side is a multiple of the 64 nm that M6.W.3
+In R3's power-grid database the stacks then land on M6 with shapes of
+0.436 x 0.600 and 0.444 x 0.578 um, at all 516 stacks, and neither side is a multiple of the 64 nm that M6.W.3
 forbids. M8's own width rules are among those that stock blocks break and
 are not judged. The M5 straps of the macro grids (0.504 um) are over M5.W.2's
 480 nm in the same way, which stock blocks also break, so they were left.
-The worst static drop at the power-grid stage rose from 0.69% to 0.72% on
-VSS. The same window after the change (layout L5):
+The worst static drop of the power-grid stage's own analysis rose from
+0.69% (layout of 33b792a) to 0.72% (R3) on VSS. The same window after the change (layout L5):
 
 .. image:: drc_window_l5.png
    :width: 450
@@ -68,7 +68,9 @@ and about 420 ps with LVT ones.
 -----------------------------------
 
 Each trial ran the clock-tree stage alone on the placed database of 33b792a
-with four threads and the tree settings in the table. Latency and skew are the tree
+with four threads, from an uncommitted copy of the flow in which only the
+tree settings in the table differ. C1 is the committed flow of 33b792a. C4's
+settings were then committed in 6af55ed. Latency and skew are the tree
 builder's own estimates at SS, slack the router's after the stage's repair.
 
 =====  ===========================================  ============  =========  ======  ============  =========
