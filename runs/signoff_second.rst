@@ -112,7 +112,7 @@ The port buffers answer the
 ===========
 
 The routed layout of R3, drawn by ``scripts/layout_picture`` and reduced to
-800 pixels:
+800 pixels and 64 colours with ImageMagick's ``convert``:
 
 .. image:: layout_r3.png
    :width: 600

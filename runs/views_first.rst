@@ -83,7 +83,9 @@ same port constraints. The mode's SDC counts every budget from the clock
 arrival at a reference pin inside the block, which a wrapper does not have,
 so ``scripts/view_ports.sdc`` gives that arrival as a number read from the
 flat run, the late one for input setup and output hold and the early one for
-the others.
+the others. The file repeats by hand the clocks, derates and port
+budgets of ``constraints/common.sdc``, so a change there must be made in it
+too; nothing checks that the two agree.
 
 The first comparison failed at SS on every output port, and passed on every
 input. The view's clock-to-output arcs were 30 ps later for hold and 31 ps
