@@ -341,7 +341,7 @@ mutant-equiv:
 # ----------------------------------------------------------------------------
 # Layout analysis
 # ----------------------------------------------------------------------------
-.PHONY: hold-buffers hold-buffers-bad floorplan-picture layout-pictures
+.PHONY: hold-buffers hold-buffers-bad cell-kinds cell-kinds-bad floorplan-picture layout-pictures
 
 # Hold buffers of the final layout by endpoint class, or of HOLD_DATABASE
 FINAL_ODB     := $(lastword $(wildcard $(foreach stage,6_route 6_eco 7_finish,$(BUILD_DIR)/$(stage).odb)))
@@ -366,6 +366,36 @@ hold-buffers-bad:
 	  fi; \
 	  echo "hold-buffers-bad: refused $$database: $$(grep -m1 -E 'hold_buffers:|ERROR' $(BUILD_DIR)/logs/hold_buffers_bad.log)"; \
 	done
+
+# Cells of the final layout by kind, or of CELL_DATABASE
+CELL_DATABASE ?= $(BUILD_DIR)/7_finish.odb
+CELL_STAGE    := $(basename $(notdir $(CELL_DATABASE)))
+CELL_REPORT   := $(BUILD_DIR)/reports/cell_kinds_$(CELL_STAGE).txt
+
+cell-kinds:
+	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	@rm -f $(CELL_REPORT)
+	@$(call pnr_recipe,scripts/cell_kinds.tcl,cell_kinds_$(CELL_STAGE),CELL_DATABASE=$(CELL_DATABASE) CELL_REPORT=$(CELL_REPORT))
+	@cat $(CELL_REPORT)
+
+# The count must refuse a missing database, a truncated one and one in which
+# an inverter carries a hold buffer's name.
+cell-kinds-bad:
+	@test -f "$(CELL_DATABASE)" || { echo "cell-kinds-bad: no database $(CELL_DATABASE)"; exit 1; }
+	@mkdir -p $(BUILD_DIR)/bad $(BUILD_DIR)/logs
+	@rm -f $(BUILD_DIR)/bad/missing.odb
+	@head -c 1000000 $(CELL_DATABASE) > $(BUILD_DIR)/bad/truncated.odb
+	@{ echo 'read_db $(CELL_DATABASE)'; \
+	   echo 'foreach inst [[ord::get_db_block] getInsts] { if {[string match INV* [[$$inst getMaster] getName]]} { $$inst rename hold0; break } }'; \
+	   echo 'write_db $(BUILD_DIR)/bad/renamed.odb'; } > $(BUILD_DIR)/bad/renamed.tcl
+	@$(call pnr_recipe,$(BUILD_DIR)/bad/renamed.tcl,cell_kinds_renamed)
+	@for database in $(BUILD_DIR)/bad/missing.odb $(BUILD_DIR)/bad/truncated.odb $(BUILD_DIR)/bad/renamed.odb; do \
+	  if ( $(call pnr_recipe,scripts/cell_kinds.tcl,cell_kinds_bad,CELL_DATABASE=$$database CELL_REPORT=$(BUILD_DIR)/bad/cell_kinds.txt) ) > /dev/null; then \
+	    echo "cell-kinds-bad: $$database was counted"; exit 1; \
+	  fi; \
+	  echo "cell-kinds-bad: refused $$database: $$(grep -m1 -E 'cell_kinds:|ERROR' $(BUILD_DIR)/logs/cell_kinds_bad.log)"; \
+	done
+	@rm -f $(BUILD_DIR)/bad/renamed.odb
 
 # Floorplan picture of the documents, from the last placed DEF
 floorplan-picture:
