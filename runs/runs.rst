@@ -60,6 +60,7 @@ D2     6af55ed  DRC alone, seed 13                finish      n/a       n/a     
 D3     6af55ed  DRC alone, seed 14                finish      n/a       n/a         n/a        n/a       0      n/a
 R3     2fa0816  make signoff, clean checkout      ECO         +38.4     0           +9.8       1 (GR)    0      23,232
 R4     2fa0816  release bars on R3's layout       ECO         +38.4     0           +9.8       n/a       0      23,232
+K1     2fa0816  cells of R3's layout by kind      finish      n/a       n/a         n/a        n/a       n/a    n/a
 =====  =======  ================================  ==========  ========  ==========  =========  ========  =====  ==============
 
 2 Records
@@ -84,6 +85,7 @@ R4     2fa0816  release bars on R3's layout       ECO         +38.4     0       
   width and the clock tree.
 - ``signoff_second.rst``: R3, the whole sign-off run of the final layout,
   and R4, the release run of release 1.0.
+- ``cells_r3.rst``: K1, the cells of R3's layout by kind and by stage.
 - ``signoff.csv``: the figures of the last whole run (R3), written by the sign-off
   command's ``--record``.
 
