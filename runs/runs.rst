@@ -60,6 +60,8 @@ D2     6af55ed  DRC alone, seed 13                finish      n/a       n/a     
 D3     6af55ed  DRC alone, seed 14                finish      n/a       n/a         n/a        n/a       0      n/a
 R3     2fa0816  make signoff, clean checkout      ECO         +38.4     0           +9.8       1 (GR)    0      23,232
 R4     2fa0816  release bars on R3's layout       ECO         +38.4     0           +9.8       n/a       0      23,232
+V2     a807255  views stage and read-back on a    finish      +32 view  n/a         +2 view    n/a       n/a    n/a
+                copy of R3's layout
 K1     2fa0816  cells of R3's layout by kind      finish      n/a       n/a         n/a        n/a       n/a    n/a
 =====  =======  ================================  ==========  ========  ==========  =========  ========  =====  ==============
 
@@ -78,7 +80,8 @@ K1     2fa0816  cells of R3's layout by kind      finish      n/a       n/a     
 - ``signoff_first.rst``: R1 and R2, the whole sign-off runs.
 - ``bench_third.rst``: B5, the decoder busy share, and B6 and B7, the mutant
   survivors and their equivalence runs.
-- ``views_first.rst``: V1, the hand-off views and their read-back.
+- ``views_first.rst``: V1, the hand-off views and their read-back, and V2,
+  the hold at ``req_ready`` by session.
 - ``analysis_first.rst``: A1 to A3, hold buffers by endpoint class and the
   crossbar pair registers in the register check.
 - ``layout_third.rst``: C1 to C4, L5, T5 and D1 to D3, the macro grids' M6

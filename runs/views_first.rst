@@ -1,10 +1,10 @@
 .. ============================================================================
-.. views_first.rst : run V1, hand-off views and their read-back
+.. views_first.rst : runs V1 and V2, hand-off views and their read-back
 .. ============================================================================
 
-============================================
-Run V1: hand-off views and their read-back
-============================================
+=====================================================
+Runs V1 and V2: hand-off views and their read-back
+=====================================================
 
 1  Run
 ======
@@ -174,3 +174,69 @@ only by the router's own timing sessions. The shift mode has no timing view.
 Every slack through an SRAM rests on the SRAMs' typical-only views with a 10%
 derate, so it is an estimate, and the views are of the layout of commit
 33b792a, not of a signed-off one.
+
+7  Hold at ``req_ready`` by session (V2)
+========================================
+
+Three hold figures at TT had been given for R3's layout without their
+sessions. V2 read them again. ``7_finish.odb`` and ``ldpc_pool.spef`` of R3
+were copied into an empty build folder, the hand-off SDCs were written from
+the constraints as ``make views`` writes them (equal to R3's), and the views
+stage (``flow/7_views.tcl``) and every step of ``scripts/view_timing.tcl`` at
+TT ran in the router with the files of commit a807255. The views stage wrote
+the three Liberty views byte for byte as R3's, and the read-back's TT
+comparison equals R3's line for line. The figures are given in the following
+table, in ps.
+
+==============  =====================================  =================================  ==================
+Hold at TT      Session                                Layout and commit                  Run
+==============  =====================================  =================================  ==================
+-6.49           views stage, its own                   R3's layout, views stage of        R3's clone after
+                ``report_worst_slack -min``            1b1c153                            R3, and V2
+                                                       R3's layout, files of a807255
++16.23          read-back, flat block under the        R3's layout at 2fa0816             R3
+                hand-off SDC (``make check-views``)    R3's layout, files of a807255      V2
++20.47          sign-off command, ``hold/func/TT``     R3's layout at 2fa0816             R3
+==============  =====================================  =================================  ==================
+
+The log of the views stage in R3's build folder is not R3's own. It was
+written when the views stage of commit 1b1c153 ran again in R3's clone, which
+wrote the same views as R3 by that commit's account. The -6.49 ps of R3's own
+session at 2fa0816 was therefore not seen, but V2 reads the same figure with
+a807255's files. The +20.47 ps of sign-off is the block's worst hold at TT,
+on ``u_pool_sched.tag_q[2][4]`` to ``u_pool_sched.req_tag_q[3]`` (SI), so the
+``req_ready`` path has at least that much there.
+
+The -6.49 ps and the +16.23 ps are the same path, ``req_ready`` through
+``rebuffer29350``, ``_124022_`` and ``_168810_`` to
+``u_pool_sched.event_requested`` (D), under the same reference pin,
+``u_soft_read.frame_valid`` (CLK). A session by hand read the same inputs
+with and without ``::sdc_no_driving_cells``, which the views stage sets so
+that no view counts a driving cell into its arcs. Its figures for that path
+are given in the following table, in ps.
+
+============================================  =======================  =======================
+Point                                         Views stage (no driver)  Hand-off SDC (BUFx2)
+============================================  =======================  =======================
+Reference pin arrival, early                  216.99                   224.89
+Driving cell at ``req_ready``                 0.00                     16.38
+Data arrival at D                             258.58                   291.79
+Capture clock arrival at CLK                  255.27                   265.78
+Required time (uncertainty, hold time)        265.07                   275.57
+Slack                                         -6.49                    +16.23
+============================================  =======================  =======================
+
+The driving cell of ``constraints/common.sdc`` is set on every input, the
+clock pins included, so without it the clock root also switches earlier and
+faster. The data arrives 33.21 ps earlier and the required time comes
+10.50 ps earlier, so the slack falls by 22.72 ps. The specification's limits give
+``BUFx2_ASAP7_75t_R`` as the driver of every port, so -6.49 ps is no miss
+under them. The hold margin at ``req_ready`` rests on that drive, which the
+integration notes state for the top.
+
+V1 found an SRAM clock pin as the router's reference for the port budgets.
+On R3's layout every read-back session took a register (SS
+``u_soft_read.merge_levels[126]``, TT ``u_soft_read.frame_valid``, FF
+``u_xbar.g_master[0].g_present.g_decoder.write_level_word_q[142]``), and so
+did both V2 sessions at TT.
+
