@@ -41,10 +41,19 @@ Codeword slots                         5
 Core clock                             1.41 GHz (709.2 ps)
 Ring clock                             100 MHz, asynchronous
 Iteration time                         2,816 cycles (limit 2,900)
-Eight-iteration codeword, 4 decoders   one every 5,654 cycles (limit 5,800)
-SRAM macros                            19
-Planned placed cells                   about 80,000
+Codeword interval, 2 decoders          10,670 cycles in the workload (runs B5
+                                       and R3), at most 11,308 for eight
+                                       iterations (limit 11,600)
+SRAM macros                            17
+Placed cells                           146,573 besides taps and macros (R3)
 =====================================  ==========================================
+
+The plan gave four decoders, 19 SRAM macros and about 80,000 placed cells.
+The 80,000 placed cells were the plan's estimate before any synthesis, and
+the estimate was corrected after the first synthesis and layout (section 14
+and run L1). The design is neither padded nor cut to meet it. With two
+decoders the pool has 17 macros, and the interval limit of 11,600 cycles
+follows from the locked 23,200 decoder-cycles a codeword (section 9.1).
 
 There is one level, ``ldpc_pool``, with no hardened partition. The ports,
 register map, field layouts and reset windows are given in the interface
@@ -343,7 +352,8 @@ whether they are decoding or idle. The table is generated into
 of the two masters against it by assertion.
 
 Each of the two masters gets one pair in every cycle, 88 pair-cycles a frame.
-With four decoders they use 176 of the 216 free pair-cycles (81%). The cycles
+With the two decoders built they use 176 of the 312 free pair-cycles (56%),
+and with four they would use 176 of 216 (81%). The cycles
 that each master gets on each pair in one frame are given in the following
 table.
 
@@ -465,16 +475,20 @@ Decoders  First read   Later read   Slowest      Output       Slowest
 4         352 cycles   704 cycles   1            308 cycles   4
 ========  ===========  ===========  ===========  ===========  ===========
 
-With four decoders, a codeword retires every 5,654 cycles, while its first
-read takes the soft-read path for about 365 cycles and its output takes the
-output unit for about 330, so neither unit limits the pool.
+With two decoders, as built, a codeword retires at most every 11,308 cycles,
+while its first read takes the soft-read path for 422 cycles and its output
+takes the output unit for 378, each with 10 to 20 cycles of pipeline more.
+With four decoders a codeword would retire every 5,654 cycles against about
+365 and 330 cycles, so neither unit limits the pool at any count.
 
 9.3  Soft-read return time
 --------------------------
 
-With five slots and four decoders there is one spare slot. For every decoder
-to stay busy, a slot that a decoder releases must be ready again before the
-next decoder finishes, 5,654 cycles later in steady state. In that time the
+The return time is tightest with four decoders, the top of the range, and
+is worked out for that count. With five slots and four decoders there is one
+spare slot. For every decoder to stay busy, a slot that a decoder releases
+must be ready again before the next decoder finishes, 5,654 cycles later in
+steady state. In that time the
 slot is read out (about 330 cycles), freed, given to the next descriptor
 (about 5 cycles), requested, returned by the flash side and merged (about 365
 cycles for a first read), and offered to a decoder (about 3 cycles). A slot
@@ -484,8 +498,8 @@ request's acceptance (3.5 us at 1.41 GHz).
 
 The figure scales with the iterations a codeword needs, because the interval
 is 88 x (1 + 32 x iterations) / 4 cycles. With three decoders there are two
-spare slots and the return time may reach about 14,400 cycles, and with two
-decoders about 33,000 cycles.
+spare slots and the return time may reach about 14,400 cycles, and with the
+two decoders built about 33,000 cycles.
 
 9.4  Sustained workload
 -----------------------
@@ -727,17 +741,17 @@ The same figures hold when both resets are asserted together, in any order.
 
 The outline is a rectangle of 1.4:1 at 56% starting utilization, counting
 cells and macros over the core, and is fixed at RTL freeze from the
-synthesis of the frozen RTL. The macro areas from their LEF views are given in the following
-table.
+synthesis of the frozen RTL. The macro areas from their LEF views are given
+in the following table.
 
-=====================  =====  =================  ===========
-Macro                  Count  Size (um)          Area (um2)
-=====================  =====  =================  ===========
-``fakeram7_256x256``   12     33.25 x 84.00      33,516
-``fakeram_256x128``    3      16.72 x 84.00      4,213
-``fakeram7_64x256``    4      33.25 x 46.80      6,224
-Total                  19                        43,954
-=====================  =====  =================  ===========
+=====================  =================  =========================  =========================
+Macro                  Size (um)          Planned, four decoders     Built, two decoders
+=====================  =================  =========================  =========================
+``fakeram7_256x256``   33.25 x 84.00      12, 33,516 um2             12, 33,516 um2
+``fakeram_256x128``    16.72 x 84.00      3, 4,213 um2               3, 4,213 um2
+``fakeram7_64x256``    33.25 x 46.80      4, 6,224 um2               2, 3,112 um2
+Total                                     19, 43,954 um2             17, 40,842 um2
+=====================  =================  =========================  =========================
 
 The planned cell area is about 15,000 um2, so the core needs (43,954 +
 15,000) / 0.56 = 105,270 um2, which at 1.4:1 is near 384 x 274 um. The
@@ -782,9 +796,10 @@ master selection sits in a pair channel.
   edge between the columns, so the banks ring the centre. A pair is 88.5 um
   wide and a column 179 um high.
 - The crossbar core takes the centre, with the decoders around it.
-- The message macros sit above the centre in two facing pairs (decoders 0
-  and 1, decoders 2 and 3). The check-row macros stand above the east column,
-  where their height fits.
+- The message macros sit above the centre in facing pairs, one pair for
+  decoders 0 and 1 as built, and a second for decoders 2 and 3 at four
+  decoders. The check-row macros stand above the east column, where their
+  height fits.
 - The north band holds the soft-read path under ``rd_*``, the scheduler under
   ``desc_*``, the output unit under ``dec_*`` and the request and completion
   logic under ``req_*`` and ``cpl_*``.
@@ -795,7 +810,7 @@ placer out of the channel mouths. Signals route on M1 to M7. The power grid
 uses M1 and M2 rails and M8 and M9 straps at a pitch that crosses every pair
 channel, with via stacks to the macros' M4 supply pins placed clear of the
 pin edges. Static IR drop is held to 3% per rail with 4 mW for each
-256x256 macro and 2 mW for each other macro (62 mW in all). LVT and RVT cells
+256x256 macro and 2 mW for each other macro (58 mW for the 17 macros built). LVT and RVT cells
 are free and SLVT cells are held to 35% of cells.
 
 14  Flop budget
