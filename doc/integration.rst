@@ -16,8 +16,8 @@ abuts its north edge. The controller carries two pools. The die is 389.664 x
 280.800 um, fixed at RTL freeze.
 
 The block is signed off by run R3, ``make signoff`` from a clean checkout of
-commit 2fa0816 (``runs/signoff_second.rst``), and release 1.0 (tag ``1.0``,
-run R4) is made from that layout. The figures below are those of R3 unless a
+commit 2fa0816 (``runs/signoff_second.rst``), and release 1.0 (commit
+2fa0816, run R4) is made from that layout. The figures below are those of R3 unless a
 table names another run. V1 (``runs/views_first.rst``) is the first build and read-back of the
 views, on the layout of commit 33b792a.
 
@@ -273,6 +273,13 @@ use them at the top.
 - The views hold each reset input as a setup arc that includes the clock
   latency. The reset ports must be bounded at the top from the SDC's rule
   (one period, clock latency ignored), not from the view.
+- The views hold no driving cell, because the views stage reads the
+  constraints with the driving cells off. In that session, with ideal edges
+  at every input and clock pin, the worst hold at TT is -6.5 ps from
+  ``req_ready`` to ``u_pool_sched.event_requested``. With the
+  ``BUFx2_ASAP7_75t_R`` drive of section 8 the same path has +16.2 ps (runs
+  R3 and V2, ``runs/views_first.rst``). Hold at ``req_ready`` must therefore
+  be checked at the top with the real drivers of the data and clock pins.
 - The hand-off SDCs source the sign-off command's clock-arrival procedures
   (``at_mean_arrival``), so they are read on the flat block where that
   command is installed.
@@ -295,13 +302,8 @@ The following items are open.
 - DRC checked 558 of the die's 1,131 windows over four draws, with no judged
   marker (``runs/layout_third.rst``). The SRAMs are black boxes in DRC and
   LVS.
-- The router took an SRAM clock pin as the reference of the port budgets,
-  about 49 ps ahead of the register mean at SS (``runs/views_first.rst``).
-  On V1's layout the flat block read -7.30 ps of hold on ``req_ready`` at SS
-  under it, which is the router's figure and not the sign-off command's. On
-  R3's layout the same reading is +29.4 ps, but the views' own session at TT
-  reads -6.5 ps of hold from ``req_ready`` to
-  ``u_pool_sched.event_requested``, where sign-off reads +20.5 ps at TT.
+- The hold margin at ``req_ready`` rests on the input drive (section 9).
+  Sign-off's worst hold at TT is +20.5 ps (R3).
 - The GDS was read back only by the sign-off command's DRC and LVS, the
   netlist ``7_finish.v`` was not read back, and the LEF was not read by a
   top's router.

@@ -143,7 +143,8 @@ same figures, and the record check found all 20 figures equal to those that
 R3 wrote to ``runs/signoff.csv``. ``signoff/pending`` was empty. The lock
 check is not applicable in a clone outside the project folder, so
 ``signoff run --only lock`` was run in the project folder at commit fd497c1
-and passed (2 of 2 items). Commit 2fa0816 is tagged ``1.0``.
+and passed (2 of 2 items). Release 1.0 is commit 2fa0816. The repository
+carries no tag, so the README names each release by its commit.
 
 7  Not checked
 ==============
