@@ -439,11 +439,12 @@ An iteration takes 32 frames, 2,816 cycles, against the limit of 2,900
 (margin 84 cycles, 2.9%). A codeword that needs eight iterations holds a
 decoder for the pick-up frame and 256 layer frames, at most 257 x 88 =
 22,616 cycles. It holds it for fewer when it converges before layer 31 of
-its eighth iteration. The decoders are offset by 22 cycles, so with four
-decoders busy one codeword retires every 22,616 / 4 = 5,654 cycles, which is
-64 frames plus 22 cycles. The locked goal holds the product of the interval
-and the decoder count to 23,200. The figures for each decoder count are
-given in the following table.
+its eighth iteration. The decoders are offset by 22 cycles, so with the two
+decoders built and busy one codeword retires every 22,616 / 2 = 11,308
+cycles. With four it would be every 5,654 cycles, which is 64 frames plus 22
+cycles. The locked goal holds the product of the interval and the decoder
+count to 23,200. The figures for each decoder count are given in the
+following table.
 
 ========  ========================  ============  ===============
 Decoders  Interval (8 iterations)   Limit         Decoder-cycles
