@@ -105,7 +105,7 @@ Setup repair buffers          15,282   part of them, by repairing against the sl
 Scan-shift hold buffers       9,711    ordering each chain by clock leaf after the tree, since
                                        98% of the buffered links join flops on different leaves
 Register-to-register hold     2,137    part of them, by clustering the wide copy stages on
-buffers                                shared leaves or by a smaller tree spread
+buffers                                the same leaves or by a smaller tree spread
 Electrical repair buffers     1,812    some, by a smaller slew margin in repair, since the worst
                                        slew at SS is 226 ps against the 320 ps limit
 ============================  =======  ==========================================================

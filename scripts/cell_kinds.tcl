@@ -16,7 +16,7 @@ set insts [$block getInsts]
 if {[llength $insts] == 0} { error "cell_kinds: [file tail $database] holds no instance" }
 
 # ----------------------------------------------------------------------------
-# Helpers
+# Procedures
 # ----------------------------------------------------------------------------
 proc master_name {inst} {
     return [[$inst getMaster] getName]
