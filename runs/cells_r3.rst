@@ -97,21 +97,22 @@ The following classes could be reduced in the layout without a change of
 function. None of these changes was tried, and the figures are upper bounds
 from the counts above and from R3's hold-buffer count.
 
-============================  =======  ==========================================================
-Class                         Cells    Means
-============================  =======  ==========================================================
-Setup repair buffers          15,282   part of them, by repairing against the slack that
-                                       sign-off leaves (+38.4 ps at SS in R3)
-Scan-shift hold buffers       9,711    ordering each chain by clock leaf after the tree, since
-                                       98% of the buffered links join flops on different leaves
-Register-to-register hold     2,137    part of them, by clustering the wide copy stages on
-buffers                                the same leaves or by a smaller tree spread
-Electrical repair buffers     1,812    some, by a smaller slew margin in repair, since the worst
-                                       slew at SS is 226 ps against the 320 ps limit
-============================  =======  ==========================================================
+=================================  =======  =======================================================
+Class                              Cells    Means
+=================================  =======  =======================================================
+Setup repair buffers               15,282   part of them, by repairing against the slack that
+                                            sign-off leaves (+38.4 ps at SS in R3)
+Scan-shift hold buffers            9,711    ordering each chain by clock leaf after the tree,
+                                            since 98% of the buffered links join flops on
+                                            different leaves
+Register-to-register hold buffers  2,137    part of them, by clustering the wide copy stages on
+                                            the same leaves or by a smaller tree spread
+Electrical repair buffers          1,812    some, by a smaller slew margin in repair, since the
+                                            worst slew at SS is 226 ps against the 320 ps limit
+=================================  =======  =======================================================
 
-The largest sure gain is the scan-shift class, about 6.6% of the placed
-cells. The setup repair class is larger, but how much of it the timing needs
+The scan-shift class is the largest gain that the counts support, about 6.6%
+of the placed cells. The setup repair class is larger, but how much of it the timing needs
 is not known until a placement is repaired with less margin. The output
 inverters, the clock tree, the scan-enable tree and the port buffers follow
 from the cell library, the tree plan, the fanout of ``scan_en`` and the port

@@ -188,16 +188,17 @@ the three Liberty views byte for byte as R3's, and the read-back's TT
 comparison equals R3's line for line. The figures are given in the following
 table, in ps.
 
-==============  =====================================  =================================  ==================
-Hold at TT      Session                                Layout and commit                  Run
-==============  =====================================  =================================  ==================
--6.49           views stage, its own                   R3's layout, views stage of        R3's clone after
-                ``report_worst_slack -min``            1b1c153                            R3, and V2
-                                                       R3's layout, files of a807255
-+16.23          read-back, flat block under the        R3's layout at 2fa0816             R3
-                hand-off SDC (``make check-views``)    R3's layout, files of a807255      V2
-+20.47          sign-off command, ``hold/func/TT``     R3's layout at 2fa0816             R3
-==============  =====================================  =================================  ==================
+==============  ==========================================  ====================================  ====================
+Hold at TT      Session                                     Layout and files                      Run
+==============  ==========================================  ====================================  ====================
+-6.49           views stage, its own                        R3's layout, views stage of 1b1c153   rerun in R3's clone
+                ``report_worst_slack -min``
+-6.49           the same                                    R3's layout, files of a807255         V2
++16.23          read-back, flat block under the hand-off    R3's layout at 2fa0816                R3
+                SDC (``make check-views``)
++16.23          the same                                    R3's layout, files of a807255         V2
++20.47          sign-off command, ``hold/func/TT``          R3's layout at 2fa0816                R3
+==============  ==========================================  ====================================  ====================
 
 The log of the views stage in R3's build folder is not R3's own. It was
 written when the views stage of commit 1b1c153 ran again in R3's clone, which
@@ -229,14 +230,14 @@ Slack                                         -6.49                    +16.23
 The driving cell of ``constraints/common.sdc`` is set on every input, the
 clock pins included, so without it the clock root also switches earlier and
 faster. The data arrives 33.21 ps earlier and the required time comes
-10.50 ps earlier, so the slack falls by 22.72 ps. The specification's limits give
-``BUFx2_ASAP7_75t_R`` as the driver of every port, so -6.49 ps is no miss
-under them. The hold margin at ``req_ready`` rests on that drive, which the
+10.50 ps earlier, so the slack falls by 22.72 ps. The specification's limits
+give ``BUFx2_ASAP7_75t_R`` as the driver of every port, so -6.49 ps is no
+miss under them. The hold margin at ``req_ready`` rests on that drive, which the
 integration notes state for the top.
 
 V1 found an SRAM clock pin as the router's reference for the port budgets.
 On R3's layout every read-back session took a register (SS
 ``u_soft_read.merge_levels[126]``, TT ``u_soft_read.frame_valid``, FF
 ``u_xbar.g_master[0].g_present.g_decoder.write_level_word_q[142]``), and so
-did both V2 sessions at TT.
+did V2's read-back and the session by hand at TT.
 
