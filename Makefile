@@ -341,7 +341,7 @@ mutant-equiv:
 # ----------------------------------------------------------------------------
 # Layout analysis
 # ----------------------------------------------------------------------------
-.PHONY: hold-buffers hold-buffers-bad floorplan-picture layout-pictures
+.PHONY: hold-buffers hold-buffers-bad floorplan-picture decoder-nets layout-pictures
 
 # Hold buffers of the final layout by endpoint class, or of HOLD_DATABASE
 FINAL_ODB     := $(lastword $(wildcard $(foreach stage,6_route 6_eco 7_finish,$(BUILD_DIR)/$(stage).odb)))
@@ -371,6 +371,15 @@ hold-buffers-bad:
 floorplan-picture:
 	@test -n "$(LAST_DEF)" || { echo "floorplan-picture: no placed DEF in $(BUILD_DIR)"; exit 1; }
 	$(or $(PYTHON_EXE),python3) scripts/floorplan_picture.py $(LAST_DEF) doc/floorplan.png
+
+# Decoder clusters and the nets between them, from a placed DEF
+DECODER_DEF ?= $(BUILD_DIR)/4_place.def
+
+decoder-nets:
+	@test -f $(DECODER_DEF) || { echo "decoder-nets: no placed DEF $(DECODER_DEF)"; exit 1; }
+	@mkdir -p $(BUILD_DIR)/reports
+	$(or $(PYTHON_EXE),python3) scripts/decoder_nets.py $(DECODER_DEF) > $(BUILD_DIR)/reports/decoder_nets_$(basename $(notdir $(DECODER_DEF))).txt
+	@cat $(BUILD_DIR)/reports/decoder_nets_$(basename $(notdir $(DECODER_DEF))).txt
 
 # Routed picture and global-route congestion map, kept in the build folder
 layout-pictures:
