@@ -18,6 +18,103 @@ set dbu   [$block getDefUnits]
 set_routing_resources
 
 # ----------------------------------------------------------------------------
+# Decoder fences
+# ----------------------------------------------------------------------------
+# Only registers and macros carry their unit's name, so every other cell
+# takes the unit that most of its loads have, level by level, and then that
+# of its drivers.
+if {[llength $decoder_fences]} {
+    array set owner {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^([^.]+)\.} [plain_name $inst] -> unit]} { set owner($inst) $unit }
+    }
+
+    foreach direction {back forward} {
+        set frontier [array names owner]
+        while {[llength $frontier]} {
+            array unset votes
+            foreach inst $frontier {
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                    if {$direction eq "back" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+                    foreach other [$net getITerms] {
+                        if {$direction eq "back" ? ![$other isOutputSignal] : ![$other isInputSignal]} continue
+                        set neighbour [$other getInst]
+                        if {[info exists owner($neighbour)] || [[$neighbour getMaster] isBlock]} continue
+                        incr votes($neighbour,$owner($inst))
+                    }
+                }
+            }
+            array unset best
+            foreach key [lsort [array names votes]] {
+                lassign [split $key ,] neighbour unit
+                if {![info exists best($neighbour)] || $votes($key) > [lindex $best($neighbour) 1]} {
+                    set best($neighbour) [list $unit $votes($key)]
+                }
+            }
+            set frontier {}
+            foreach neighbour [array names best] {
+                set owner($neighbour) [lindex $best($neighbour) 0]
+                lappend frontier $neighbour
+            }
+        }
+    }
+
+    # Bands between the message macros and the check-row column
+    set messages {}
+    set rows_west {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [plain_name $inst]
+        if {[regexp {^g_decoder\[(\d+)\]\..*u_messages} $name -> decoder]} {
+            dict set messages $decoder [$inst getBBox]
+        } elseif {[string match u_check_store.* $name]} {
+            set west [[$inst getBBox] xMin]
+            if {$rows_west eq "" || $west < $rows_west} { set rows_west $west }
+        }
+    }
+    if {[lsort [dict keys $messages]] ne {0 1} || $rows_west eq ""} {
+        error "fences: need the message macros of decoders 0 and 1 and the check-row macros"
+    }
+    set halo   [expr {round($halo_pin * $dbu)}]
+    set east   [expr {$rows_west - $halo}]
+    set middle [expr {[[dict get $messages 1] xMax] + $halo}]
+    set south  [[dict get $messages 0] yMin]
+    set bottom [expr {$south - round($fence_depth * $dbu)}]
+    set split  [expr {$bottom + round($fence_split * $dbu)}]
+    set top    [expr {[[$block getCoreArea] yMax] - round($fence_top_clear * $dbu)}]
+    set bands [dict create \
+        0 [list [list [[dict get $messages 0] xMin] $bottom $middle $south] [list $middle $bottom $east $split]] \
+        1 [list [list $middle $split $east $top]]]
+
+    foreach decoder $decoder_fences {
+        set region [odb::dbRegion_create $block decoder_${decoder}_fence]
+        $region setRegionType EXCLUSIVE
+        foreach box [dict get $bands $decoder] {
+            odb::dbBox_create $region {*}$box
+        }
+        set group [odb::dbGroup_create $region decoder_$decoder]
+        set members 0
+        set area 0.0
+        foreach inst [array names owner] {
+            if {$owner($inst) ne "g_decoder\[$decoder\]" || [[$inst getMaster] isBlock]} continue
+            $group addInst $inst
+            incr members
+            set area [expr {$area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / double($dbu * $dbu)}]
+        }
+        set room 0.0
+        foreach box [dict get $bands $decoder] {
+            lassign $box x0 y0 x1 y1
+            set room [expr {$room + ($x1 - $x0) * ($y1 - $y0) / double($dbu * $dbu)}]
+        }
+        puts [format "Fence: decoder %d holds %d cells, %.0f um2 in %.0f um2 (%.0f%%)" \
+            $decoder $members $area $room [expr {100.0 * $area / $room}]]
+        if {$members == 0} { error "fences: no cell of decoder $decoder" }
+    }
+}
+
+# ----------------------------------------------------------------------------
 # First placement
 # ----------------------------------------------------------------------------
 # Only the flops' places matter here: the chains are stitched in their order.

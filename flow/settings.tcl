@@ -143,6 +143,17 @@ set signal_top_layer   M7
 set layer_adjustment   {M2 0.10 M3 0.0 M4-M7 0.0}
 set route_iterations   100
 
+# Decoder fences, none by default. A fenced decoder's cells are held in a
+# band that reaches east from its message macro to the check-row column:
+# decoder 1 beside its macro, decoder 0 under both macros and under
+# decoder 1. Heights in um from the message macros' south edge. Fencing
+# both decoders or decoder 0 alone lengthened the wires by 5 to 9% at
+# placement (runs G2 and G3), so no decoder is fenced.
+set decoder_fences     {}
+set fence_depth        36.0
+set fence_split        18.0
+set fence_top_clear    8.64
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
