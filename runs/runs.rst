@@ -60,6 +60,9 @@ D2     6af55ed  DRC alone, seed 13                finish      n/a       n/a     
 D3     6af55ed  DRC alone, seed 14                finish      n/a       n/a         n/a        n/a       0      n/a
 R3     2fa0816  make signoff, clean checkout      ECO         +38.4     0           +9.8       1 (GR)    0      23,232
 R4     2fa0816  release bars on R3's layout       ECO         +38.4     0           +9.8       n/a       0      23,232
+G1     da98c69  no fence, placement of R3 again   placement   +26.1     0           not run    0 (GR)    n/a    62,014
+G2     da98c69  fences for both decoders (trial)  placement   +20.3     0           not run    6 (GR)    n/a    62,314
+G3     da98c69  fence for decoder 0 (trial)       placement   -22.7     -0.026      not run    17 (GR)   n/a    61,993
 =====  =======  ================================  ==========  ========  ==========  =========  ========  =====  ==============
 
 2 Records
@@ -84,6 +87,8 @@ R4     2fa0816  release bars on R3's layout       ECO         +38.4     0       
   width and the clock tree.
 - ``signoff_second.rst``: R3, the whole sign-off run of the final layout,
   and R4, the release run of release 1.0.
+- ``decoder_trial.rst``: G1 to G3, the decoder clusters and the fence trials
+  at placement.
 - ``signoff.csv``: the figures of the last whole run (R3), written by the sign-off
   command's ``--record``.
 
