@@ -63,6 +63,9 @@ R4     2fa0816  release bars on R3's layout       ECO         +38.4     0       
 V2     a807255  views stage and read-back on a    finish      +32 view  n/a         +2 view    n/a       n/a    n/a
                 copy of R3's layout
 K1     2fa0816  cells of R3's layout by kind      finish      n/a       n/a         n/a        n/a       n/a    n/a
+G1     da98c69  no fence, placement of R3 again   placement   +26.1     0           not run    0 (GR)    n/a    62,014
+G2     da98c69  fences for both decoders (trial)  placement   +20.3     0           not run    6 (GR)    n/a    62,314
+G3     da98c69  fence for decoder 0 (trial)       placement   -22.7     -0.026      not run    17 (GR)   n/a    61,993
 =====  =======  ================================  ==========  ========  ==========  =========  ========  =====  ==============
 
 2 Records
@@ -89,6 +92,9 @@ K1     2fa0816  cells of R3's layout by kind      finish      n/a       n/a     
 - ``signoff_second.rst``: R3, the whole sign-off run of the final layout,
   and R4, the release run of release 1.0.
 - ``cells_r3.rst``: K1, the cells of R3's layout by kind and by stage.
+=======
+- ``decoder_trial.rst``: G1 to G3, the decoder clusters and the fence trials
+  at placement.
 - ``signoff.csv``: the figures of the last whole run (R3), written by the sign-off
   command's ``--record``.
 
