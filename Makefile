@@ -67,10 +67,10 @@ pdn: floorplan
 	$(call layout_stage,3_pdn,2_floorplan.odb)
 
 place: pdn
-	$(call layout_stage,4_place,3_pdn.odb)
+	$(call layout_stage,4_place,3_pdn.odb,flow/scan.tcl)
 
 cts: place
-	$(call layout_stage,5_cts,4_place.odb)
+	$(call layout_stage,5_cts,4_place.odb,flow/scan.tcl)
 
 route: cts
 	$(call layout_stage,6_route,5_cts.odb)

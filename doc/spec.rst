@@ -637,8 +637,9 @@ Clock         Port          Functional mode                      Shift
 
 The modes are ``func`` and ``shift``. Timing is signed off at SS, 0.63 V,
 100 C with 5% OCV, and hold also at FF. Shift holds ``scan_en`` at 1. Full
-scan uses 16 chains, 15 on ``core_clk`` and one on ``ring_clk``, stitched after
-global placement. No chain crosses between the clocks and none ends on a
+scan uses 16 chains, 15 on ``core_clk`` and one on ``ring_clk``. They are
+stitched by location after global placement and stitched again by clock
+latency once the tree is built (section 12.5). No chain crosses between the clocks and none ends on a
 synchronizer's first stage. ASAP7 scan flops have no asynchronous reset, so
 all logic resets synchronously from a reset synchronizer in each domain.
 Every clock-gate enable is ORed with its domain's reset, so that gated
@@ -733,6 +734,42 @@ reset also covers that return. ``ring_rst_n`` must be held low for at least
 acknowledge and one spare.
 
 The same figures hold when both resets are asserted together, in any order.
+
+12.5  Scan chains
+-----------------
+
+A shift link joins the inverted output of one scan flop to the scan input of
+the next, with no logic between them. At FF its hold slack is the launch
+flop's clock-to-output delay and the wire, less the scan input's hold time,
+the 8 ps hold uncertainty and the skew by which the capture flop is clocked
+later than the launch flop. For the scan flops of this block the first three
+terms leave the margin given in the following table, before any skew.
+
+=================  ========  ============  ============  ============
+Launch flop        Links     Margin, 5%    Margin, 50%   Margin, 95%
+=================  ========  ============  ============  ============
+SDFHx1, RVT        24,966    22.2 ps       29.1 ps       45.3 ps
+SDFHx2, RVT        2,537     38.7 ps       45.1 ps       50.3 ps
+SDFHx1, LVT        3,199     14.3 ps       23.9 ps       39.4 ps
+SDFHx1, SLVT       334       9.1 ps        19.5 ps       31.6 ps
+SDFHx4, SLVT       127       4.8 ps        10.8 ps       17.0 ps
+=================  ========  ============  ============  ============
+
+Links between flops on one leaf of the tree differ in clock arrival by a few
+picoseconds only, so a chain that stays on a leaf needs no hold delay at FF.
+The chains are therefore stitched again once the tree is built. They visit
+the leaves in bands of 20 um, and within each group of three neighbouring
+leaves and within each leaf they run from the latest clock arrival to the
+earliest. Only the steps between groups can then enter a later clock. The
+chains keep their scan ports and their lengths, and chain 15 stays on
+``ring_clk``.
+
+In the layout of run SC2 this order puts 89% of the links on one leaf, and
+1,148 links enter a later clock (431 by more than 5 ps). At FF 115 links
+then miss hold before repair, and 920 have less than the 15 ps margin to
+which the layout repairs hold. That is the number of shift links that are
+expected to need a hold buffer, against 5,676 links with the order by
+location alone.
 
 13  Floorplan
 =============

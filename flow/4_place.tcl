@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
+source [file join $flow_dir scan.tcl]
 set_thread_count $threads
 
 read_physical
@@ -117,37 +118,13 @@ if {[llength $decoder_fences]} {
 # ----------------------------------------------------------------------------
 # First placement
 # ----------------------------------------------------------------------------
-# Only the flops' places matter here: the chains are stitched in their order.
+# Only the flops' places matter here: the chains are stitched in their order,
+# and ordered again by clock latency once the tree is built.
 global_placement -density $place_density
 
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
-proc net_of {iterm} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $::block [$::block makeNewNetName]]
-        $iterm connect $net
-    }
-    return $net
-}
-
-proc port_net {name} {
-    set bterm [$::block findBTerm $name]
-    if {$bterm eq "NULL"} { error "scan: no port $name" }
-    set net [$bterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $::block $name]
-        $bterm connect $net
-    }
-    return $net
-}
-
-proc centre {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 # Serpentine order over horizontal bands, so that each chain covers one
 # stretch of the core and every link is short.
 proc serpentine {flops band} {
@@ -165,10 +142,6 @@ proc serpentine {flops band} {
     return $ordered
 }
 
-proc is_first_stage {inst} {
-    return [regexp "\\m${::scan_sync_first}\\M" [plain_name $inst]]
-}
-
 # Hook the chain's last flop to scan_out through a buffer of its own, in
 # place of whatever drove the port while it was tied low.
 proc drive_scan_out {port net} {
@@ -176,7 +149,7 @@ proc drive_scan_out {port net} {
     foreach iterm [$out_net getITerms] {
         if {[$iterm isOutputSignal]} { $iterm disconnect }
     }
-    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::scan_out_buffer] "scan_out_buffer_[string map {[ _ ] ""} $port]"]
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::scan_out_buffer] [scan_out_buffer_name $port]]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $out_net
 }
@@ -190,11 +163,7 @@ proc stitch {flops first count} {
         set start  [expr {$chain * $total / $count}]
         set end    [expr {($chain + 1) * $total / $count - 1}]
         set links  [lrange $ordered $start $end]
-        # End on anything but a synchronizer's first stage
-        set last [llength $links]
-        while {$last > 0 && [is_first_stage [lindex $links $last-1]]} { incr last -1 }
-        if {$last == 0} { error "scan: chain $index holds only synchronizer first stages" }
-        set links [concat [lrange $links 0 $last-2] [lrange $links $last end] [list [lindex $links $last-1]]]
+        set links  [end_off_first_stage $links $index]
 
         set net [port_net "scan_in\[$index\]"]
         foreach inst $links {
@@ -207,25 +176,7 @@ proc stitch {flops first count} {
     }
 }
 
-set ring_names {}
-foreach cell [get_cells -filter "ref_name =~ SDFH*" [all_registers -clock ring_clk -cells]] {
-    dict set ring_names [string map {\\ ""} [get_full_name $cell]] 1
-}
-set ring_flops {}
-set core_flops {}
-foreach inst [$block getInsts] {
-    if {![regexp {^SDFH} [[$inst getMaster] getName]]} continue
-    if {[dict exists $ring_names [plain_name $inst]]} {
-        lappend ring_flops $inst
-    } else {
-        lappend core_flops $inst
-    }
-}
-set core_clocked [llength [get_cells -filter "ref_name =~ SDFH*" [all_registers -clock core_clk -cells]]]
-if {$core_clocked != [llength $core_flops] || [dict size $ring_names] != [llength $ring_flops]} {
-    error "scan: [llength $core_flops] and [llength $ring_flops] scan flops, but $core_clocked registers on core_clk and [dict size $ring_names] on ring_clk"
-}
-
+lassign [scan_flops_by_clock] core_flops ring_flops
 stitch $core_flops 0 $scan_chains_core
 stitch $ring_flops $scan_chains_core $scan_chains_ring
 

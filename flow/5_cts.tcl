@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
+source [file join $flow_dir scan.tcl]
 set_thread_count $threads
 
 read_physical
@@ -195,6 +196,15 @@ foreach item $taps {
     puts [format "  %-48s registers %6.1f, tap %6.1f at %5.1f um, macro %6.1f, offset %5.1f" \
         [plain_name $inst] $mean $value $distance $arrival [expr {$mean - $arrival}]]
 }
+
+# ----------------------------------------------------------------------------
+# Scan chains by clock latency
+# ----------------------------------------------------------------------------
+lassign [scan_flops_by_clock] core_flops ring_flops
+set leaf_band [expr {$scan_leaf_band * $dbu}]
+restitch $core_flops 0 $scan_chains_core $leaf_band $scan_leaf_window
+restitch $ring_flops $scan_chains_core $scan_chains_ring $leaf_band $scan_leaf_window
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Timing repair

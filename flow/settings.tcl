@@ -96,6 +96,8 @@ set scan_chains_core   15
 set scan_chains_ring   1
 set scan_sync_first    stage1_q
 set scan_band          10.0
+set scan_leaf_band     20.0
+set scan_leaf_window   3
 set scan_out_buffer    BUFx2_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------

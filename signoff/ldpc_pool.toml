@@ -44,7 +44,7 @@ model = ["tb/models/fakeram7_64x256.sv"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan, stitched after global placement and stitched again by clock latency once the clock tree is built"
 
 # ----------------------------------------------------------------------------
 # Power
