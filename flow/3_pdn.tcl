@@ -73,32 +73,12 @@ foreach master $macro_masters {
 # short of the first stack of its supply, and the leaf clock buffers that
 # gather at the channel corners draw their current along that stub. The rows
 # are lengthened into the halos for pdngen alone, so that the rails reach the
-# straps there and get stacks, and the rows are restored after it.
+# straps there and get stacks, and the extra rows are removed after it.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set dbu [$block getDefUnits]
 set clearance [expr {round($rail_clearance * $dbu)}]
 set reach [expr {(round($halo_pin * $dbu) - $clearance) / $site_width * $site_width}]
 set core [$block getCoreArea]
-
-# M9 straps of both supplies, every half pitch from the core's west edge. A
-# rail that ends part way across a strap next to a macro gets vias that pdngen
-# then has to remove, so a lengthened end stops short of any strap it would
-# not cover whole.
-set strap_spans {}
-set strap_margin [expr {round(0.1 * $dbu)}]
-set half_width [expr {round($m9_width * $dbu / 2)}]
-for {set center [expr {[$core xMin] + round($m9_offset * $dbu)}]} {$center < [$core xMax]} \
-    {incr center [expr {round($m9_pitch * $dbu / 2)}]} {
-    lappend strap_spans [list [expr {$center - $half_width - $strap_margin}] [expr {$center + $half_width + $strap_margin}]]
-}
-
-proc across_strap {x spans} {
-    foreach span $spans {
-        lassign $span left right
-        if {$x > $left && $x < $right} { return 1 }
-    }
-    return 0
-}
 
 set keep_out {}
 foreach inst [$block getInsts] {
@@ -121,56 +101,37 @@ proc free_span {x0 x1 y0 y1 boxes} {
     return 1
 }
 
-# Each row is replaced by a longer one. Separate rows in the halos would leave
-# rail pieces that pdngen takes for cut off and feeds with extra M9 straps.
-set saved_rows {}
-set long_rows {}
+set rail_rows {}
 foreach row [$block getRows] {
     set box [$row getBBox]
     set y0 [$box yMin]
     set y1 [$box yMax]
-    set added {}
+    set site [$row getSite]
     foreach side {west east} {
-        set length 0
         for {set sites [expr {$reach / $site_width}]} {$sites > 0} {incr sites -1} {
+            set length [expr {$sites * $site_width}]
             if {$side eq "west"} {
-                set x0 [expr {[$box xMin] - $sites * $site_width}]
+                set x0 [expr {[$box xMin] - $length}]
                 set x1 [$box xMin]
-                set end $x0
             } else {
                 set x0 [$box xMax]
-                set x1 [expr {[$box xMax] + $sites * $site_width}]
-                set end $x1
+                set x1 [expr {[$box xMax] + $length}]
             }
             if {$x0 < [$core xMin] || $x1 > [$core xMax]} continue
-            if {[across_strap $end $strap_spans]} continue
             if {![free_span $x0 $x1 $y0 $y1 $keep_out]} continue
             if {![free_span $x0 $x1 $y0 $y1 $row_boxes]} continue
-            set length $sites
+            lappend rail_rows [odb::dbRow_create $block rail_[llength $rail_rows] $site $x0 $y0 \
+                [$row getOrient] HORIZONTAL $sites $site_width]
             lappend row_boxes [list $x0 $y0 $x1 $y1]
             break
         }
-        lappend added $length
     }
-    lassign $added west east
-    if {$west == 0 && $east == 0} continue
-    set site [$row getSite]
-    lassign [$row getOrigin] x y
-    set saved [list [$row getName] $site $x $y [$row getOrient] [$row getSiteCount] [$row getSpacing]]
-    lappend saved_rows $saved
-    odb::dbRow_destroy $row
-    lappend long_rows [odb::dbRow_create $block [lindex $saved 0] $site [expr {$x - $west * $site_width}] $y \
-        [lindex $saved 4] HORIZONTAL [expr {[lindex $saved 5] + $west + $east}] $site_width]
 }
-puts "Power grid: [llength $long_rows] rows lengthened into the macro halos"
+puts "Power grid: [llength $rail_rows] row ends lengthened into the macro halos"
 
 pdngen
 
-foreach row $long_rows { odb::dbRow_destroy $row }
-foreach saved $saved_rows {
-    lassign $saved name site x y orient count spacing
-    odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $count $spacing
-}
+foreach row $rail_rows { odb::dbRow_destroy $row }
 
 # ----------------------------------------------------------------------------
 # Static drop
