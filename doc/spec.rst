@@ -798,6 +798,40 @@ pin edges. Static IR drop is held to 3% per rail with 4 mW for each
 256x256 macro and 2 mW for each other macro (62 mW in all). LVT and RVT cells
 are free and SLVT cells are held to 35% of cells.
 
+13.4  Power grid
+----------------
+
+The core grid has M1 and M2 rails on every row boundary and M9 straps of
+each supply at a pitch of 4.32 um, the two supplies 2.16 um apart. A via
+stack joins each rail to every M9 strap of its supply that crosses it. Over
+every macro, two M5 straps a supply join the M4 supply pins, and M8 straps
+tie them to M9, so the macro current does not pass through the rails.
+
+The static drop in the rows is set by the rails. An 18 nm rail has 70 ohm/um
+on M1 and 46 ohm/um on M2, or 28 ohm/um for the pair. Between two stacks a
+rail carries only the cells of 4.32 um of row. Rows stop at the 3.024 um
+macro halos, however, and a rail end there can lie up to 3.94 um from the
+first stack of its supply. The leaf clock buffers gather at the channel
+corners beside the macro clock buffers. At one such end eleven BUFx4 leaf
+buffers and a BUFx12f draw 248 uA at TT along a 3.5 um stub, about 2 um from
+the stack on average, so the stub alone drops 28 x 0.248 x 2 = 14 mV and the
+stack adds the rest of the 20.2 mV (2.88% of 0.70 V) that run R3 reads.
+
+The rows are therefore lengthened into the halos while the grid is built,
+to 0.6 um from the macro (2.376 um of reach). Where a strap of the supply
+lies under the lengthened end, the end gets its own stack, and a cluster at
+the channel corner then lies between two stacks. That holds for 8,686 of the
+9,558 row ends, the two worst of R3 among them. The target is 2.5% a rail at
+TT, a sixth under the specification's 3%, because the SRAM powers are
+estimates. The figures of the following table are sign-off's.
+
+=========================================  ============  ============
+Layout                                     VDD (TT)      VSS (TT)
+=========================================  ============  ============
+R3, rails stop at the halos                2.88%         2.34%
+P2, rails into the halos                   1.94%         1.53%
+=========================================  ============  ============
+
 14  Flop budget
 ===============
 

@@ -60,6 +60,12 @@ D2     6af55ed  DRC alone, seed 13                finish      n/a       n/a     
 D3     6af55ed  DRC alone, seed 14                finish      n/a       n/a         n/a        n/a       0      n/a
 R3     2fa0816  make signoff, clean checkout      ECO         +38.4     0           +9.8       1 (GR)    0      23,232
 R4     2fa0816  release bars on R3's layout       ECO         +38.4     0           +9.8       n/a       0      23,232
+P1     2fa0816  IR drop trace on R3's layout      finish      n/a       n/a         n/a        n/a       n/a    n/a
+P2     9823892  rails into the halos, own rows    clock tree  +3.5      0           +15.0      n/a       n/a    not read
+P2     9823892  (same run)                        route       +26.5     0           +14.5      2 (GR)    0      not read
+P3     3fcd5b8  rails into the halos, long rows   clock tree  -88.4     -2.72       +3.2       n/a       n/a    not read
+P3     3fcd5b8  (same run)                        route       +17.0     0           +15.0      2 (GR)    0      not read
+P3     3fcd5b8  (same run)                        ECO         stopped   n/a         n/a        n/a       5      n/a
 =====  =======  ================================  ==========  ========  ==========  =========  ========  =====  ==============
 
 2 Records
@@ -84,6 +90,9 @@ R4     2fa0816  release bars on R3's layout       ECO         +38.4     0       
   width and the clock tree.
 - ``signoff_second.rst``: R3, the whole sign-off run of the final layout,
   and R4, the release run of release 1.0.
+- ``ir_trace.rst``: P1, the trace of the static IR drop of R3 to the rail
+  ends at the macro halos, and P2 and P3, the layouts with the rails carried
+  into the halos.
 - ``signoff.csv``: the figures of the last whole run (R3), written by the sign-off
   command's ``--record``.
 
