@@ -66,6 +66,12 @@ K1     2fa0816  cells of R3's layout by kind      finish      n/a       n/a     
 G1     da98c69  no fence, placement of R3 again   placement   +26.1     0           not run    0 (GR)    n/a    62,014
 G2     da98c69  fences for both decoders (trial)  placement   +20.3     0           not run    6 (GR)    n/a    62,314
 G3     da98c69  fence for decoder 0 (trial)       placement   -22.7     -0.026      not run    17 (GR)   n/a    61,993
+P1     2fa0816  IR drop trace on R3's layout      finish      n/a       n/a         n/a        n/a       n/a    n/a
+P2     9823892  rails into the halos, own rows    clock tree  +3.5      0           +15.0      n/a       n/a    not read
+P2     9823892  (same run)                        route       +26.5     0           +14.5      2 (GR)    0      not read
+P3     3fcd5b8  rails into the halos, long rows   clock tree  -88.4     -2.72       +3.2       n/a       n/a    not read
+P3     3fcd5b8  (same run)                        route       +17.0     0           +15.0      2 (GR)    0      not read
+P3     3fcd5b8  (same run)                        ECO         stopped   n/a         n/a        n/a       5      n/a
 =====  =======  ================================  ==========  ========  ==========  =========  ========  =====  ==============
 
 2 Records
@@ -92,9 +98,11 @@ G3     da98c69  fence for decoder 0 (trial)       placement   -22.7     -0.026  
 - ``signoff_second.rst``: R3, the whole sign-off run of the final layout,
   and R4, the release run of release 1.0.
 - ``cells_r3.rst``: K1, the cells of R3's layout by kind and by stage.
-=======
 - ``decoder_trial.rst``: G1 to G3, the decoder clusters and the fence trials
   at placement.
+- ``ir_trace.rst``: P1, the trace of the static IR drop of R3 to the rail
+  ends at the macro halos, and P2 and P3, the layouts with the rails carried
+  into the halos.
 - ``signoff.csv``: the figures of the last whole run (R3), written by the sign-off
   command's ``--record``.
 
