@@ -880,13 +880,11 @@ buffers and a BUFx12f draw 248 uA at TT along a 3.5 um stub, about 2 um from
 the stack on average, so the stub alone drops 28 x 0.248 x 2 = 14 mV and the
 stack adds the rest of the 20.2 mV (2.88% of 0.70 V) that run R3 reads.
 
-The rows are therefore lengthened into the halos while the grid is built,
-to 0.6 um from the macro (2.376 um of reach). Where a strap of the supply
-lies under the lengthened end, the end gets its own stack, and a cluster at
-the channel corner then lies between two stacks. That holds for 8,686 of the
-9,558 row ends, the two worst of R3 among them. The target is 2.5% a rail at
-TT, a sixth under the specification's 3%, because the SRAM powers are
-estimates. The figures of the following table are sign-off's.
+Lengthening the rows into the halos while the grid is built, to 0.6 um from
+the macro, gives 8,686 of the 9,558 row ends a stack of their own, the two
+worst of R3 among them. The target is 2.5% a rail at TT, a sixth under the
+specification's 3%, because the SRAM powers are estimates. The figures of the
+following table are sign-off's.
 
 =========================================  ============  ============
 Layout                                     VDD (TT)      VSS (TT)
@@ -894,6 +892,15 @@ Layout                                     VDD (TT)      VSS (TT)
 R3, rails stop at the halos                2.88%         2.34%
 P2, rails into the halos                   1.94%         1.53%
 =========================================  ============  ============
+
+The grid of P2 is not taken into release 1.1. Where a lengthened rail ends
+part way across a strap beside a macro, the grid generator removed 500 via
+stacks and added 12 narrow M9 straps a supply, which become block pins, and
+the first routing pass found 70% more overflow. DRC was not run on it, and
+the second form of the change (P3) stopped in the ECO stage with five router
+violations, as did two layouts of the same grid built with this release's
+tree stage (runs L9 and L10). Release 1.1 keeps the grid of R3, and its drop
+is given with the release's sign-off run in the README.
 
 14  Flop budget
 ===============

@@ -66,72 +66,7 @@ foreach master $macro_masters {
     macro_grid ${master}_east $master {MY R180} $macro_m5_back
 }
 
-# ----------------------------------------------------------------------------
-# Rail ends beside the macros
-# ----------------------------------------------------------------------------
-# Rows stop at the macro halos, so a rail end can lie nearly a strap pitch
-# short of the first stack of its supply, and the leaf clock buffers that
-# gather at the channel corners draw their current along that stub. The rows
-# are lengthened into the halos for pdngen alone, so that the rails reach the
-# straps there and get stacks, and the extra rows are removed after it.
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set dbu [$block getDefUnits]
-set clearance [expr {round($rail_clearance * $dbu)}]
-set reach [expr {(round($halo_pin * $dbu) - $clearance) / $site_width * $site_width}]
-set core [$block getCoreArea]
-
-set keep_out {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    lappend keep_out [list [expr {[$box xMin] - $clearance}] [$box yMin] [expr {[$box xMax] + $clearance}] [$box yMax]]
-}
-set row_boxes {}
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    lappend row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-
-proc free_span {x0 x1 y0 y1 boxes} {
-    foreach box $boxes {
-        lassign $box bx0 by0 bx1 by1
-        if {$by1 <= $y0 || $by0 >= $y1 || $bx1 <= $x0 || $bx0 >= $x1} continue
-        return 0
-    }
-    return 1
-}
-
-set rail_rows {}
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    set y0 [$box yMin]
-    set y1 [$box yMax]
-    set site [$row getSite]
-    foreach side {west east} {
-        for {set sites [expr {$reach / $site_width}]} {$sites > 0} {incr sites -1} {
-            set length [expr {$sites * $site_width}]
-            if {$side eq "west"} {
-                set x0 [expr {[$box xMin] - $length}]
-                set x1 [$box xMin]
-            } else {
-                set x0 [$box xMax]
-                set x1 [expr {[$box xMax] + $length}]
-            }
-            if {$x0 < [$core xMin] || $x1 > [$core xMax]} continue
-            if {![free_span $x0 $x1 $y0 $y1 $keep_out]} continue
-            if {![free_span $x0 $x1 $y0 $y1 $row_boxes]} continue
-            lappend rail_rows [odb::dbRow_create $block rail_[llength $rail_rows] $site $x0 $y0 \
-                [$row getOrient] HORIZONTAL $sites $site_width]
-            lappend row_boxes [list $x0 $y0 $x1 $y1]
-            break
-        }
-    }
-}
-puts "Power grid: [llength $rail_rows] row ends lengthened into the macro halos"
-
 pdngen
-
-foreach row $rail_rows { odb::dbRow_destroy $row }
 
 # ----------------------------------------------------------------------------
 # Static drop

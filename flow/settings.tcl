@@ -120,8 +120,6 @@ set macro_m5_spacing   0.96
 set macro_m5_back      5.0
 set cut_pitch_m6_m7    0.078
 set cut_pitch_m8_m9    0.114
-# Rails run on into the macro halos and stop this far from the macro
-set rail_clearance     0.60
 
 # Static drop
 set m8_resistance      8.4e-3
