@@ -682,16 +682,6 @@ Insertion delay                about 350    every register, balanced to the far 
 Spread                         45           bound given to the tree builder
 =============================  ===========  ======================================
 
-The tree builder does not reach that balance on this floorplan. The pair
-channels are filled by the crossbar's registers, so the builder finds no room
-for its repeaters inside them and places them at the channel mouths and in
-the gaps between the pairs. The branches into the channels far from the pin
-then run back and forth across the mouths on small repeaters, and their
-registers arrive up to 90 ps after the mean. The flow therefore gives every
-repeater whose registers all arrive more than 20 ps after the mean the next
-larger size, in up to four rounds, which brings that tail in by about 10 ps
-without moving the branches that are on time.
-
 LVT repeaters are about 20% slower, which puts the tree near 420 ps. The
 tree uses SLVT repeaters for that reason. Their 3,800 cells are about 2.6%
 of the placed cells, well inside the 35% bound on SLVT. The macro clocks are

@@ -52,67 +52,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Late branches
-# ----------------------------------------------------------------------------
-# The branches into the pair channels far from the pin run along the channel
-# mouths on small repeaters and arrive last. Every repeater whose registers
-# all arrive later than the mean by the tolerance is given the next larger
-# size, a round at a time, which brings the tail in without touching the
-# branches that are on time.
-proc register_arrivals {clock} {
-    set arrivals {}
-    foreach pin [get_pins -of_objects [all_registers -clock $clock -cells] -filter "is_clock == 1"] {
-        dict set arrivals [string map {\\ ""} [get_full_name $pin]] [get_property $pin arrival_max_rise]
-    }
-    return $arrivals
-}
-
-# Earliest register arrival below each repeater of the tree
-proc subtree_earliest {net arrivals earliest_name} {
-    upvar $earliest_name earliest
-    set least ""
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set value ""
-        if {[is_repeater $inst] && ![[$inst getMaster] isBlock]} {
-            foreach out [$inst getITerms] {
-                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                    set value [subtree_earliest [$out getNet] $arrivals earliest]
-                }
-            }
-            if {$value ne ""} { dict set earliest $inst $value }
-        } else {
-            set name "[plain_name $inst]/[[$iterm getMTerm] getName]"
-            if {[dict exists $arrivals $name]} { set value [dict get $arrivals $name] }
-        }
-        if {$value ne "" && ($least eq "" || $value < $least)} { set least $value }
-    }
-    return $least
-}
-
-for {set round 0} {$round < $tree_late_rounds} {incr round} {
-    set arrivals [register_arrivals core_clk]
-    set sum 0.0
-    dict for {name value} $arrivals { set sum [expr {$sum + $value}] }
-    set mean [expr {$sum / [dict size $arrivals]}]
-    set earliest {}
-    subtree_earliest [[$block findBTerm core_clk] getNet] $arrivals earliest
-    set resized 0
-    dict for {inst value} $earliest {
-        if {$value < $mean + $tree_late_tolerance} continue
-        set size [lsearch -exact $tree_buffers [[$inst getMaster] getName]]
-        if {$size < 0 || $size == [llength $tree_buffers] - 1} continue
-        replace_cell [$inst getName] [lindex $tree_buffers [expr {$size + 1}]]
-        incr resized
-    }
-    puts [format "Clock: round %d, register mean %.1f ps, %d late repeaters resized" $round $mean $resized]
-    if {$resized == 0} break
-    detailed_placement
-    estimate_parasitics -placement
-}
-
-# ----------------------------------------------------------------------------
 # Macro taps
 # ----------------------------------------------------------------------------
 # Latency in ps at the slow corner, as report_arrival prints it

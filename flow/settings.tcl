@@ -172,8 +172,6 @@ set tree_max_slew      55
 set tree_typ_slew      60
 set tree_cluster       10
 set tree_diameter      20
-set tree_late_tolerance 20
-set tree_late_rounds   4
 
 # Skew limits that only the router's own tree builder takes are added by its
 # repair settings.
