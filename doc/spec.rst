@@ -682,6 +682,18 @@ Insertion delay                about 350    every register, balanced to the far 
 Spread                         45           bound given to the tree builder
 =============================  ===========  ======================================
 
+The tree builder does not reach that balance on this floorplan. The pair
+channels are filled by the crossbar's registers, so the builder finds no room
+for its repeaters inside them and places them at the channel mouths and in
+the gaps between the pairs. The branches into the channels far from the pin
+then run back and forth across the mouths, and their leaf repeaters stand up
+to 47 um from their registers. In the routed layout 95% of the registers lie
+within about 60 ps of the earliest, and the channel registers form a tail up
+to about 110 ps after it. That spread, not the planned 45 ps, is what this
+floorplan gives. Bringing the tail in needs room for repeaters inside the
+channels, which the floorplan gives to the crossbar. The trials of the
+release are in the run records.
+
 LVT repeaters are about 20% slower, which puts the tree near 420 ps. The
 tree uses SLVT repeaters for that reason. Their 3,800 cells are about 2.6%
 of the placed cells, well inside the 35% bound on SLVT. The macro clocks are
@@ -764,12 +776,16 @@ earliest. Only the steps between groups can then enter a later clock. The
 chains keep their scan ports and their lengths, and chain 15 stays on
 ``ring_clk``.
 
-In the layout of run SC2 this order puts 89% of the links on one leaf, and
-1,148 links enter a later clock (431 by more than 5 ps). At FF 115 links
-then miss hold before repair, and 920 have less than the 15 ps margin to
-which the layout repairs hold. That is the number of shift links that are
-expected to need a hold buffer, against 5,676 links with the order by
-location alone.
+In run SC2, on R3's placement, this order puts 89% of the links on one leaf,
+and 1,148 links enter a later clock (431 by more than 5 ps). At FF 115 links
+then miss hold before repair and need hold delay for sign-off, and 920 have
+less than the 15 ps margin to which the layout repairs hold. About 920 shift
+links are therefore expected to get a hold buffer at the tree stage. SC2
+buffered 1,686, against 5,647 with the order by location. The setup repair
+that runs ahead of the hold repair there resizes about 34,000 cells, 18,900
+of them to another flavour, which changes the margins of the table. Global
+routing moves the clock arrivals again, and the routing stage repairs to the
+same margin, so the finished layout has more.
 
 13  Floorplan
 =============

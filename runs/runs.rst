@@ -72,6 +72,30 @@ P2     9823892  (same run)                        route       +26.5     0       
 P3     3fcd5b8  rails into the halos, long rows   clock tree  -88.4     -2.72       +3.2       n/a       n/a    not read
 P3     3fcd5b8  (same run)                        route       +17.0     0           +15.0      2 (GR)    0      not read
 P3     3fcd5b8  (same run)                        ECO         stopped   n/a         n/a        n/a       5      n/a
+SC2    53ed4cc  chains by clock latency, R3's     clock tree  +29.7     0           +15.0      n/a       n/a    63,073
+                placement
+C5     53ed4cc  tree skew bound 30 ps (trial)     clock tree  not read  n/a         n/a        n/a       n/a    n/a
+C6     53ed4cc  builder's tree repair (trial)     clock tree  not read  n/a         n/a        n/a       n/a    n/a
+C7     53ed4cc  tree without timing (trial)       clock tree  not read  n/a         n/a        n/a       n/a    n/a
+C8     53ed4cc  as C7, 12 um leaves (trial)       clock tree  not read  n/a         n/a        n/a       n/a    n/a
+C9     53ed4cc  BUFx4 at leaves only (trial)      clock tree  not read  n/a         n/a        n/a       n/a    n/a
+C10    9904164  late branches one size larger     clock tree  not read  n/a         n/a        n/a       n/a    n/a
+C11    53ed4cc  tree cells to wire middles        clock tree  not read  n/a         n/a        n/a       n/a    n/a
+C12    53ed4cc  leaves to sink middles (trial)    clock tree  not read  n/a         n/a        n/a       n/a    n/a
+L6     53ed4cc  whole flow, chains by latency     clock tree  +29.7     0           +15.0      n/a       n/a    63,073
+L6     53ed4cc  (same run)                        route       +42.3     0           +15.0      1 (GR)    0      not read
+L7     53ed4cc  spine down each pair channel      placement   +25.4     0           not run    n/a       n/a    62,139
+L7     53ed4cc  (same run)                        clock tree  +10.7     0           +15.0      n/a       n/a    63,338
+L8     53ed4cc  setup repair after the tree on    clock tree  -173.7    -4.34       +10.3      n/a       n/a    62,708
+                failing paths alone
+L8     53ed4cc  (same run)                        route       -23.8     -0.46       +10.5      0 (GR)    n/a    not read
+L9     9904164  P2's grid, delay cells for hold   clock tree  -0.2      -0.0002     +15.0      n/a       n/a    63,082
+L9     9904164  (same run)                        ECO         stopped   n/a         n/a        1 (GR)    247    n/a
+L10    9904164  P2's grid                         clock tree  +4.1      0           +15.0      n/a       n/a    63,132
+L10    9904164  (same run)                        ECO         stopped   n/a         n/a        2 (GR)    96     n/a
+L11    9904164  P2's grid, spine opened before    clock tree  +38.4     0           +15.0      n/a       n/a    63,268
+                the tree
+L12    9904164  whole flow, late branches         route       +24.2     0           +15.0      1 (GR)    0      not read
 =====  =======  ================================  ==========  ========  ==========  =========  ========  =====  ==============
 
 2 Records
@@ -103,6 +127,9 @@ P3     3fcd5b8  (same run)                        ECO         stopped   n/a     
 - ``ir_trace.rst``: P1, the trace of the static IR drop of R3 to the rail
   ends at the macro halos, and P2 and P3, the layouts with the rails carried
   into the halos.
+- ``layout_fourth.rst``: SC2, C5 to C12 and L6 to L12, the scan chains
+  stitched by clock latency, the tree trials and the grid of P2 in whole
+  layouts.
 - ``signoff.csv``: the figures of the last whole run (R3), written by the sign-off
   command's ``--record``.
 
