@@ -150,8 +150,9 @@ proc chain_head {index} {
     error "scan: no scan input found behind scan_in\[$index\]"
 }
 
-# Input behind the last flop of a chain: the scan_out port's first
-# repeater, or the port itself
+# Input behind the last flop of a chain: the first load on the way back from
+# the scan_out port whose net carries other loads too, or whose driver is the
+# flop. Repeaters that also drive logic stay with the old flop.
 proc chain_tail {index} {
     set port [$::block findBTerm "scan_out\[$index\]"]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} { error "scan: no net on scan_out\[$index\]" }
@@ -159,12 +160,16 @@ proc chain_tail {index} {
     set net [$port getNet]
     for {set depth 0} {$depth < 16} {incr depth} {
         set driver ""
+        set loads 0
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            if {[$iterm isInputSignal]} { incr loads }
         }
+        incr loads [llength [$net getBTerms]]
         if {$driver eq ""} { error "scan: scan_out\[$index\] has no driver" }
-        if {[regexp {^SDFH} [[$driver getMaster] getName]]} { return $load }
-        if {![is_repeater $driver]} { error "scan: scan_out\[$index\] is driven by [plain_name $driver]" }
+        if {[regexp {^SDFH} [[$driver getMaster] getName]] || $loads > 1 || ![is_repeater $driver]} {
+            return $load
+        }
         foreach iterm [$driver getITerms] {
             if {[$iterm isInputSignal]} { set load $iterm }
         }
