@@ -85,6 +85,23 @@ added 767 of the shift-link buffers and 1,525 of the register-to-register
 ones after the tree stage, because its hold repair applies the same 15 ps
 margin on global-route parasitics, on which the clock arrivals move.
 
+2.4  A fault in the first form
+------------------------------
+
+The stitch of commit 53ed4cc walked back from each ``scan_out`` port through
+every repeater to the chain's last flop and moved the first repeater's input
+to the new last flop. Where repair had given the old last flop a buffer that
+drove both the port path and logic, the logic moved with it. The sign-off
+command's drop check on L12 stopped in its workload simulation of the final
+netlist, which read BUDGET as 0x788 where 0x708 was written, and the
+equivalence check of L6's routed netlist against the RTL then ended
+NOT-EQUIVALENT. The shift simulation and the floorplan check had passed,
+since the chains themselves were whole. Commit 3c12493 stops the walk at the
+first net that carries other loads, and the tree-stage netlist of R3's
+placement with it was proved EQUIVALENT. SC2, L6 and the runs after them up
+to L12 carry the fault. Their hold and clock figures are kept, since it
+touches at most the 16 chain ends.
+
 3  Clock tree
 =============
 
