@@ -60,8 +60,10 @@ foreach net [$block getNets] {
     dict set before [$net getName] [net_state $net]
 }
 set masters {}
+set places {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set places [$inst getName] [$inst getLocation]
 }
 
 # ----------------------------------------------------------------------------
@@ -76,12 +78,13 @@ source $edits
 repair_timing -setup
 repair_timing -hold
 
-# Only new and resized cells move
+# Only new, resized and moved cells move
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [dict get $places $name] eq [$inst getLocation]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
