@@ -96,6 +96,10 @@ L10    9904164  (same run)                        ECO         stopped   n/a     
 L11    9904164  P2's grid, spine opened before    clock tree  +38.4     0           +15.0      n/a       n/a    63,268
                 the tree
 L12    9904164  whole flow, late branches         route       +24.2     0           +15.0      1 (GR)    0      not read
+R5     3c12493  make signoff, clean checkout      finish      +8.1      0           -10.0      1 (GR)    n/a    22,120
+                (stopped after two misses)
+E1     22cc6bd  ECO mends on a copy of R5's       ECO         not read  n/a         n/a        n/a       0      n/a
+                routed database
 =====  =======  ================================  ==========  ========  ==========  =========  ========  =====  ==============
 
 2 Records
@@ -130,6 +134,8 @@ L12    9904164  whole flow, late branches         route       +24.2     0       
 - ``layout_fourth.rst``: SC2, C5 to C12 and L6 to L12, the scan chains
   stitched by clock latency, the tree trials and the grid of P2 in whole
   layouts.
+- ``signoff_third.rst``: R5, the first whole sign-off run of release 1.1,
+  its two misses and their mend in the ECO stage (E1), and R6.
 - ``signoff.csv``: the figures of the last whole run (R3), written by the sign-off
   command's ``--record``.
 
