@@ -98,7 +98,7 @@ L11    9904164  P2's grid, spine opened before    clock tree  +38.4     0       
 L12    9904164  whole flow, late branches         route       +24.2     0           +15.0      1 (GR)    0      not read
 R5     3c12493  make signoff, clean checkout      finish      +8.1      0           -10.0      1 (GR)    n/a    22,120
                 (stopped after two misses)
-E1     22cc6bd  ECO mends on a copy of R5's       ECO         not read  n/a         n/a        n/a       0      n/a
+E1     22cc6bd  ECO mends on a copy of R5's       ECO         +4.9      0           +2.7       n/a       0      n/a
                 routed database
 =====  =======  ================================  ==========  ========  ==========  =========  ========  =====  ==============
 

@@ -83,3 +83,21 @@ channel, past the first via stack of the row end. The ECO stage now locks
 only cells that neither changed master nor moved, so that the moved buffers
 are legalized. On a copy of R5's routed database (run E1) the stage
 rerouted 266 nets and ended with no router violation.
+
+The sign-off command's slack and drop checks on E1's finished layout
+(``signoff run --only slack,ir``, its own output folder) both passed:
+
+=================================  ===================  ===================
+Figure                             R5                   E1
+=================================  ===================  ===================
+Setup WNS (sign-off)               +8.1 ps at SS        +4.9 ps
+Hold WNS (sign-off)                -10.0 ps at SS       +2.7 ps
+Static drop at TT, VDD             3.05%                2.48%
+Static drop at TT, VSS             2.22%                2.19%
+=================================  ===================  ===================
+
+The worst VDD point is still the same rail end, now at 17.4 mV, and the
+worst VSS point the rail end beside pair 1's level macro at (38.7, 97.2) um.
+Both rails then lie under the 2.5% aim. The setup and hold margins are thin:
+the ECO stage repairs hold to 0 ps on the router's own extraction, and the
+moved buffers lengthen the macros' clock wires by about 5 um.
