@@ -904,9 +904,14 @@ part way across a strap beside a macro, the grid generator removed 500 via
 stacks and added 12 narrow M9 straps a supply, which become block pins, and
 the first routing pass found 70% more overflow. DRC was not run on it, and
 the second form of the change (P3) stopped in the ECO stage with five router
-violations, as did two layouts of the same grid built with this release's
-tree stage (runs L9 and L10). Release 1.1 keeps the grid of R3, and its drop
-is given with the release's sign-off run in the README.
+violations. Two layouts of the same grid built with this release's tree
+stage (runs L9 and L10) stalled there with 247 and 96 violations and were
+stopped. Release 1.1 keeps the grid of R3 and takes
+the current off the worst rail ends instead. Each macro clock buffer, which
+stood at its macro's clock pin and so at a rail end (27 uW at TT, the
+largest single load there), is moved 5 um into its channel, past the first
+via stack. On R5's layout that took the drop from 3.05% to 2.48% on VDD and
+from 2.22% to 2.19% on VSS (run E1).
 
 14  Flop budget
 ===============
