@@ -19,7 +19,10 @@ The block is signed off by run R3, ``make signoff`` from a clean checkout of
 commit 2fa0816 (``runs/signoff_second.rst``), and release 1.0 (commit
 2fa0816, run R4) is made from that layout. The figures below are those of R3 unless a
 table names another run. V1 (``runs/views_first.rst``) is the first build and read-back of the
-views, on the layout of commit 33b792a.
+views, on the layout of commit 33b792a. These notes describe release 1.0.
+Release 1.1 keeps its outline, pins, grid and constraints, and moves each
+macro clock buffer 5 um into its channel. Its figures are in the README and
+``runs/signoff_third.rst``.
 
 2  Hand-off views
 =================
