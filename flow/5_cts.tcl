@@ -204,6 +204,7 @@ lassign [scan_flops_by_clock] core_flops ring_flops
 set leaf_band [expr {$scan_leaf_band * $dbu}]
 restitch $core_flops 0 $scan_chains_core $leaf_band $scan_leaf_window
 restitch $ring_flops $scan_chains_core $scan_chains_ring $leaf_band $scan_leaf_window
+global_connect
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

@@ -168,7 +168,7 @@ proc chain_tail {index} {
         incr loads [llength [$net getBTerms]]
         if {$driver eq ""} { error "scan: scan_out\[$index\] has no driver" }
         if {[regexp {^SDFH} [[$driver getMaster] getName]] || $loads > 1 || ![is_repeater $driver]} {
-            return $load
+            return [list $load [shared_inversion $net]]
         }
         foreach iterm [$driver getITerms] {
             if {[$iterm isInputSignal]} { set load $iterm }
@@ -176,6 +176,25 @@ proc chain_tail {index} {
         set net [$load getNet]
     }
     error "scan: no flop found behind scan_out\[$index\]"
+}
+
+# Inverters between a chain's last flop and a net of its tail that logic
+# shares, which the new tail must repeat to keep the chain's polarity
+proc shared_inversion {net} {
+    set inversion 0
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || [regexp {^SDFH} [[$driver getMaster] getName]]} { return $inversion }
+        if {![is_repeater $driver]} { return $inversion }
+        if {[regexp {^INV} [[$driver getMaster] getName]]} { set inversion [expr {1 - $inversion}] }
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+        }
+    }
+    error "scan: no flop found behind [$net getName]"
 }
 
 # Repeaters left without loads once the scan inputs are taken off, back to
@@ -223,7 +242,8 @@ proc restitch {flops first count band window} {
         if {[$iterm getNet] ne "NULL"} { dict set old_nets [[$iterm getNet] getName] [$iterm getNet] }
         $iterm disconnect
     }
-    foreach tail $tails {
+    foreach item $tails {
+        set tail [lindex $item 0]
         if {[$tail getNet] ne "NULL"} { dict set old_nets [[$tail getNet] getName] [$tail getNet] }
         $tail disconnect
     }
@@ -245,7 +265,17 @@ proc restitch {flops first count band window} {
             set net [net_of [$inst findITerm QN]]
             set previous $inst
         }
-        [lindex $tails $chain] connect $net
+        lassign [lindex $tails $chain] tail inversion
+        if {$inversion} {
+            set inverter [odb::dbInst_create $::block [[ord::get_db] findMaster $::scan_tail_inverter] "scan_tail_inverter_$index"]
+            [$inverter findITerm A] connect $net
+            set net [odb::dbNet_create $::block "scan_tail_$index"]
+            [$inverter findITerm Y] connect $net
+            lassign [centre [lindex $links end]] x y
+            $inverter setLocation $x $y
+            $inverter setPlacementStatus PLACED
+        }
+        $tail connect $net
         puts [format "Scan: chain %2d holds %5d flops, from %s to %s" $index [llength $links] \
             [plain_name [lindex $links 0]] [plain_name [lindex $links end]]]
     }

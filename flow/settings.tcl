@@ -99,6 +99,7 @@ set scan_band          10.0
 set scan_leaf_band     20.0
 set scan_leaf_window   3
 set scan_out_buffer    BUFx2_ASAP7_75t_R
+set scan_tail_inverter INVx2_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Power grid
