@@ -101,3 +101,42 @@ worst VSS point the rail end beside pair 1's level macro at (38.7, 97.2) um.
 Both rails then lie under the 2.5% aim. The setup and hold margins are thin:
 the ECO stage repairs hold to 0 ps on the router's own extraction, and the
 moved buffers lengthen the macros' clock wires by about 5 um.
+
+3  Run R6
+=========
+
+R6 is ``make signoff`` in a clean clone of commit 22cc6bd, set up as R5. Its
+layout is E1's, byte for byte (the same ``7_finish.def``). The whole make
+target took 79 minutes. The sign-off command's verdict::
+
+    SIGNOFF PASS ldpc_pool: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    figures: bench_iteration_cycles=2816 bench_codeword_interval_cycles=10670 bench_decoders=2
+             bench_decoder_busy_pct=98.8 synth_cells=1.0626e+05 die_area_um2=1.0942e+05
+             core_area_um2=1.0654e+05 cell_area_um2=22121 wire_length_um=2.769e+06 power_mw=242.63
+             period_ns=0.7092 setup_slack_ns=0.004855 hold_slack_ns=0.00266 timed_endpoints=1.3666e+05
+             exceptions=10 excepted_endpoints=236 max_delays_ns=10.709 decoder_cycles_per_codeword=21340
+
+DRC ran on the default draw of 219 of the die's 1,092 windows with no judged
+marker. ``runs/signoff.csv`` is the file that R6 wrote with ``--record``.
+
+The project checks did not all pass, so R6 does not sign release 1.1 off.
+The scan shift check failed on six chains::
+
+    scan_shift: FAIL chain 0: odd number of inverters between u_xbar.g_pair[0].u_pair.level_write_data_q[3]$_DFF_P_ and scan_out[0]
+    scan_shift: FAIL chain 0: 101 of 101 samples wrong (0 unknown), first at cycle 2123, expected length 2123, inversion 1; observed length 2123, inversion 0
+    scan_shift: FAIL, 12 errors, 5 s
+
+Chains 0, 3, 8, 10, 14 and 15 shift their full length but with the opposite
+polarity at ``scan_out``. The tail fix of 3c12493 stops the walk back from
+the port at the first net that logic shares. Where that net is driven by an
+inverter behind the old last flop, the part of the tail that moves to the new
+last flop leaves that inverter behind, and the chain's polarity flips. The
+other project checks of R6 ran and passed: the clock report at three
+corners (register spread 114.0 ps at SS, mean 350.7 ps), the read-back of
+every view and the hold-buffer count (5,627, 2,006 of them on shift links).
+
+The scan check was written for this block (``scripts/scan_shift``), and the
+miss was found by it, not by the sign-off command, which does not trace
+chains. The fix (next commit) counts the inverters between the old last
+flop and the shared net, and gives the new tail an inverter of its own where
+that count is odd.
