@@ -100,6 +100,9 @@ R5     3c12493  make signoff, clean checkout      finish      +8.1      0       
                 (stopped after two misses)
 E1     22cc6bd  ECO mends on a copy of R5's       ECO         +4.9      0           +2.7       n/a       0      n/a
                 routed database
+R6     22cc6bd  make signoff, clean checkout      finish      +4.9      0           +2.7       1 (GR)    0      22,121
+                (scan check failed on 6 chains)
+R7     844c7dc  make signoff, clean checkout      finish      running   n/a         n/a        n/a       n/a    n/a
 =====  =======  ================================  ==========  ========  ==========  =========  ========  =====  ==============
 
 2 Records
@@ -135,8 +138,8 @@ E1     22cc6bd  ECO mends on a copy of R5's       ECO         +4.9      0       
   stitched by clock latency, the tree trials and the grid of P2 in whole
   layouts.
 - ``signoff_third.rst``: R5, the first whole sign-off run of release 1.1,
-  its two misses and their mend in the ECO stage (E1), and R6.
-- ``signoff.csv``: the figures of the last whole run (R3), written by the sign-off
+  its two misses and their mend in the ECO stage (E1), R6 and R7.
+- ``signoff.csv``: the figures of the last whole run (R6), written by the sign-off
   command's ``--record``.
 
 3 Sign-off runs

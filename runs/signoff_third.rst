@@ -140,3 +140,12 @@ miss was found by it, not by the sign-off command, which does not trace
 chains. The fix (next commit) counts the inverters between the old last
 flop and the shared net, and gives the new tail an inverter of its own where
 that count is odd.
+
+4  Run R7
+=========
+
+R7 is ``make signoff`` in a clean clone of commit 844c7dc, set up as R5, on
+the layout of commit 00d178c (the later commit changes run records only).
+It was started after R6, and this section gives its outcome only once it
+has ended. Until then release 1.1 has no run in which the sign-off command
+and every project check passed.
