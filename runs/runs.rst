@@ -102,7 +102,7 @@ E1     22cc6bd  ECO mends on a copy of R5's       ECO         +4.9      0       
                 routed database
 R6     22cc6bd  make signoff, clean checkout      finish      +4.9      0           +2.7       1 (GR)    0      22,121
                 (scan check failed on 6 chains)
-R7     844c7dc  make signoff, clean checkout      finish      running   n/a         n/a        n/a       n/a    n/a
+R7     100a0f1  make signoff, clean checkout      finish      running   n/a         n/a        n/a       n/a    n/a
 =====  =======  ================================  ==========  ========  ==========  =========  ========  =====  ==============
 
 2 Records

@@ -144,8 +144,10 @@ that count is odd.
 4  Run R7
 =========
 
-R7 is ``make signoff`` in a clean clone of commit 844c7dc, set up as R5, on
-the layout of commit 00d178c (the later commit changes run records only).
-It was started after R6, and this section gives its outcome only once it
+R7 is ``make signoff`` in a clean clone of commit 100a0f1, set up as R5, on
+the layout of commit 00d178c (the later commits change run records only).
+A first start at 844c7dc stopped in the finishing stage when the build disk
+was full (ODB-0172), and was started again after old build folders were
+removed. R7 began after R6, and this section gives its outcome only once it
 has ended. Until then release 1.1 has no run in which the sign-off command
 and every project check passed.
