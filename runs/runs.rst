@@ -102,7 +102,7 @@ E1     22cc6bd  ECO mends on a copy of R5's       ECO         +4.9      0       
                 routed database
 R6     22cc6bd  make signoff, clean checkout      finish      +4.9      0           +2.7       1 (GR)    0      22,121
                 (scan check failed on 6 chains)
-R7     100a0f1  make signoff, clean checkout      finish      running   n/a         n/a        n/a       n/a    n/a
+R7     100a0f1  make signoff, clean checkout      finish      +34.1     0           +11.6      n/a       0      22,168
 =====  =======  ================================  ==========  ========  ==========  =========  ========  =====  ==============
 
 2 Records
@@ -139,7 +139,7 @@ R7     100a0f1  make signoff, clean checkout      finish      running   n/a     
   layouts.
 - ``signoff_third.rst``: R5, the first whole sign-off run of release 1.1,
   its two misses and their mend in the ECO stage (E1), R6 and R7.
-- ``signoff.csv``: the figures of the last whole run (R6), written by the sign-off
+- ``signoff.csv``: the figures of the last whole run (R7), written by the sign-off
   command's ``--record``.
 
 3 Sign-off runs

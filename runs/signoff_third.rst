@@ -148,6 +148,10 @@ R7 is ``make signoff`` in a clean clone of commit 100a0f1, set up as R5, on
 the layout of commit 00d178c (the later commits change run records only).
 A first start at 844c7dc stopped in the finishing stage when the build disk
 was full (ODB-0172), and was started again after old build folders were
-removed. R7 began after R6, and this section gives its outcome only once it
-has ended. Until then release 1.1 has no run in which the sign-off command
-and every project check passed.
+removed. R7 ended in SIGNOFF PASS (27 checks passed, seven not applicable: lock,
+frozen, antenna, rebuilt, levels, faults, record), and every project check
+passed, the scan shift through all 16 chains among them (exit 0). Its
+figures: setup WNS +34.1 ps at SS, hold WNS +11.6 ps, power 244.5 mW on the
+workload at TT, DRC with no judged marker on the default draw.
+``runs/signoff.csv`` is the file that R7 wrote. The release run of its
+layout was not made in this session, so release 1.1 is not yet released.
