@@ -152,6 +152,18 @@ removed. R7 ended in SIGNOFF PASS (27 checks passed, seven not applicable: lock,
 frozen, antenna, rebuilt, levels, faults, record), and every project check
 passed, the scan shift through all 16 chains among them (exit 0). Its
 figures: setup WNS +34.1 ps at SS, hold WNS +11.6 ps, power 244.5 mW on the
-workload at TT, DRC with no judged marker on the default draw.
+workload at TT, DRC with no judged marker on the default draw of 219 of
+1,092 windows, static drop 2.48% on VDD and 2.19% on VSS at TT, SLVT share
+17.1%. Its project checks read a register spread at SS of 107.2 ps (325.8
+to 433.1 ps, mean 351.6 ps, port registers -21.8/+12.6 ps of the mean) and
+5,125 hold buffers: 2,285 on shift links, 2,016 register to register, 702
+at ports, 91 at macro inputs and 31 other. Its placed cells are 138,753.
+No further DRC draw was run on R7's layout.
 ``runs/signoff.csv`` is the file that R7 wrote. The release run of its
 layout was not made in this session, so release 1.1 is not yet released.
+
+The placed cells of R7's finished layout by unit, drawn from its
+``7_finish.def`` by ``scripts/floorplan_picture.py``:
+
+.. image:: layout_r7.png
+   :width: 600
