@@ -51,12 +51,14 @@ switch $step {
         read_physical
         read_libraries $corner
         read_db [file join $build_dir 7_finish.odb]
+        read_spef [file join $build_dir $design.spef]
         set ::clock_tree_built 1
         read_sdc [file join $build_dir ${design}_func.sdc]
         set_propagated_clock [all_clocks]
 
-        # The reference pins of the port budgets are asked for again before
-        # the parasitics come in, as they were while the SDC was read.
+        # The parasitics come in before the constraints, as in the sign-off
+        # run, and the reference pins of the port budgets are asked for again
+        # on the same extracted tree as while the SDC was read.
         set references {}
         foreach clock {core_clk ring_clk} {
             set options [at_mean_arrival $clock]
@@ -65,7 +67,6 @@ switch $step {
             dict set references $clock [lindex $options [expr {$at + 1}]]
         }
 
-        read_spef [file join $build_dir $design.spef]
         report_worst_slack -max
         report_worst_slack -min
         port_slacks [file join $work flat_$corner.txt]
@@ -114,10 +115,10 @@ switch $step {
         read_physical
         read_libraries $corner
         read_db [file join $build_dir 7_finish.odb]
+        read_spef [file join $build_dir $design.spef]
         set ::clock_tree_built 1
         read_sdc [file join $build_dir ${design}_shift.sdc]
         set_propagated_clock [all_clocks]
-        read_spef [file join $build_dir $design.spef]
         set handle [open [file join $work shift_$corner.txt] w]
         puts $handle [format "shift mode at the %s corner: worst setup slack %.2f ps, worst hold slack %.2f ps" \
             $corner [worst_slack -max] [worst_slack -min]]
