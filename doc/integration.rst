@@ -15,14 +15,17 @@ and for hold also at FF. It sits south of its flash-channel neighbour, which
 abuts its north edge. The controller carries two pools. The die is 389.664 x
 280.800 um, fixed at RTL freeze.
 
-The block is signed off by run R3, ``make signoff`` from a clean checkout of
-commit 2fa0816 (``runs/signoff_second.rst``), and release 1.0 (commit
-2fa0816, run R4) is made from that layout. The figures below are those of R3 unless a
-table names another run. V1 (``runs/views_first.rst``) is the first build and read-back of the
-views, on the layout of commit 33b792a. These notes describe release 1.0.
-Release 1.1 keeps its outline, pins, grid and constraints, and moves each
-macro clock buffer 5 um into its channel. Its figures are in the README and
-``runs/signoff_third.rst``.
+These notes describe release 1.1. Its layout is signed off by run R7,
+``make signoff`` from a clean checkout of commit 100a0f1
+(``runs/signoff_third.rst``), and its release run is named in the README's
+release table. The figures below are those of R7 unless a table names
+another run. V3 (``runs/views_second.rst``) is the read-back of R7's views
+with the parasitics read before the constraints; the views themselves are
+byte-identical with R7's. Release 1.1 keeps release 1.0's outline, pins,
+grid and constraints. It stitches the scan chains again after the clock tree
+and moves each macro clock buffer 5 um into its channel. Release 1.0 (commit
+2fa0816, runs R3 and R4, ``runs/signoff_second.rst``) is described by these
+notes as of that commit.
 
 2  Hand-off views
 =================
@@ -32,7 +35,7 @@ macro clock buffer 5 um into its channel. Its figures are in the README and
 table.
 
 ==================================  ==================================================  ===================================
-View                                Produced by                                         Read back in V1 and R3
+View                                Produced by                                         Read back in V1, R7 and V3
 ==================================  ==================================================  ===================================
 ``ldpc_pool.gds``                   finishing stage, DEF merged with the cell and        no
                                     SRAM layouts in KLayout
@@ -59,7 +62,7 @@ scan ports are on the west edge on M4, north to south. Each pin is a
 0.024 x 0.084 um shape at the die edge, and the pitch is 0.768 to 0.816 um on
 the north edge and 0.528 to 0.576 um on the west edge. The groups are given
 in the following table. The offset is that of the pin centre from the die's
-south-west corner, along the edge (runs V1 and R3, which placed the pins
+south-west corner, along the edge (runs V1, R3 and R7, which placed the pins
 alike).
 
 ===================  =====  ======  ====  =====  ==============  ==============
@@ -130,7 +133,7 @@ them as asynchronous.
 
 The latency from the clock pin to the block's registers, as the late
 arrival of the rising edge with extracted parasitics, is given in the
-following table in ps (run R3, ``make clock-report``). The SRAMs are clocked
+following table in ps (run R7, ``make clock-report``). The SRAMs are clocked
 ahead of the registers on purpose. The port registers are those that a data
 port reaches through logic alone.
 
@@ -138,9 +141,9 @@ port reaches through logic alone.
 Corner  ``core_clk`` register  ``core_clk`` port         SRAMs ahead of   ``ring_clk``
         mean (spread)          registers (min to max)    register mean    registers
 ======  =====================  ========================  ===============  ================
-SS      350.9 (110.7)          329.1 to 364.3            41.0             79.8 to 82.3
-TT      271.9 (88.4)           256.5 to 282.6            31.1             59.1 to 61.6
-FF      229.8 (74.8)           218.1 to 239.8            25.8             48.2 to 50.9
+SS      351.6 (107.2)          329.8 to 364.2            39.1             79.2 to 81.6
+TT      272.4 (85.1)           257.1 to 280.6            29.3             58.6 to 61.1
+FF      230.2 (71.9)           218.7 to 237.9            23.9             47.8 to 50.5
 ======  =====================  ========================  ===============  ================
 
 5  Resets
@@ -195,24 +198,28 @@ and 2 mW for each of the other five, 58 mW in all.
 =========================================  ===========  ===========  ==============  ======
 Analysis                                   VDD          VSS          Power           Run
 =========================================  ===========  ===========  ==============  ======
-Finishing stage, SS, 0.63 V, every M9      2.39%        1.66%        298 mW          R3
-strap a source                             (15.1 mV)    (10.4 mV)
-Sign-off command, TT (0.70 V)              2.88%        2.34%        245.7 mW        R3
+Finishing stage, SS, 0.63 V, every M9      1.79%        1.61%        292 mW          R7
+strap a source                             (11.3 mV)    (10.2 mV)
+Sign-off command, TT (0.70 V)              2.48%        2.19%        244.5 mW        R7
+                                           (17.4 mV)    (15.3 mV)    (power check)
+Sign-off command, TT, release 1.0          2.88%        2.34%        245.7 mW        R3
                                            (20.2 mV)    (16.4 mV)    (power check)
 =========================================  ===========  ===========  ==============  ======
 
 The limit is 3% a rail at the block. The chip grid's own drop adds to it, so
 the chip must share its IR-drop limit between the levels. The chip's real
-bumps were not given as sources. The sign-off figure on VDD is near the
-limit (2.88% of 3%), and its worst point is a leaf clock buffer at (235.7,
-86.7) um.
+bumps were not given as sources. The worst points are leaf clock buffers,
+at (235.7, 86.7) um on VDD and (38.7, 97.2) um on VSS, where a rail ends at
+a macro halo short of its via stack (specification, section 13.4).
 
 7  Scan
 =======
 
-Full scan has 16 chains, stitched by location after global placement. The
-chains are given in the following table (run R3, ``check_floorplan`` on the
-final DEF and the scan shift through every chain).
+Full scan has 16 chains, stitched by location after global placement and
+stitched again by clock latency once the tree is built (specification,
+section 12.5). The chains are given in the following table (run R7,
+``check_floorplan`` on the final DEF and the scan shift through every
+chain).
 
 ==========  ===========================  ============================  ============  ==============
 Chains      Input                        Output                        Clock         Flops a chain
@@ -248,16 +255,17 @@ Scan ports                          20% of the  own chain clock
 ==================================  ==========  ==========================
 
 The worst port slack that the timing views give under these budgets, with
-the clock arrival that the router took as the reference, is given in the
-following table in ps (run R3). It agrees with the flat block within 1.8 ps.
+the clock arrival of the reference pin that the constraints choose once the
+parasitics are read, is given in the following table in ps (run V3 on R7's
+layout). It agrees with the flat block within 1.1 ps.
 
 ==================================  ==============  ==============  ==============
 Ports                               SS setup, hold  TT setup, hold  FF setup, hold
 ==================================  ==============  ==============  ==============
-``rd_*``, ``dec_*``                 87.7, 59.7      165.0, 31.1     222.2, 9.1
-``desc_*``, ``req_*``, ``cpl_*``    58.4, 29.4      141.6, 17.3     173.9, 9.7
-``ring_in_*``, ``ring_out_*``       4842.6, 36.6    5044.8, 19.4    5158.5, 12.3
-Scan ports                          114.4, 49.5     236.1, 26.7     293.6, 14.2
+``rd_*``, ``dec_*``                 91.4, 64.9      183.1, 39.9     221.3, 25.1
+``desc_*``, ``req_*``, ``cpl_*``    44.2, 32.8      135.8, 20.9     178.3, 11.0
+``ring_in_*``, ``ring_out_*``       4850.6, 39.8    5051.0, 21.3    5163.0, 13.4
+Scan ports                          90.3, 42.4      174.9, 27.4     220.3, 14.5
 ==================================  ==============  ==============  ==============
 
 9  Using the timing views
@@ -278,11 +286,17 @@ use them at the top.
   (one period, clock latency ignored), not from the view.
 - The views hold no driving cell, because the views stage reads the
   constraints with the driving cells off. In that session, with ideal edges
-  at every input and clock pin, the worst hold at TT is -6.5 ps from
-  ``req_ready`` to ``u_pool_sched.event_requested``. With the
-  ``BUFx2_ASAP7_75t_R`` drive of section 8 the same path has +16.2 ps (runs
-  R3 and V2, ``runs/views_first.rst``). Hold at ``req_ready`` must therefore
-  be checked at the top with the real drivers of the data and clock pins.
+  at every input and clock pin, the worst hold is from ``req_ready`` to
+  ``u_pool_sched.req_valid_q``: -5.71 ps at TT and -6.58 ps at FF (V3). With
+  the ``BUFx2_ASAP7_75t_R`` drive of section 8 the command group's hold is
+  +20.3 ps at TT and +10.3 ps at FF (V3, ``runs/views_second.rst``). Hold at
+  ``req_ready`` must therefore be checked at the top with the real drivers
+  of the data and clock pins.
+- The hand-off SDCs choose the reference pin of the port budgets from the
+  clock arrivals known when they are read. Read the parasitics first, as
+  the sign-off command does: read before them, the pin chosen on R7's
+  layout arrived 50.8 ps after the register mean at SS, and the command
+  group read -6.7 ps of setup (``runs/views_second.rst``).
 - The hand-off SDCs source the sign-off command's clock-arrival procedures
   (``at_mean_arrival``), so they are read on the flat block where that
   command is installed.
@@ -302,11 +316,15 @@ IR drop rests on the macro powers of section 6 and is also an estimate.
 
 The following items are open.
 
-- DRC checked 558 of the die's 1,131 windows over four draws, with no judged
-  marker (``runs/layout_third.rst``). The SRAMs are black boxes in DRC and
-  LVS.
+- DRC checked 532 of the die's 1,092 windows over four draws (the default
+  draw of R7 and R8, and D4 to D6), with no judged marker
+  (``runs/signoff_third.rst``). The SRAMs are black boxes in DRC and LVS.
 - The hold margin at ``req_ready`` rests on the input drive (section 9).
-  Sign-off's worst hold at TT is +20.5 ps (R3).
+  Sign-off's worst hold at FF, +11.6 ps (R7), is on the path from
+  ``req_ready`` to ``u_pool_sched.req_valid_q``.
+- The layout stages read the constraints before the parasitics, so their
+  port repair counted from another reference pin than sign-off's
+  (``runs/views_second.rst``, section 5).
 - The GDS was read back only by the sign-off command's DRC and LVS, the
   netlist ``7_finish.v`` was not read back, and the LEF was not read by a
   top's router.

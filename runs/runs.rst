@@ -103,6 +103,12 @@ E1     22cc6bd  ECO mends on a copy of R5's       ECO         +4.9      0       
 R6     22cc6bd  make signoff, clean checkout      finish      +4.9      0           +2.7       1 (GR)    0      22,121
                 (scan check failed on 6 chains)
 R7     100a0f1  make signoff, clean checkout      finish      +34.1     0           +11.6      n/a       0      22,168
+R8     9cb6919  release bars on R7's layout       finish      +34.1     0           +11.6      n/a       0      22,168
+D4     9cb6919  DRC alone, seed 21, R7's layout   finish      n/a       n/a         n/a        n/a       0      n/a
+D5     9cb6919  DRC alone, seed 22, R7's layout   finish      n/a       n/a         n/a        n/a       0      n/a
+D6     9cb6919  DRC alone, seed 23, R7's layout   finish      n/a       n/a         n/a        n/a       0      n/a
+V3     1fe849a  views read-back of R7's layout,   finish      +44 view  n/a         +11 view   n/a       n/a    n/a
+                parasitics read first
 =====  =======  ================================  ==========  ========  ==========  =========  ========  =====  ==============
 
 2 Records
@@ -138,7 +144,10 @@ R7     100a0f1  make signoff, clean checkout      finish      +34.1     0       
   stitched by clock latency, the tree trials and the grid of P2 in whole
   layouts.
 - ``signoff_third.rst``: R5, the first whole sign-off run of release 1.1,
-  its two misses and their mend in the ECO stage (E1), R6 and R7.
+  its two misses and their mend in the ECO stage (E1), R6 and R7, the
+  release run R8 and the DRC draws D4 to D6 on R7's layout.
+- ``views_second.rst``: V3, the views read-back of R7's layout with the
+  parasitics read before the constraints.
 - ``signoff.csv``: the figures of the last whole run (R7), written by the sign-off
   command's ``--record``.
 

@@ -1,10 +1,10 @@
 .. ============================================================================
-.. signoff_third.rst : runs R5 and R6, sign-off of release 1.1
+.. signoff_third.rst : runs R5 to R8 and D4 to D6, sign-off of release 1.1
 .. ============================================================================
 
-==========================================
-Runs R5 and R6: sign-off of release 1.1
-==========================================
+==============================================================
+Runs R5 to R8 and D4 to D6: sign-off and release of 1.1
+==============================================================
 
 1  Run R5
 =========
@@ -158,12 +158,92 @@ workload at TT, DRC with no judged marker on the default draw of 219 of
 to 433.1 ps, mean 351.6 ps, port registers -21.8/+12.6 ps of the mean) and
 5,125 hold buffers: 2,285 on shift links, 2,016 register to register, 702
 at ports, 91 at macro inputs and 31 other. Its placed cells are 138,753.
-No further DRC draw was run on R7's layout.
 ``runs/signoff.csv`` is the file that R7 wrote. The release run of its
-layout was not made in this session, so release 1.1 is not yet released.
+layout is R8 (section 5), and the further DRC draws are D4 to D6
+(section 6).
 
 The placed cells of R7's finished layout by unit, drawn from its
 ``7_finish.def`` by ``scripts/floorplan_picture.py``:
 
 .. image:: layout_r7.png
    :width: 600
+
+5  Run R8, the release run
+===========================
+
+R8 is ``signoff run --release`` on four cores in the project folder at
+commit 9cb6919, with ``build/`` linked to R7's build folder. The commits
+after 100a0f1 up to 9cb6919 change run records, the README and a picture
+only, so R7's layout and views are those that 9cb6919 builds::
+
+    signoff run -j 4 --release --out OUT signoff/ldpc_pool.toml
+
+It ended in SIGNOFF PASS after 78 min 38 s. The verdict and figures lines
+of its report were::
+
+    figures: bench_iteration_cycles=2816 bench_codeword_interval_cycles=10670 bench_decoders=2
+      bench_decoder_busy_pct=98.8 synth_cells=1.0626e+05 die_area_um2=1.0942e+05
+      core_area_um2=1.0654e+05 cell_area_um2=22168 wire_length_um=2.802e+06 power_mw=244.49
+      period_ns=0.7092 setup_slack_ns=0.034079 hold_slack_ns=0.011629 timed_endpoints=1.3666e+05
+      exceptions=10 excepted_endpoints=236 max_delays_ns=10.709 decoder_cycles_per_codeword=21340
+    SIGNOFF PASS ldpc_pool: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Under the release bars 29 checks passed, the lock check among them (it
+applies in the project folder, where R7's clean clone had no locked copy to
+compare), and the record check found all 20 figures within their bounds of
+``runs/signoff.csv``. Five were not applicable: nothing is frozen, the kit
+has no antenna rules, no view is listed as rebuilt, no macro is a hardened
+block, and no fault is listed. ``signoff/pending`` is empty. Its DRC ran on
+the default draw, the same 219 windows as R7's, with no judged marker.
+
+6  DRC draws D4 to D6
+=====================
+
+D4, D5 and D6 are ``signoff run --only drc`` with seeds 21, 22 and 23 on two
+cores each, each with its own output folder, on R7's layout at commit
+9cb6919, while R8 ran::
+
+    signoff run -j 2 --only drc --seed 21 --out OUT signoff/ldpc_pool.toml
+
+Each passed with no judged marker on 219 windows, in 61, 56 and 54 minutes.
+``scripts/drc_windows.py`` counted the windows of R7's default draw, R8 and
+the three draws, given in the following table.
+
+=====  ====  ===========  =============  ==================
+Run    Seed  Windows      New windows    Judged markers
+=====  ====  ===========  =============  ==================
+R7     none  219          219            0
+R8     none  219          0              0
+D4     21    219          148            0
+D5     22    219          82             0
+D6     23    219          83             0
+=====  ====  ===========  =============  ==================
+
+Four draws checked 532 of the die's 1,092 windows with no judged marker. R3's
+four draws checked 558 of 1,131 on release 1.0's layout
+(``layout_third.rst``). The rest of the die was not checked, and the SRAMs
+are black boxes.
+
+7  Results against R3
+=====================
+
+Release 1.1 (R7's layout, released by R8) against release 1.0 (R3) is given
+in the following table.
+
+=================================  ===================  ===================
+Figure                             R3 (1.0)             R7 and R8 (1.1)
+=================================  ===================  ===================
+Placed cells                       146,573              138,753
+Hold buffers                       12,574               5,125
+Hold buffers on shift links        9,711                2,285
+Register to register, ports,       2,137, 614, 80, 32   2,016, 702, 91, 31
+macro inputs, other
+Register latency at SS, mean       350.9 ps             351.6 ps
+Register spread at SS              110.7 ps             107.2 ps
+Static drop at TT, VDD / VSS       2.88% / 2.34%        2.48% / 2.19%
+Power on the workload at TT        245.7 mW             244.5 mW
+Setup WNS at SS                    +38.4 ps             +34.1 ps
+Hold WNS                           +9.8 ps              +11.6 ps
+SLVT share                         12.9%                17.1%
+DRC windows, judged markers        558 of 1,131, 0      532 of 1,092, 0
+=================================  ===================  ===================
