@@ -109,6 +109,7 @@ D5     9cb6919  DRC alone, seed 22, R7's layout   finish      n/a       n/a     
 D6     9cb6919  DRC alone, seed 23, R7's layout   finish      n/a       n/a         n/a        n/a       0      n/a
 V3     1fe849a  views read-back of R7's layout,   finish      +44 view  n/a         +11 view   n/a       n/a    n/a
                 parasitics read first
+K2     f772a58  cells of R7's layout by kind      finish      n/a       n/a         n/a        n/a       n/a    n/a
 =====  =======  ================================  ==========  ========  ==========  =========  ========  =====  ==============
 
 2 Records
@@ -145,7 +146,8 @@ V3     1fe849a  views read-back of R7's layout,   finish      +44 view  n/a     
   layouts.
 - ``signoff_third.rst``: R5, the first whole sign-off run of release 1.1,
   its two misses and their mend in the ECO stage (E1), R6 and R7, the
-  release run R8 and the DRC draws D4 to D6 on R7's layout.
+  release run R8, the DRC draws D4 to D6 on R7's layout and K2, the cells
+  of R7's layout by kind against R3's.
 - ``views_second.rst``: V3, the views read-back of R7's layout with the
   parasitics read before the constraints.
 - ``signoff.csv``: the figures of the last whole run (R7), written by the sign-off

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. signoff_third.rst : runs R5 to R8 and D4 to D6, sign-off of release 1.1
+.. signoff_third.rst : runs R5 to R8, D4 to D6 and K2, sign-off of release 1.1
 .. ============================================================================
 
 ==============================================================
@@ -247,3 +247,31 @@ Hold WNS                           +9.8 ps              +11.6 ps
 SLVT share                         12.9%                17.1%
 DRC windows, judged markers        558 of 1,131, 0      532 of 1,092, 0
 =================================  ===================  ===================
+
+8  Cells by kind (K2)
+=====================
+
+K2 is ``make cell-kinds THREADS=4`` at commit f772a58 on a copy of R7's
+build folder, the count of K1 (``cells_r3.rst``) on R7's final database. The
+two counts are given in the following table.
+
+====================================  ========  ========  ========
+Kind                                  R3 (K1)   R7 (K2)   Change
+====================================  ========  ========  ========
+Registers (all scan flops)            32,015    32,015    0
+Scan-flop output inverters            21,680    21,830    +150
+Clock tree                            3,823     3,823     0
+Hold buffers                          12,574    5,125     -7,449
+Setup repair buffers                  15,282    15,138    -144
+Electrical repair buffers             1,812     1,739     -73
+Port buffers                          614       614       0
+Scan-enable buffer tree               2,517     2,516     -1
+Other logic                           56,256    55,953    -303
+Placed cells                          146,573   138,753   -7,820
+Taps                                  12,588    12,588    0
+Fill and decap                        238,909   239,138   +229
+====================================  ========  ========  ========
+
+The hold buffers account for the whole saving. Of the other logic, the cells
+that repair remapped fell from 1,928 to 1,184 and the buffers and inverters
+from 9,059 to 8,801, while the gates rose from 45,064 to 45,763.
