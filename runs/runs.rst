@@ -102,7 +102,7 @@ E1     22cc6bd  ECO mends on a copy of R5's       ECO         +4.9      0       
                 routed database
 R6     22cc6bd  make signoff, clean checkout      finish      +4.9      0           +2.7       1 (GR)    0      22,121
                 (scan check failed on 6 chains)
-R7     100a0f1  make signoff, clean checkout      finish      +34.1     0           +11.6      n/a       0      22,168
+R7     100a0f1  make signoff, clean checkout      finish      +34.1     0           +11.6      1 (GR)    0      22,168
 R8     9cb6919  release bars on R7's layout       finish      +34.1     0           +11.6      n/a       0      22,168
 D4     9cb6919  DRC alone, seed 21, R7's layout   finish      n/a       n/a         n/a        n/a       0      n/a
 D5     9cb6919  DRC alone, seed 22, R7's layout   finish      n/a       n/a         n/a        n/a       0      n/a

@@ -2,9 +2,9 @@
 .. signoff_third.rst : runs R5 to R8, D4 to D6 and K2, sign-off of release 1.1
 .. ============================================================================
 
-==============================================================
-Runs R5 to R8 and D4 to D6: sign-off and release of 1.1
-==============================================================
+=======================================================================
+Runs R5 to R8, D4 to D6 and K2: sign-off and release of 1.1
+=======================================================================
 
 1  Run R5
 =========
