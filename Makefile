@@ -12,10 +12,13 @@ include tools/tools.mk
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
-ifneq ($(wildcard design.json),)
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# DESIGN_FILE names the patched copy's design file in the ECO's own steps
+DESIGN_FILE ?= design.json
+
+ifneq ($(wildcard $(DESIGN_FILE)),)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 ifeq ($(RTL_FILES),)
-$(error design.json lists no RTL files)
+$(error $(DESIGN_FILE) lists no RTL files)
 endif
 else
 RTL_FILES := rtl/ldpc_pkg.sv rtl/ldpc_code_pkg.sv \
@@ -57,7 +60,7 @@ layout_stage = $(call stage,$(1),$(BUILD_DIR)/$(2) $(SDC_FILES) $(FLOW_SETTINGS)
 .PHONY: synth floorplan pdn place cts route final finish views eco
 
 synth:
-	$(call stage,1_synth,$(RTL_FILES) $(wildcard design.json) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk,\
+	$(call stage,1_synth,$(RTL_FILES) $(wildcard $(DESIGN_FILE)) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk,\
 	  $(BUILD_DIR)/1_synth.v,$(call synth_recipe,$(BUILD_DIR),))
 
 floorplan: synth
@@ -118,6 +121,71 @@ views_recipe = { for mode in func shift; do \
 views: final
 	$(call stage,7_views,$(VIEW_INPUTS),$(VIEW_FILES),$(views_recipe))
 
+# The same views of a final database that is already built
+views-only:
+	$(call stage,7_views,$(VIEW_INPUTS),$(VIEW_FILES),$(views_recipe))
+
+# ----------------------------------------------------------------------------
+# Functional ECO of release 1.2
+# ----------------------------------------------------------------------------
+# The patches in eco/ change a copy of the RTL and of the bench under
+# build/eco, whose design file names the patched files. The copy is
+# synthesized in its own folder, and the ECO stage takes the changed
+# registers' cones from that netlist into release 1.1's final database.
+ECO_COPY       := build/eco
+ECO_BUILD_DIR  := build/$(DESIGN)_eco
+ECO_DESIGN     := $(ECO_COPY)/design.json
+ECO_PATCHES    := $(wildcard eco/rtl.patch eco/tb.patch)
+ECO_BENCH_RUNS := +test=clear
+ECO_SUBMAKE    := $(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD_DIR) DESIGN_FILE=$(ECO_DESIGN) VIEWS_TARGET=views-only
+
+.PHONY: eco-sources eco-synth eco-layout eco-finish eco-views eco-stage eco-final eco-equiv
+
+eco-sources:
+	@rm -rf $(ECO_COPY) && mkdir -p $(ECO_COPY)
+	@cp -r rtl tb $(ECO_COPY)/
+	@for patch in $(ECO_PATCHES); do \
+	  patch --quiet --batch --no-backup-if-mismatch -p0 -d $(ECO_COPY) < $$patch || { echo "eco-sources: $$patch does not apply"; exit 1; }; \
+	done
+	python3 scripts/eco_design.py design.json $(ECO_COPY) $(addprefix --run ,$(ECO_BENCH_RUNS)) > $(ECO_DESIGN)
+
+eco-synth: eco-sources
+	@$(ECO_SUBMAKE) synth
+
+# The ECO stage and its finishing run in the ECO's folder, from release
+# 1.1's final database in BASE_BUILD_DIR.
+eco-layout: final eco-synth
+	@$(ECO_SUBMAKE) eco-stage BASE_BUILD_DIR=$(BUILD_DIR)
+
+eco-finish: eco-layout
+	@$(ECO_SUBMAKE) eco-final
+
+eco-views: eco-finish
+	@$(ECO_SUBMAKE) views-only
+
+ECO_REGISTERS := eco/registers.txt
+KIT_LEF_DIR   := $(FLOW_HOME)/platforms/asap7/lef
+KIT_LEFS      := $(foreach vt,R L SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+eco-stage:
+	@test -n "$(BASE_BUILD_DIR)" || { echo "eco-stage: no BASE_BUILD_DIR"; exit 1; }
+	@mkdir -p $(BUILD_DIR)/logs
+	python3 scripts/eco_cones.py $(BUILD_DIR)/1_synth.v $(ECO_REGISTERS) $(KIT_LEFS) \
+	  --tcl $(BUILD_DIR)/eco_cones.tcl --report $(BUILD_DIR)/eco_cones.txt
+	@cat $(BUILD_DIR)/eco_cones.txt
+	$(call stage,8_eco,$(BASE_BUILD_DIR)/7_finish.odb $(BUILD_DIR)/eco_cones.tcl $(SDC_FILES) $(FLOW_SETTINGS) flow/8_eco.tcl \
+	  tools/tools.mk $(ROUTER_SETTINGS),$(BUILD_DIR)/8_eco.odb $(BUILD_DIR)/8_eco.def,\
+	  $(call pnr_recipe,flow/8_eco.tcl,8_eco,ECO_START=$(BASE_BUILD_DIR)/7_finish.odb ECO_CONES=$(BUILD_DIR)/eco_cones.tcl))
+
+eco-final:
+	$(call stage,7_finish,$(BUILD_DIR)/8_eco.odb $(SDC_FILES) $(FLOW_SETTINGS) flow/7_finish.tcl flow/gds_merge.py \
+	  tools/tools.mk $(ROUTER_SETTINGS),$(BUILD_DIR)/7_finish.odb $(BUILD_DIR)/7_finish.def $(FINAL_FILES),\
+	  $(call pnr_recipe,flow/7_finish.tcl,7_finish,FINISH_FROM=8_eco))
+
+# Equivalence of the ECO's final netlist with the patched RTL
+eco-equiv: eco-finish
+	@$(ECO_SUBMAKE) equiv
+
 # ----------------------------------------------------------------------------
 # Project checks
 # ----------------------------------------------------------------------------
@@ -126,7 +194,7 @@ views: final
 
 # Count by unit from a second synthesis that keeps every unit as a module.
 units:
-	$(call stage,units,$(RTL_FILES) $(wildcard design.json) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk,\
+	$(call stage,units,$(RTL_FILES) $(wildcard $(DESIGN_FILE)) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk,\
 	  $(BUILD_DIR)/units/1_synth.v,$(call synth_recipe,$(BUILD_DIR)/units,$(UNITS)))
 	python3 scripts/unit_counts.py $(BUILD_DIR)/units/1_synth.v > $(BUILD_DIR)/units/unit_counts.txt
 	@cat $(BUILD_DIR)/units/unit_counts.txt
@@ -154,7 +222,9 @@ check-pin-order:
 # Each hand-off view read back once: the LEF and the pin table against the
 # final DEF, both modes' SDC on the flat block, and each timing view as one
 # cell against the flat block.
-check-views: views
+VIEWS_TARGET ?= views
+
+check-views: $(VIEWS_TARGET)
 	@mkdir -p $(BUILD_DIR)/readback
 	BUILD_DIR=$(BUILD_DIR) openroad -no_init -no_splash -exit scripts/view_abstract.tcl > $(BUILD_DIR)/readback/abstract.log 2>&1 || \
 	  { grep -E '^(FAIL|view_abstract)' $(BUILD_DIR)/readback/abstract.log; tail -5 $(BUILD_DIR)/readback/abstract.log; exit 1; }
@@ -282,7 +352,7 @@ check-reset-state-short: $(RESET_STATE_DIR)/files.f
 
 # The core reset run of the testbench from a random two-state start of the
 # pool, beside the bench's own random start in the sign-off runs
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"]["files"]))' 2>/dev/null)
 
 $(RESET_STATE_DIR)/bench.f: $(RTL_FILES) $(BENCH_FILES)
 	@mkdir -p $(RESET_STATE_DIR)
