@@ -11,9 +11,12 @@ EUROPA-LDPC decoder pool: design review
 
 The architecture was reviewed against the requirements before design work
 began, by working concrete cases through it, and later changes to it were
-reviewed the same way. Each finding below was shown with a failing
-case and fixed in the specification. Findings DR1 to DR9 come from the first
-review and SR1 to SR3 from the second. The findings are given in the
+reviewed the same way. Findings DR1 to DR9 come from the first review and SR1
+to SR3 from the second, and each was shown with a failing case and fixed in
+the specification. Rows CR1 to CR4 are the cases in which the counter clear
+of release 1.2 meets another request and an outcome had to be chosen. Each
+gives the case and what fails under the other choice, and the outcomes stand
+in the interface specification, section 6. The rows are given in the
 following table.
 
 .. list-table::
@@ -151,3 +154,43 @@ following table.
        together once the pool is empty. No slot is allocated while the
        commit is pending.
      - test=config.
+   * - CR1
+     - medium
+     - A clear that loads 0 loses the event that the counter takes in the
+       same core cycle. For ITERATIONS that is every iteration of a pass
+       reported then, and for ITERATION_MAX an iteration that ends then.
+     - The counter takes 0 plus the event of the clearing cycle, and
+       ITERATION_MAX takes the length of an iteration that ends in it.
+     - test=clear of the ECO configuration clears each counter in
+       mid-traffic and reads it back, with a cover point on an event in the
+       clearing cycle.
+   * - CR2
+     - medium
+     - A core reset during a clear is answered with status 3 although the
+       core may have performed the clear, so software cannot tell whether it
+       took effect.
+     - None in the design. The reset clears every counter, so either outcome
+       leaves 0. Software repeats the clear before it sets CONTROL.enable,
+       when only STALE can count, and then loses at most the stale packets
+       taken since the reset.
+     - test=clear of the ECO configuration repeats a clear after a core
+       reset in mid-access.
+   * - CR3
+     - low
+     - A counter cleared by a read loses its count when a ring reset drops
+       the answer of a read that the core has performed.
+     - Counters are cleared by a write, whose answer carries no count. A
+       clear whose answer is lost is repeated, and the count runs from the
+       repeated clear.
+     - No run clears a counter across a ring reset. test=ring_reset cuts a
+       read of RECEIVED short with one and checks that the core keeps its
+       registers and counters.
+   * - CR4
+     - low
+     - If the counters were staged like the configuration, a clear sent
+       while a commit is pending would act only when the pool empties, and
+       the events of the codewords that drain meanwhile would be discarded.
+     - The counters are not staged. The clear is performed at once and the
+       commit stays pending.
+     - test=clear of the ECO configuration clears a counter while a commit
+       is pending.

@@ -199,7 +199,39 @@ fixed as given in the following table.
    * - Counter read in the cycle of a counted event
      - Either value can be read, because counters follow their events within
        three core cycles.
-   * - Write to a read-only register
+   * - Counter cleared in the cycle of a counted event
+     - The event is counted in the new value. ITERATIONS takes the iterations
+       of a pass reported in that cycle, and ITERATION_MAX the length of an
+       iteration that ends in it. An event at the ports close to the clear is
+       counted exactly once, either in the discarded value or in the new one.
+   * - Clear and read of one counter
+     - They cannot meet in the core, because the node has one access in
+       flight and answers any other request with status 2. They are performed
+       in the order in which the node starts them, and a read started after
+       the clear returns the count since the clear.
+   * - Two clears of one counter in a row
+     - Each is its own access. The count after the second runs from the
+       second, and events counted between the two are discarded.
+   * - Counter cleared while a commit is pending
+     - The counters are not staged, so the clear is performed at once. The
+       commit stays pending and completes as it would without the clear.
+   * - Core reset during a clear
+     - The node answers with status 3 and the request's data, or with status
+       0 where the core's acknowledge reached it before it saw the reset. The
+       reset clears every counter, so the counter reads 0 afterwards in
+       either case. A request still high when the register file leaves reset
+       would be performed again, but a core reset of the minimum length of
+       section 9.4 makes the node withdraw it first. Software repeats the
+       clear once the node stops answering with status 3. Until
+       CONTROL.enable is set the pool is empty and ``desc_ready`` is low, so
+       only STALE can count in the meantime, from packets taken from core rise
+       edge 4 on (section 9.3). A clear repeated before CONTROL.enable is set
+       therefore discards at most those stale packets, and one repeated later
+       also discards the events of the new traffic.
+   * - Ring reset after the node has started a clear
+     - The clear is performed in the core and its answer is lost. Software
+       can repeat it, and the count then runs from the repeated clear.
+   * - Write to ID, STATUS, ACTIVE_OFFSET, ACTIVE_BUDGET or INFO
      - The access is answered with status 0 and has no effect.
    * - Access to an unmapped address
      - The access is answered with status 1 and has no effect.
@@ -288,27 +320,45 @@ Address     Name             Access  Reset          Fields
 0x05        ACTIVE_OFFSET    RO      0x0            [3:0] active offset
 0x06        ACTIVE_BUDGET    RO      0x708          [7:0] active pass budget, [10:8] active read budget
 0x07        INFO             RO      NUM_DECODERS   [2:0] decoder count
-0x08        RECEIVED         RO      0              descriptors accepted
-0x09        CONVERGED        RO      0              codewords that converged
-0x0A        FAILED           RO      0              codewords that spent the read budget
-0x0B        REQUESTED        RO      0              soft-read requests accepted by the flash side
-0x0C        ITERATIONS       RO      0              iterations over all passes
-0x0D        STALE            RO      0              stale packets discarded
-0x0E        ITERATION_MAX    RO      0              [11:0] longest iteration in core cycles
+0x08        RECEIVED         WC      0              descriptors accepted
+0x09        CONVERGED        WC      0              codewords that converged
+0x0A        FAILED           WC      0              codewords that spent the read budget
+0x0B        REQUESTED        WC      0              soft-read requests accepted by the flash side
+0x0C        ITERATIONS       WC      0              iterations over all passes
+0x0D        STALE            WC      0              stale packets discarded
+0x0E        ITERATION_MAX    WC      0              [11:0] longest iteration in core cycles
 0x40-0x62   LLR_TABLE        RW      0x0            [5:0] staged entry T[n][l], entry address - 0x40
 ==========  ===============  ======  =============  ==================================================
 
-Every other address is answered with status 1. The counters are 32 bits and
-wrap. ITERATION_MAX holds the longest time between two layer-0 starts of one
-pass since reset, saturating at 4,095. It reads 2,816 once any pass has run
-two iterations.
+Every other address is answered with status 1. RO registers are read only,
+RW registers are read and written, and WC registers are read and cleared by a
+write of any data (write clears). The WC access of the counters is new in
+release 1.2. In release 1.1 (commit 9cb6919) the counters are RO.
+
+The counters are 32 bits and wrap. ITERATION_MAX holds the longest time
+between two layer-0 starts of one pass since the last core reset or clear,
+saturating at 4,095. It reads 2,816 once any pass has run two iterations
+since then.
 LLR_TABLE entry n(n + 1)/2 - 1 + l holds T[n][l] for read count n (1 to 7)
 and level l (0 to n), as 6-bit two's complement. Reads of OFFSET, BUDGET and
 LLR_TABLE return the staged values. A pass budget of 0 is taken as 1, and so
 is a read budget of 0. STATUS shows a decoder as busy from the frame in which
-it takes a codeword until it has reported the end of the pass. No register
-is cleared by a read, because a core reset in mid-handshake can repeat an
-access.
+it takes a codeword until it has reported the end of the pass.
+
+A write to a counter clears it and is answered with status 0 and the write
+data. The register file performs the clear in one core cycle, in which the
+counter takes 0 plus the event of that cycle, so no event is lost to a clear.
+ITERATIONS then holds the iterations of a pass reported in that cycle, if
+any, and ITERATION_MAX the length of an iteration that ends in it. A read
+that follows the answer returns the count since the clear. Events that a
+counter took before the clear are discarded with the old value, so a read
+followed by a clear loses the events counted between the two accesses.
+Writes to ID, STATUS, ACTIVE_OFFSET, ACTIVE_BUDGET and INFO are answered with
+status 0 and change nothing.
+
+No register is cleared by a read, because a reset in mid-handshake can repeat
+an access. A clearing read whose answer a ring reset drops would lose its
+count.
 
 8.2  Configuration commit
 -------------------------
