@@ -40,12 +40,14 @@ Decoders (NUM_DECODERS)                2 (range 2 to 4)
 Codeword slots                         5
 Core clock                             1.41 GHz (709.2 ps)
 Ring clock                             100 MHz, asynchronous
-Iteration time                         2,816 cycles (limit 2,900)
+Iteration time                         2,816 cycles in the workload (runs B5
+                                       and R7, limit 2,900)
 Codeword interval, 2 decoders          10,670 cycles in the workload (runs B5
-                                       and R3), at most 11,308 for eight
+                                       and R7), at most 11,308 for eight
                                        iterations (limit 11,600)
 SRAM macros                            17
-Placed cells                           146,573 besides taps and macros (R3)
+Placed cells                           138,753 besides taps and macros (run
+                                       R7, release 1.1)
 =====================================  ==========================================
 
 The plan gave four decoders, 19 SRAM macros and about 80,000 placed cells.
