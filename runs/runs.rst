@@ -9,108 +9,116 @@ Each row is one run that decided something. Slack is at the slow corner with
 the typical-only SRAM views derated by 10%, so it is an estimate. Layout
 figures are the router's own timing with estimated parasitics, not sign-off.
 
-=====  =======  ================================  ==========  ========  ==========  =========  ========  =====  ==============
-Run    Commit   What                              Stage       WNS (ps)  TNS (ns)    Hold (ps)  Overflow  DRC    Area (um2)
-=====  =======  ================================  ==========  ========  ==========  =========  ========  =====  ==============
-S1     (none)   four decoders, first synthesis    synthesis   -4 est.   not read    not run    n/a       n/a    65,752
-S2     8a1e723  two decoders                      synthesis   +4 est.   not read    not run    n/a       n/a    54,966
-L1     5c5d8a6  full flow from make               placement   -381      -122.5      not run    n/a       n/a    59,982
-L1     5c5d8a6  full flow from make               clock tree  -198      -20.9       +1.3       n/a       n/a    not read
-L1     5c5d8a6  full flow from make               route       -182      -48.0       +0.9       2 (GR)    0      not read
-B1     b5c9305  sign-off lock, design, bench,     RTL         n/a       n/a         n/a        n/a       n/a    n/a
+=====  =======  ================================  ==========  ========  ==========  =========  ========  =====  =================  ===============
+Run    Commit   What                              Stage       WNS (ps)  TNS (ns)    Hold (ps)  Overflow  DRC    Design area (um2)  Cell area (um2)
+=====  =======  ================================  ==========  ========  ==========  =========  ========  =====  =================  ===============
+S1     (none)   four decoders, first synthesis    synthesis   -4 est.   not read    not run    n/a       n/a    65,752             n/a
+S2     8a1e723  two decoders                      synthesis   +4 est.   not read    not run    n/a       n/a    54,966             n/a
+L1     5c5d8a6  full flow from make               placement   -381      -122.5      not run    n/a       n/a    59,982             n/a
+L1     5c5d8a6  full flow from make               clock tree  -198      -20.9       +1.3       n/a       n/a    not read           n/a
+L1     5c5d8a6  full flow from make               route       -182      -48.0       +0.9       2 (GR)    0      not read           n/a
+B1     b5c9305  sign-off lock, design, bench,     RTL         n/a       n/a         n/a        n/a       n/a    n/a                n/a
                 mutants
-SC1    43c0aca  scan trace and shift, layout of   finish      n/a       n/a         n/a        n/a       n/a    n/a
+SC1    43c0aca  scan trace and shift, layout of   finish      n/a       n/a         n/a        n/a       n/a    n/a                n/a
                 L1
-B2     6deded0  bench, coverage, mutants and      RTL         n/a       n/a         n/a        n/a       n/a    n/a
+B2     6deded0  bench, coverage, mutants and      RTL         n/a       n/a         n/a        n/a       n/a    n/a                n/a
                 the four-state reset run
-L2     0aa776d  placement repair, port buffers,   placement   -74       -0.17       not run    n/a       n/a    not read
+L2     0aa776d  placement repair, port buffers,   placement   -74       -0.17       not run    n/a       n/a    not read           n/a
                 RTL of L1
-L2     0aa776d  (same run)                        clock tree  -98       -0.63       +6         n/a       n/a    not read
-L2     0aa776d  (same run)                        route       -48       -0.43       +6         11 (GR)   0      not read
-L3     4908fde  RTL timing changes (frozen RTL)   placement   -64       -0.17       not run    n/a       n/a    not read
-L3     4908fde  (same run)                        clock tree  -77       -0.10       +15        n/a       n/a    not read
-L3     4908fde  (same run)                        route       stopped   n/a         n/a        54 (GR)   n/a    n/a
-L4     a51d385  M3 at full capacity, tree skew    placement   +15       0           not run    n/a       n/a    62,047
+L2     0aa776d  (same run)                        clock tree  -98       -0.63       +6         n/a       n/a    not read           n/a
+L2     0aa776d  (same run)                        route       -48       -0.43       +6         11 (GR)   0      not read           n/a
+L3     4908fde  RTL timing changes (frozen RTL)   placement   -64       -0.17       not run    n/a       n/a    not read           n/a
+L3     4908fde  (same run)                        clock tree  -77       -0.10       +15        n/a       n/a    not read           n/a
+L3     4908fde  (same run)                        route       stopped   n/a         n/a        54 (GR)   n/a    n/a                n/a
+L4     a51d385  M3 at full capacity, tree skew    placement   +15       0           not run    n/a       n/a    62,047             n/a
                 bounded
-L4     a51d385  (same run)                        clock tree  +1        0           +15        n/a       n/a    63,606
-L4     a51d385  (same run)                        route       +27       0           +15        1 (GR)    0      not read
-B4     4908fde  bench, coverage, mutants on the   RTL         n/a       n/a         n/a        n/a       n/a    n/a
+L4     a51d385  (same run)                        clock tree  +1        0           +15        n/a       n/a    63,606             n/a
+L4     a51d385  (same run)                        route       +27       0           +15        1 (GR)    0      not read           n/a
+B4     4908fde  bench, coverage, mutants on the   RTL         n/a       n/a         n/a        n/a       n/a    n/a                n/a
                 frozen RTL
-R1     e0caaf5  make signoff, no ECO (stopped)    finish      pass      not read    pass       not read  n/a    not read
-R2     aadc23a  make signoff with the ECO stage   ECO         +16.7     0           +1.3       not read  12     23,785
-B5     d39893a  workload busy share, bench only   RTL         n/a       n/a         n/a        n/a       n/a    n/a
-B6     33b792a  bench, coverage, mutants; the     RTL         n/a       n/a         n/a        n/a       n/a    n/a
+R1     e0caaf5  make signoff, no ECO (stopped)    finish      pass      not read    pass       not read  n/a    not read           not read
+R2     aadc23a  make signoff with the ECO stage   ECO         +16.7     0           +1.3       not read  12     not read           23,785
+B5     d39893a  workload busy share, bench only   RTL         n/a       n/a         n/a        n/a       n/a    n/a                n/a
+B6     33b792a  bench, coverage, mutants; the     RTL         n/a       n/a         n/a        n/a       n/a    n/a                n/a
                 three survivors reproduced
-B7     e0fc337  B6 again, mutant equivalence      RTL         n/a       n/a         n/a        n/a       n/a    n/a
+B7     e0fc337  B6 again, mutant equivalence      RTL         n/a       n/a         n/a        n/a       n/a    n/a                n/a
                 runs added
-V1     33b792a  hand-off views and read-back      finish      +32 view  n/a         +2 view    n/a       n/a    n/a
-A1     33b792a  hold buffers by endpoint class    finish      n/a       n/a         n/a        n/a       n/a    n/a
-A2     33b792a  register check, no retimed entry  finish      n/a       n/a         n/a        n/a       n/a    n/a
-A3     33b792a  register check, packed arrays     finish      n/a       n/a         n/a        n/a       n/a    n/a
-C1     33b792a  tree of R2's flow (LVT)           clock tree  +0.6      0           +15.0      n/a       n/a    63,606
-C2     33b792a  LVT, 20 registers a leaf          clock tree  -3.2      -0.006      +4.2       n/a       n/a    63,381
-C3     33b792a  SLVT, 20 registers a leaf         clock tree  +14.4     0           +14.9      n/a       n/a    63,124
-C4     33b792a  SLVT, 10 registers a leaf         clock tree  +18.6     0           +14.9      n/a       n/a    63,589
-L5     6af55ed  M8 straps 0.60 um, SLVT tree      clock tree  +22.6     0           +15.0      n/a       n/a    63,741
-L5     6af55ed  (same run)                        route       +30.3     0           +15.0      1 (GR)    0      not read
-T5     6af55ed  sign-off slack, electrical,       finish      +38.4     0           +9.8       n/a       n/a    n/a
+V1     33b792a  hand-off views and read-back      finish      +32 view  n/a         +2 view    n/a       n/a    n/a                n/a
+A1     33b792a  hold buffers by endpoint class    finish      n/a       n/a         n/a        n/a       n/a    n/a                n/a
+A2     33b792a  register check, no retimed entry  finish      n/a       n/a         n/a        n/a       n/a    n/a                n/a
+A3     33b792a  register check, packed arrays     finish      n/a       n/a         n/a        n/a       n/a    n/a                n/a
+C1     33b792a  tree of R2's flow (LVT)           clock tree  +0.6      0           +15.0      n/a       n/a    63,606             n/a
+C2     33b792a  LVT, 20 registers a leaf          clock tree  -3.2      -0.006      +4.2       n/a       n/a    63,381             n/a
+C3     33b792a  SLVT, 20 registers a leaf         clock tree  +14.4     0           +14.9      n/a       n/a    63,124             n/a
+C4     33b792a  SLVT, 10 registers a leaf         clock tree  +18.6     0           +14.9      n/a       n/a    63,589             n/a
+L5     6af55ed  M8 straps 0.60 um, SLVT tree      clock tree  +22.6     0           +15.0      n/a       n/a    63,741             n/a
+L5     6af55ed  (same run)                        route       +30.3     0           +15.0      1 (GR)    0      not read           n/a
+T5     6af55ed  sign-off slack, electrical,       finish      +38.4     0           +9.8       n/a       n/a    n/a                n/a
                 clocks on L5
-D1     6af55ed  DRC alone, seed 12                finish      n/a       n/a         n/a        n/a       0      n/a
-D2     6af55ed  DRC alone, seed 13                finish      n/a       n/a         n/a        n/a       0      n/a
-D3     6af55ed  DRC alone, seed 14                finish      n/a       n/a         n/a        n/a       0      n/a
-R3     2fa0816  make signoff, clean checkout      ECO         +38.4     0           +9.8       1 (GR)    0      23,232
-R4     2fa0816  release bars on R3's layout       ECO         +38.4     0           +9.8       n/a       0      23,232
-V2     a807255  views stage and read-back on a    finish      +32 view  n/a         +2 view    n/a       n/a    n/a
+D1     6af55ed  DRC alone, seed 12                finish      n/a       n/a         n/a        n/a       0      n/a                n/a
+D2     6af55ed  DRC alone, seed 13                finish      n/a       n/a         n/a        n/a       0      n/a                n/a
+D3     6af55ed  DRC alone, seed 14                finish      n/a       n/a         n/a        n/a       0      n/a                n/a
+R3     2fa0816  make signoff, clean checkout      ECO         +38.4     0           +9.8       1 (GR)    0      not read           23,232
+R4     2fa0816  release bars on R3's layout       ECO         +38.4     0           +9.8       n/a       0      n/a                23,232
+V2     a807255  views stage and read-back on a    finish      +32 view  n/a         +2 view    n/a       n/a    n/a                n/a
                 copy of R3's layout
-K1     2fa0816  cells of R3's layout by kind      finish      n/a       n/a         n/a        n/a       n/a    n/a
-G1     da98c69  no fence, placement of R3 again   placement   +26.1     0           not run    0 (GR)    n/a    62,014
-G2     da98c69  fences for both decoders (trial)  placement   +20.3     0           not run    6 (GR)    n/a    62,314
-G3     da98c69  fence for decoder 0 (trial)       placement   -22.7     -0.026      not run    17 (GR)   n/a    61,993
-P1     2fa0816  IR drop trace on R3's layout      finish      n/a       n/a         n/a        n/a       n/a    n/a
-P2     9823892  rails into the halos, own rows    clock tree  +3.5      0           +15.0      n/a       n/a    not read
-P2     9823892  (same run)                        route       +26.5     0           +14.5      2 (GR)    0      not read
-P3     3fcd5b8  rails into the halos, long rows   clock tree  -88.4     -2.72       +3.2       n/a       n/a    not read
-P3     3fcd5b8  (same run)                        route       +17.0     0           +15.0      2 (GR)    0      not read
-P3     3fcd5b8  (same run)                        ECO         stopped   n/a         n/a        n/a       5      n/a
-SC2    53ed4cc  chains by clock latency, R3's     clock tree  +29.7     0           +15.0      n/a       n/a    63,073
+K1     2fa0816  cells of R3's layout by kind      finish      n/a       n/a         n/a        n/a       n/a    n/a                n/a
+G1     da98c69  no fence, placement of R3 again   placement   +26.1     0           not run    0 (GR)    n/a    62,014             n/a
+G2     da98c69  fences for both decoders (trial)  placement   +20.3     0           not run    6 (GR)    n/a    62,314             n/a
+G3     da98c69  fence for decoder 0 (trial)       placement   -22.7     -0.026      not run    17 (GR)   n/a    61,993             n/a
+P1     2fa0816  IR drop trace on R3's layout      finish      n/a       n/a         n/a        n/a       n/a    n/a                n/a
+P2     9823892  rails into the halos, own rows    clock tree  +3.5      0           +15.0      n/a       n/a    not read           n/a
+P2     9823892  (same run)                        route       +26.5     0           +14.5      2 (GR)    0      not read           n/a
+P3     3fcd5b8  rails into the halos, long rows   clock tree  -88.4     -2.72       +3.2       n/a       n/a    not read           n/a
+P3     3fcd5b8  (same run)                        route       +17.0     0           +15.0      2 (GR)    0      not read           n/a
+P3     3fcd5b8  (same run)                        ECO         stopped   n/a         n/a        n/a       5      n/a                n/a
+SC2    53ed4cc  chains by clock latency, R3's     clock tree  +29.7     0           +15.0      n/a       n/a    63,073             n/a
                 placement
-C5     53ed4cc  tree skew bound 30 ps (trial)     clock tree  not read  n/a         n/a        n/a       n/a    n/a
-C6     53ed4cc  builder's tree repair (trial)     clock tree  not read  n/a         n/a        n/a       n/a    n/a
-C7     53ed4cc  tree without timing (trial)       clock tree  not read  n/a         n/a        n/a       n/a    n/a
-C8     53ed4cc  as C7, 12 um leaves (trial)       clock tree  not read  n/a         n/a        n/a       n/a    n/a
-C9     53ed4cc  BUFx4 at leaves only (trial)      clock tree  not read  n/a         n/a        n/a       n/a    n/a
-C10    9904164  late branches one size larger     clock tree  not read  n/a         n/a        n/a       n/a    n/a
-C11    53ed4cc  tree cells to wire middles        clock tree  not read  n/a         n/a        n/a       n/a    n/a
-C12    53ed4cc  leaves to sink middles (trial)    clock tree  not read  n/a         n/a        n/a       n/a    n/a
-L6     53ed4cc  whole flow, chains by latency     clock tree  +29.7     0           +15.0      n/a       n/a    63,073
-L6     53ed4cc  (same run)                        route       +42.3     0           +15.0      1 (GR)    0      not read
-L7     53ed4cc  spine down each pair channel      placement   +25.4     0           not run    n/a       n/a    62,139
-L7     53ed4cc  (same run)                        clock tree  +10.7     0           +15.0      n/a       n/a    63,338
-L8     53ed4cc  setup repair after the tree on    clock tree  -173.7    -4.34       +10.3      n/a       n/a    62,708
+C5     53ed4cc  tree skew bound 30 ps (trial)     clock tree  not read  n/a         n/a        n/a       n/a    n/a                n/a
+C6     53ed4cc  builder's tree repair (trial)     clock tree  not read  n/a         n/a        n/a       n/a    n/a                n/a
+C7     53ed4cc  tree without timing (trial)       clock tree  not read  n/a         n/a        n/a       n/a    n/a                n/a
+C8     53ed4cc  as C7, 12 um leaves (trial)       clock tree  not read  n/a         n/a        n/a       n/a    n/a                n/a
+C9     53ed4cc  BUFx4 at leaves only (trial)      clock tree  not read  n/a         n/a        n/a       n/a    n/a                n/a
+C10    9904164  late branches one size larger     clock tree  not read  n/a         n/a        n/a       n/a    n/a                n/a
+C11    53ed4cc  tree cells to wire middles        clock tree  not read  n/a         n/a        n/a       n/a    n/a                n/a
+C12    53ed4cc  leaves to sink middles (trial)    clock tree  not read  n/a         n/a        n/a       n/a    n/a                n/a
+L6     53ed4cc  whole flow, chains by latency     clock tree  +29.7     0           +15.0      n/a       n/a    63,073             n/a
+L6     53ed4cc  (same run)                        route       +42.3     0           +15.0      1 (GR)    0      not read           n/a
+L7     53ed4cc  spine down each pair channel      placement   +25.4     0           not run    n/a       n/a    62,139             n/a
+L7     53ed4cc  (same run)                        clock tree  +10.7     0           +15.0      n/a       n/a    63,338             n/a
+L8     53ed4cc  setup repair after the tree on    clock tree  -173.7    -4.34       +10.3      n/a       n/a    62,708             n/a
                 failing paths alone
-L8     53ed4cc  (same run)                        route       -23.8     -0.46       +10.5      0 (GR)    n/a    not read
-L9     9904164  P2's grid, delay cells for hold   clock tree  -0.2      -0.0002     +15.0      n/a       n/a    63,082
-L9     9904164  (same run)                        ECO         stopped   n/a         n/a        1 (GR)    247    n/a
-L10    9904164  P2's grid                         clock tree  +4.1      0           +15.0      n/a       n/a    63,132
-L10    9904164  (same run)                        ECO         stopped   n/a         n/a        2 (GR)    96     n/a
-L11    9904164  P2's grid, spine opened before    clock tree  +38.4     0           +15.0      n/a       n/a    63,268
+L8     53ed4cc  (same run)                        route       -23.8     -0.46       +10.5      0 (GR)    n/a    not read           n/a
+L9     9904164  P2's grid, delay cells for hold   clock tree  -0.2      -0.0002     +15.0      n/a       n/a    63,082             n/a
+L9     9904164  (same run)                        ECO         stopped   n/a         n/a        1 (GR)    247    n/a                n/a
+L10    9904164  P2's grid                         clock tree  +4.1      0           +15.0      n/a       n/a    63,132             n/a
+L10    9904164  (same run)                        ECO         stopped   n/a         n/a        2 (GR)    96     n/a                n/a
+L11    9904164  P2's grid, spine opened before    clock tree  +38.4     0           +15.0      n/a       n/a    63,268             n/a
                 the tree
-L12    9904164  whole flow, late branches         route       +24.2     0           +15.0      1 (GR)    0      not read
-R5     3c12493  make signoff, clean checkout      finish      +8.1      0           -10.0      1 (GR)    n/a    22,120
+L12    9904164  whole flow, late branches         route       +24.2     0           +15.0      1 (GR)    0      not read           n/a
+R5     3c12493  make signoff, clean checkout      finish      +8.1      0           -10.0      1 (GR)    n/a    not read           22,120
                 (stopped after two misses)
-E1     22cc6bd  ECO mends on a copy of R5's       ECO         +4.9      0           +2.7       n/a       0      n/a
+E1     22cc6bd  ECO mends on a copy of R5's       ECO         +4.9      0           +2.7       n/a       0      n/a                n/a
                 routed database
-R6     22cc6bd  make signoff, clean checkout      finish      +4.9      0           +2.7       1 (GR)    0      22,121
+R6     22cc6bd  make signoff, clean checkout      finish      +4.9      0           +2.7       1 (GR)    0      not read           22,121
                 (scan check failed on 6 chains)
-R7     100a0f1  make signoff, clean checkout      finish      +34.1     0           +11.6      1 (GR)    0      22,168
-R8     9cb6919  release bars on R7's layout       finish      +34.1     0           +11.6      n/a       0      22,168
-D4     9cb6919  DRC alone, seed 21, R7's layout   finish      n/a       n/a         n/a        n/a       0      n/a
-D5     9cb6919  DRC alone, seed 22, R7's layout   finish      n/a       n/a         n/a        n/a       0      n/a
-D6     9cb6919  DRC alone, seed 23, R7's layout   finish      n/a       n/a         n/a        n/a       0      n/a
-V3     1fe849a  views read-back of R7's layout,   finish      +44 view  n/a         +11 view   n/a       n/a    n/a
+R7     100a0f1  make signoff, clean checkout      finish      +34.1     0           +11.6      1 (GR)    0      not read           22,168
+R8     9cb6919  release bars on R7's layout       finish      +34.1     0           +11.6      n/a       0      n/a                22,168
+D4     9cb6919  DRC alone, seed 21, R7's layout   finish      n/a       n/a         n/a        n/a       0      n/a                n/a
+D5     9cb6919  DRC alone, seed 22, R7's layout   finish      n/a       n/a         n/a        n/a       0      n/a                n/a
+D6     9cb6919  DRC alone, seed 23, R7's layout   finish      n/a       n/a         n/a        n/a       0      n/a                n/a
+V3     1fe849a  views read-back of R7's layout,   finish      +44 view  n/a         +11 view   n/a       n/a    n/a                n/a
                 parasitics read first
-K2     f772a58  cells of R7's layout by kind      finish      n/a       n/a         n/a        n/a       n/a    n/a
-=====  =======  ================================  ==========  ========  ==========  =========  ========  =====  ==============
+K2     f772a58  cells of R7's layout by kind      finish      n/a       n/a         n/a        n/a       n/a    n/a                n/a
+=====  =======  ================================  ==========  ========  ==========  =========  ========  =====  =================  ===============
+
+The two area columns hold different quantities. Design area is the area of
+the standard cells and the SRAM macros together, as synthesis (S1 and S2) or
+the router's placement and clock-tree stages report it. Cell area is the
+standard-cell area of the finished layout without the macros, as the
+sign-off command gives it among the figures of its report. A run that had no
+such figure gives n/a, and one whose figure was not taken from its reports
+gives not read.
 
 2 Records
 =========
