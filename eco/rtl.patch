@@ -24,7 +24,7 @@
    // --------------------------------------------------------------------------
    // Control, staged and active configuration
    // --------------------------------------------------------------------------
-@@ -287,15 +304,20 @@
+@@ -287,15 +304,21 @@
        stale_q         <= '0;
        iteration_max_q <= '0;
      end else begin
@@ -34,12 +34,13 @@
 -      requested_q <= requested_q + 32'(events_q[3]);
 -      stale_q     <= stale_q + 32'(events_q[4]);
 -      if (done_q) begin
-+      // An event in the cycle of a clear is counted in the new value
-+      received_q  <= (clear_received  ? 32'd0 : received_q)  + 32'(events_q[0]);
-+      converged_q <= (clear_converged ? 32'd0 : converged_q) + 32'(events_q[1]);
-+      failed_q    <= (clear_failed    ? 32'd0 : failed_q)    + 32'(events_q[2]);
-+      requested_q <= (clear_requested ? 32'd0 : requested_q) + 32'(events_q[3]);
-+      stale_q     <= (clear_stale     ? 32'd0 : stale_q)     + 32'(events_q[4]);
++      // An event in the cycle of a clear is counted in the new value. The
++      // clear selects after the adder, which keeps the adder of release 1.1.
++      received_q  <= clear_received  ? 32'(events_q[0]) : received_q + 32'(events_q[0]);
++      converged_q <= clear_converged ? 32'(events_q[1]) : converged_q + 32'(events_q[1]);
++      failed_q    <= clear_failed    ? 32'(events_q[2]) : failed_q + 32'(events_q[2]);
++      requested_q <= clear_requested ? 32'(events_q[3]) : requested_q + 32'(events_q[3]);
++      stale_q     <= clear_stale     ? 32'(events_q[4]) : stale_q + 32'(events_q[4]);
 +      if (clear_iterations) begin
 +        iterations_q <= done_q ? 32'(done_iterations_q) : 32'd0;
 +      end else if (done_q) begin
