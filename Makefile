@@ -165,7 +165,8 @@ eco-views: eco-finish
 
 ECO_REGISTERS := eco/registers.txt
 KIT_LEF_DIR   := $(FLOW_HOME)/platforms/asap7/lef
-KIT_LEFS      := $(foreach vt,R L SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_LEFS      := $(foreach vt,R L SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 $(foreach macro,fakeram7_256x256 fakeram_256x128 fakeram7_64x256,$(KIT_LEF_DIR)/$(macro).lef)
 
 eco-stage:
 	@test -n "$(BASE_BUILD_DIR)" || { echo "eco-stage: no BASE_BUILD_DIR"; exit 1; }
