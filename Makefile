@@ -139,7 +139,7 @@ ECO_PATCHES    := $(wildcard eco/rtl.patch eco/tb.patch)
 ECO_BENCH_RUNS := +test=clear
 ECO_SUBMAKE    := $(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD_DIR) DESIGN_FILE=$(ECO_DESIGN) VIEWS_TARGET=views-only
 
-.PHONY: eco-sources eco-synth eco-layout eco-finish eco-views eco-stage eco-final eco-equiv
+.PHONY: eco-sources eco-synth eco-layout eco-finish eco-views eco-stage eco-final eco-equiv eco-except eco-except-bad
 
 eco-sources:
 	@rm -rf $(ECO_COPY) && mkdir -p $(ECO_COPY)
@@ -171,7 +171,7 @@ KIT_LEFS      := $(foreach vt,R L SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_2201
 eco-stage:
 	@test -n "$(BASE_BUILD_DIR)" || { echo "eco-stage: no BASE_BUILD_DIR"; exit 1; }
 	@mkdir -p $(BUILD_DIR)/logs
-	python3 scripts/eco_cones.py $(BUILD_DIR)/1_synth.v $(ECO_REGISTERS) $(KIT_LEFS) \
+	python3 scripts/eco_cones.py $(BUILD_DIR)/1_synth.v $(ECO_REGISTERS) $(KIT_LEFS) --start $(BASE_BUILD_DIR)/7_finish.v \
 	  --tcl $(BUILD_DIR)/eco_cones.tcl --report $(BUILD_DIR)/eco_cones.txt
 	@cat $(BUILD_DIR)/eco_cones.txt
 	$(call stage,8_eco,$(BASE_BUILD_DIR)/7_finish.odb $(BUILD_DIR)/eco_cones.tcl $(SDC_FILES) $(FLOW_SETTINGS) flow/8_eco.tcl \
@@ -182,6 +182,18 @@ eco-final:
 	$(call stage,7_finish,$(BUILD_DIR)/8_eco.odb $(SDC_FILES) $(FLOW_SETTINGS) flow/7_finish.tcl flow/gds_merge.py \
 	  tools/tools.mk $(ROUTER_SETTINGS),$(BUILD_DIR)/7_finish.odb $(BUILD_DIR)/7_finish.def $(FINAL_FILES),\
 	  $(call pnr_recipe,flow/7_finish.tcl,7_finish,FINISH_FROM=8_eco))
+
+# The committed [frozen] exceptions name exactly the cells that this build's
+# ECO stage removed. The check must fail on a list with one cell left out.
+ECO_EXCEPT := signoff/ldpc_pool_eco.removed.toml
+
+eco-except: eco-layout
+	python3 scripts/eco_except.py $(ECO_BUILD_DIR)/eco_removed.txt $(ECO_EXCEPT) --check
+
+eco-except-bad: eco-layout
+	@mkdir -p $(ECO_BUILD_DIR)/bad
+	sed -e '1d' $(ECO_BUILD_DIR)/eco_removed.txt > $(ECO_BUILD_DIR)/bad/eco_removed.txt
+	! python3 scripts/eco_except.py $(ECO_BUILD_DIR)/bad/eco_removed.txt $(ECO_EXCEPT) --check
 
 # Equivalence of the ECO's final netlist with the patched RTL
 eco-equiv: eco-finish
@@ -494,24 +506,36 @@ layout-pictures:
 # ----------------------------------------------------------------------------
 .PHONY: signoff ci clean
 
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG     := signoff/$(DESIGN).toml
+ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
 
-# A whole run at this size needs about 36 GB with four cores.
-SIGNOFF_JOBS   ?= 4
+# A whole run at this size needs about 36 GB with four jobs, so the base and
+# ECO runs go side by side with two jobs each, on cores of their own.
+SIGNOFF_JOBS      ?= 2
+SIGNOFF_BASE_CPUS ?= 0-6
+SIGNOFF_ECO_CPUS  ?= 7-14
 PROJECT_CHECKS := check-slvt check-floorplan check-pin-order clock-report check-scan check-reset-state check-reset-random \
-                  check-views hold-buffers
+                  check-views hold-buffers equiv
 FINAL_DEF      := $(BUILD_DIR)/7_finish.def
 CI_STAGE       ?= route
+FAILED_CHECKS  := build/failed_checks
 
-# Every result is rebuilt from committed files first. The project's own
-# checks run even when the sign-off run fails, and any failure fails.
-signoff: finish
-	@rm -f $(BUILD_DIR)/failed_checks
-	@signoff run -j $(SIGNOFF_JOBS) --record $(SIGNOFF_CONFIG) || echo "signoff run" >> $(BUILD_DIR)/failed_checks
+# Every result is rebuilt from committed files first: release 1.1's layout,
+# then the ECO on it. Both configurations are signed off, and the project's
+# own checks run on the ECO's layout, even when a sign-off run fails. Any
+# failure fails.
+signoff: finish eco-views eco-except
+	@rm -f $(FAILED_CHECKS)
+	@{ taskset -c $(SIGNOFF_ECO_CPUS) signoff run -j $(SIGNOFF_JOBS) --record $(ECO_SIGNOFF_CONFIG) > build/signoff_eco.log 2>&1 || \
+	   echo "signoff run $(ECO_SIGNOFF_CONFIG)" >> $(FAILED_CHECKS); } & \
+	 { taskset -c $(SIGNOFF_BASE_CPUS) signoff run -j $(SIGNOFF_JOBS) --record $(SIGNOFF_CONFIG) > build/signoff_base.log 2>&1 || \
+	   echo "signoff run $(SIGNOFF_CONFIG)" >> $(FAILED_CHECKS); } & \
+	 wait
+	@tail -3 build/signoff_eco.log build/signoff_base.log
 	@for check in $(PROJECT_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check LAST_DEF=$(FINAL_DEF) || echo "$$check" >> $(BUILD_DIR)/failed_checks; \
+	  $(ECO_SUBMAKE) $$check LAST_DEF=$(ECO_BUILD_DIR)/7_finish.def || echo "$$check (ECO layout)" >> $(FAILED_CHECKS); \
 	done
-	@if [ -s $(BUILD_DIR)/failed_checks ]; then echo "failed:"; cat $(BUILD_DIR)/failed_checks; exit 1; fi
+	@if [ -s $(FAILED_CHECKS) ]; then echo "failed:"; cat $(FAILED_CHECKS); exit 1; fi
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
@@ -521,6 +545,10 @@ ci:
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-scripts
 	$(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory eco-sources
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench
+	$(MAKE) --no-print-directory eco-except
+	$(MAKE) --no-print-directory eco-equiv
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -71,20 +71,11 @@ def tcl_brace(text):
     return "{" + text + "}"
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("netlist")
-    parser.add_argument("registers")
-    parser.add_argument("lefs", nargs="+")
-    parser.add_argument("--tcl", required=True)
-    parser.add_argument("--report", required=True)
-    args = parser.parse_args()
-
-    cells = read_lef_pins(args.lefs)
-    with open(args.netlist) as handle:
+def read_netlist(path, cells):
+    """Input ports, instances and the driver of each net of a flat netlist."""
+    with open(path) as handle:
         text = handle.read()
 
-    # Ports
     inputs = set()
     for direction, _, msb, lsb, names in PORT.findall(text):
         for name in names.replace(",", " ").split():
@@ -96,14 +87,13 @@ def main():
             else:
                 inputs.add(name)
 
-    # Instances
     instances = {}
     driver = {}
     for master, name, body in INSTANCE.findall(text):
         if master in ("module", "input", "output", "inout", "wire"):
             continue
         if master not in cells:
-            sys.exit(f"eco_cones: no LEF for {master} ({plain(name)})")
+            sys.exit(f"eco_cones: no LEF for {master} ({plain(name)}) in {path}")
         pins = {pin: plain(net) for pin, net in CONNECTION.findall(body)}
         name = plain(name)
         instances[name] = (master, pins)
@@ -113,8 +103,80 @@ def main():
                 sys.exit(f"eco_cones: {master} has no pin {pin}")
             if direction == "OUTPUT":
                 if net in driver:
-                    sys.exit(f"eco_cones: net {net} has two drivers")
+                    sys.exit(f"eco_cones: net {net} has two drivers in {path}")
                 driver[net] = (name, pin)
+    return inputs, instances, driver
+
+
+def freed_cells(path, cells, wanted):
+    """Cells of a layout's netlist that feed only the changed registers' D pins."""
+    _, instances, _ = read_netlist(path, cells)
+    outputs = set()
+    for line in open(path):
+        match = re.match(r"^\s*output\s+(\[(\d+):(\d+)\]\s*)?([\w,\s]+);", line)
+        if match:
+            for name in match.group(4).replace(",", " ").split():
+                if match.group(1):
+                    low, high = sorted((int(match.group(2)), int(match.group(3))))
+                    outputs.update(f"{name}[{bit}]" for bit in range(low, high + 1))
+                else:
+                    outputs.add(name)
+    loads = defaultdict(int)
+    for name, (master, pins) in instances.items():
+        for pin, net in pins.items():
+            if cells[master]["pins"][pin] == "INPUT":
+                loads[net] += 1
+    for net in outputs:
+        loads[net] += 1
+
+    def outputs_of(name):
+        master, pins = instances[name]
+        return [net for pin, net in pins.items() if cells[master]["pins"][pin] == "OUTPUT"]
+
+    def removable(name):
+        master, pins = instances[name]
+        if cells[master]["block"] or "CLK" in cells[master]["pins"]:
+            return False
+        nets = outputs_of(name)
+        return bool(nets) and all(loads[net] == 0 for net in nets)
+
+    idle = {name for name in instances if removable(name)}
+    drivers = {}
+    for name in instances:
+        for net in outputs_of(name):
+            drivers[net] = name
+    pending = []
+    for name, (master, pins) in instances.items():
+        if ("CLK" in cells[master]["pins"] and not cells[master]["block"]
+                and register_base(name) in wanted and "D" in pins):
+            loads[pins["D"]] -= 1
+            pending.append(drivers.get(pins["D"]))
+    freed = set()
+    while pending:
+        name = pending.pop()
+        if name is None or name in freed or name in idle or not removable(name):
+            continue
+        freed.add(name)
+        master, pins = instances[name]
+        for pin, net in pins.items():
+            if cells[master]["pins"][pin] == "INPUT":
+                loads[net] -= 1
+                pending.append(drivers.get(net))
+    return freed
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("registers")
+    parser.add_argument("lefs", nargs="+")
+    parser.add_argument("--tcl", required=True)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--start", help="final netlist of the start layout, for the count of cells the ECO frees")
+    args = parser.parse_args()
+
+    cells = read_lef_pins(args.lefs)
+    inputs, instances, driver = read_netlist(args.netlist, cells)
 
     def sequential(master):
         pins = cells[master]["pins"]
@@ -198,6 +260,9 @@ def main():
         handle.write(f"eco_cones: {len(registers)} registers of {len(wanted)} names, "
                      f"{len(cone)} cone cells, {len(inner)} cone nets, {len(leaves)} leaves "
                      f"({sum(1 for kind, _, _ in leaves.values() if kind == 'port')} ports)\n")
+        if args.start:
+            freed = freed_cells(args.start, cells, wanted)
+            handle.write(f"eco_cones: {len(freed)} cells of {args.start} feed only the changed registers\n")
         for master, count in sorted(masters.items(), key=lambda item: -item[1]):
             handle.write(f"  {count:6d} {master}\n")
 
