@@ -196,6 +196,15 @@ output_ns = [0.0, 2.0]
 load_ff = 2.0
 
 # ----------------------------------------------------------------------------
+# Extra benches
+# ----------------------------------------------------------------------------
+[[extra_bench]]
+top      = "queue_gate_reset_tb"
+files    = ["tb/models/fakeram7_256x256.sv", "tb/models/fakeram7_64x256.sv", "tb/models/fakeram_256x128.sv",
+            "tb/queue_gate_reset_tb.sv"]
+plusargs = ["+seed=1", "+seed=2 +verilator+rand+reset+2 +verilator+seed+21"]
+
+# ----------------------------------------------------------------------------
 # Coverage exclusions
 # ----------------------------------------------------------------------------
 [[coverage.exclude]]
