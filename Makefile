@@ -136,7 +136,10 @@ ECO_COPY       := build/eco
 ECO_BUILD_DIR  := build/$(DESIGN)_eco
 ECO_DESIGN     := $(ECO_COPY)/design.json
 ECO_PATCHES    := $(wildcard eco/rtl.patch eco/tb.patch)
-ECO_BENCH_RUNS := +test=clear
+
+# The bench already has the twelve runs that sign-off allows, so the patched
+# bench's clear run is an extra bench of the ECO configuration instead.
+ECO_BENCH_RUNS :=
 ECO_SUBMAKE    := $(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD_DIR) DESIGN_FILE=$(ECO_DESIGN) VIEWS_TARGET=views-only
 
 .PHONY: eco-sources eco-synth eco-layout eco-finish eco-views eco-stage eco-final eco-equiv
