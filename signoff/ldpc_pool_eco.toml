@@ -43,3 +43,12 @@ max = 669
 [[goal]]
 figure = "cells_added"
 max = 871
+
+# ----------------------------------------------------------------------------
+# Counter clears, on the patched bench with its register-file probe
+# ----------------------------------------------------------------------------
+[[extra_bench]]
+top      = "ldpc_pool_tb"
+files    = ["build/eco/tb/models/fakeram7_256x256.sv", "build/eco/tb/models/fakeram7_64x256.sv",
+            "build/eco/tb/models/fakeram_256x128.sv", "build/eco/tb/ldpc_pool_tb.sv", "build/eco/tb/counter_clear_probe.sv"]
+plusargs = ["+test=clear", "+test=clear +seed=2 +verilator+rand+reset+2 +verilator+seed+32"]
