@@ -135,7 +135,7 @@ views-only:
 ECO_COPY       := build/eco
 ECO_BUILD_DIR  := build/$(DESIGN)_eco
 ECO_DESIGN     := $(ECO_COPY)/design.json
-ECO_PATCHES    := $(wildcard eco/rtl.patch eco/tb.patch)
+ECO_PATCHES    := eco/rtl.patch eco/tb.patch
 
 # The bench already has the twelve runs that sign-off allows, so the patched
 # bench's clear run is an extra bench of the ECO configuration instead.
