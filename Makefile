@@ -205,6 +205,7 @@ eco-equiv: eco-finish
 # ----------------------------------------------------------------------------
 # Project checks
 # ----------------------------------------------------------------------------
+.PHONY: check-clear check-clear-bad
 .PHONY: units check-slvt check-floorplan check-pin-order check-views check-views-faults check-scripts clock-report \
         equiv check-scan check-scan-faults check-reset-state check-reset-state-short check-reset-random
 
@@ -380,6 +381,30 @@ check-reset-random: $(RESET_STATE_DIR)/bench.f
 	@grep -E '^run |BENCH' $(RESET_STATE_DIR)/random.log
 	@grep -v warning $(RESET_STATE_DIR)/random.log | tail -1 | grep -q 'BENCH PASS'
 
+# The counter-clear run of the ECO's patched bench on the patched RTL in the
+# four-state simulator. Sign-off runs it only as an extra bench, in its
+# coverage and mutants checks. The bad run takes the unpatched RTL and must
+# fail.
+CLEAR_DIR   := $(BUILD_DIR)/clear
+CLEAR_BENCH := $(sort $(wildcard $(ECO_COPY)/tb/models/*.sv)) $(ECO_COPY)/tb/ldpc_pool_tb.sv $(ECO_COPY)/tb/counter_clear_probe.sv
+BASE_RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+check-clear:
+	@test -f $(ECO_COPY)/tb/counter_clear_probe.sv || { echo "check-clear: no patched bench under $(ECO_COPY) (make eco-sources)"; exit 1; }
+	@mkdir -p $(CLEAR_DIR)
+	@printf '%s\n' $(RTL_FILES) $(CLEAR_BENCH) > $(CLEAR_DIR)/files.f
+	@$(call sim_check,$(CLEAR_DIR)/files.f,ldpc_pool_tb,$(CLEAR_DIR)/clear.log,$(CELL_MODELS),+test=clear) || \
+	  { grep -v warning $(CLEAR_DIR)/clear.log | tail -20; exit 1; }
+	@grep -E '^counter [0-9]|BENCH' $(CLEAR_DIR)/clear.log
+	@grep -q 'BENCH PASS' $(CLEAR_DIR)/clear.log
+
+check-clear-bad:
+	@test -f $(ECO_COPY)/tb/counter_clear_probe.sv || { echo "check-clear-bad: no patched bench under $(ECO_COPY) (make eco-sources)"; exit 1; }
+	@mkdir -p $(CLEAR_DIR)
+	@printf '%s\n' $(BASE_RTL) $(CLEAR_BENCH) > $(CLEAR_DIR)/unpatched.f
+	@! $(call sim_check,$(CLEAR_DIR)/unpatched.f,ldpc_pool_tb,$(CLEAR_DIR)/unpatched.log,$(CELL_MODELS),+test=clear)
+	@grep -m3 -E 'reads|BENCH' $(CLEAR_DIR)/unpatched.log
+
 # Equivalence of a survivor of the sign-off mutant draw with the RTL, on the
 # smallest unit that holds the logic that masks it. MUTANT is a name of
 # scripts/mutant_rtl. scan_en is held at 0, as in the sign-off runs, unless
@@ -518,7 +543,7 @@ SIGNOFF_JOBS      ?= 2
 SIGNOFF_BASE_CPUS ?= 0-6
 SIGNOFF_ECO_CPUS  ?= 7-14
 PROJECT_CHECKS := check-slvt check-floorplan check-pin-order clock-report check-scan check-reset-state check-reset-random \
-                  check-views hold-buffers equiv
+                  check-views hold-buffers equiv check-clear
 FINAL_DEF      := $(BUILD_DIR)/7_finish.def
 CI_STAGE       ?= route
 FAILED_CHECKS  := build/failed_checks
@@ -550,6 +575,7 @@ ci:
 	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory eco-sources
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench
+	$(MAKE) --no-print-directory check-clear check-clear-bad DESIGN_FILE=$(ECO_DESIGN)
 	$(MAKE) --no-print-directory eco-except
 	$(MAKE) --no-print-directory eco-equiv
 
