@@ -161,9 +161,13 @@ following table.
        reported then, and for ITERATION_MAX an iteration that ends then.
      - The counter takes 0 plus the event of the clearing cycle, and
        ITERATION_MAX takes the length of an iteration that ends in it.
-     - test=clear of the ECO configuration clears each counter in
-       mid-traffic and reads it back, with a cover point on an event in the
-       clearing cycle.
+     - test=clear of the ECO's patched bench (an extra bench of the ECO
+       configuration, and ``make check-clear``) clears each counter in
+       mid-traffic and reads it back. Its probe checks each counter in the
+       cycle after a clear and fails the run unless some clear meets an
+       event. Passed (``runs/eco_first.rst``). Only STALE's event is met in
+       the clearing cycle, so a lost event of the other six counters is not
+       caught.
    * - CR2
      - medium
      - A core reset during a clear is answered with status 3 although the
@@ -173,8 +177,8 @@ following table.
        leaves 0. Software repeats the clear before it sets CONTROL.enable,
        when only STALE can count, and then loses at most the stale packets
        taken since the reset.
-     - test=clear of the ECO configuration repeats a clear after a core
-       reset in mid-access.
+     - test=clear repeats a clear after a core reset in mid-access at four
+       offsets and fails unless one answer has status 3. Passed.
    * - CR3
      - low
      - A counter cleared by a read loses its count when a ring reset drops
@@ -192,5 +196,5 @@ following table.
        the events of the codewords that drain meanwhile would be discarded.
      - The counters are not staged. The clear is performed at once and the
        commit stays pending.
-     - test=clear of the ECO configuration clears a counter while a commit
-       is pending.
+     - test=clear clears counters while a commit is pending (seven times in
+       a run) and checks that the commit takes effect. Passed.

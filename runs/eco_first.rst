@@ -1,10 +1,10 @@
 .. ============================================================================
-.. eco_first.rst : runs P1, P2, E2 to E5, T4 and Q1, the counter-clear ECO
+.. eco_first.rst : runs of the counter-clear ECO, from patch to checks
 .. ============================================================================
 
-=====================================================================
-Runs P1, P2, E2 to E5, T4 and Q1: the counter-clear ECO of release 1.2
-=====================================================================
+===========================================================================
+Runs P1, P2, E2 to E5, T4, Q1, B6, B7, M1, M2 and C1: the counter-clear ECO
+===========================================================================
 
 1  Patch and its synthesis
 ==========================
@@ -155,9 +155,59 @@ scan outputs taken off::
 
     Verdict: EQUIVALENT (exit 0): ... boxes, compared at their pins alone: 17
 
-5  Not checked here
+5  Benches and mutants (B6, B7, M1, M2, C1)
+===========================================
+
+The patched bench, ``eco/tb.patch``, adds the run ``+test=clear`` and a
+probe bound into the register file (``counter_clear_probe.sv`` in the
+patched copy). The design file may hold twelve runs at most, and the bench
+there may not reach inside the design, so the run stands on the ECO
+configuration's extra bench list (seed 1, and seed 2 from a random start),
+where the coverage and mutants checks run it and the bench, gate-level and
+release checks do not. ``make check-clear`` runs it in the four-state
+simulator on the patched RTL in 7 s, and ``make check-clear-bad`` shows it
+failing on the unpatched RTL::
+
+    ERROR: build/eco/tb/ldpc_pool_tb.sv:400: RECEIVED reads 3 after its clear, with 2 to 2 events since
+
+A run makes 96 clears, four of them cut by a core reset and seven with a
+commit pending. RECEIVED, REQUESTED and STALE are read back exactly, and
+CONVERGED, FAILED, ITERATIONS and ITERATION_MAX within bounds, since their
+events fall inside the decoders. A sweep of stale packets across STALE
+clears gives one to three events in a clearing cycle, and the run fails
+without one. Copies of the register file that drop the clearing-cycle event
+of ITERATIONS, ITERATION_MAX or CONVERGED still pass, because no run meets
+those events in a clearing cycle. That stays open.
+
+Mutant 12 of release 1.1 ties soft-read queue 0's gate reset low. The bench
+``tb/queue_gate_reset_tb.sv``, on the extra bench list of both
+configurations, checks in every cycle of a core reset that each clock gate
+is enabled, and catches it (seed 2 run). The runs and their verdicts are
+given in the following table.
+
+=====  =============  ==========================================  ========================================
+Run    Config.        Checks                                      Result
+=====  =============  ==========================================  ========================================
+B6     ECO            design, bench                               pass, 16 of 16 items
+B7     ECO            coverage                                    pass, lines 100% (1,258 of 1,258),
+                                                                  branches 99.5% (431 of 433)
+M1     base           mutants                                     pass, 28 of 30 (93.3%), control 20 of 20
+M2     ECO            mutants                                     pass, 28 of 30 (93.3%), control 20 of 20
+C1     ECO            ``make check-clear``, ``check-clear-bad``   BENCH PASS, and fails on the old RTL
+=====  =============  ==========================================  ========================================
+
+The two uncovered branches of B7 are the clearing-cycle arms of the
+ITERATIONS and ITERATION_MAX clears. By the design's own bench alone, which
+is what binds at a release, both mutant draws catch 90.0% and the control
+draw 100%. The survivors are 10 (ring node state, argued unreachable from
+the ports since the stuck bit only makes an answer register load again
+before it is read) and 21 (spare check-row bit). M2's draw puts one mutant on
+a patched line (the kept adder of REQUESTED), and dr2 catches it. No mutant
+of that draw lands on the clear decode or its selects.
+
+6  Not checked here
 ===================
 
-The bench, coverage, mutants and gate-level runs of the ECO configuration
-belong to its whole run (``signoff_fourth.rst``). T4 drew the default 219
-DRC windows only.
+The gate-level runs of the ECO configuration belong to its whole run
+(``signoff_fourth.rst``), and the clear run never runs on a netlist. T4
+drew the default 219 DRC windows only.

@@ -110,6 +110,27 @@ D6     9cb6919  DRC alone, seed 23, R7's layout   finish      n/a       n/a     
 V3     1fe849a  views read-back of R7's layout,   finish      +44 view  n/a         +11 view   n/a       n/a    n/a                n/a
                 parasitics read first
 K2     f772a58  cells of R7's layout by kind      finish      n/a       n/a         n/a        n/a       n/a    n/a                n/a
+P1     533cae6  patched synthesis, clear ahead    synthesis   +0 est.   not read    n/a        n/a       n/a    56,697             n/a
+                of the adder (855-cell cone)
+P2     b729476  patched synthesis, clear after    synthesis   +3 est.   not read    n/a        n/a       n/a    56,632             n/a
+                the adder (721-cell cone)
+E2     (none)   ECO stage, extracted parasitics   ECO         -64.7     -1.8        n/a        n/a       n/a    n/a                n/a
+                (stopped, a start cell moved)
+E3     (none)   ECO stage, extracted parasitics   ECO         -118.6    -3.5        n/a        n/a       0      n/a                n/a
+E4     (none)   ECO stage, estimates, start       ECO         +18.6     0           +11.6      n/a       n/a    n/a                n/a
+                nets free (8 cells moved)
+E5     8766d3f  ECO stage, estimates, start       ECO         -4.5 (1)  not read    +11.6      n/a       0      n/a                n/a
+                cells and nets held
+T4     37af4a3  sign-off checks on E5 without     finish      +34.1     0           +11.9      n/a       0      n/a                22,180
+                the bench (four --only runs)
+Q1     37af4a3  equivalence of E5's netlist       finish      n/a       n/a         n/a        n/a       n/a    n/a                n/a
+                with the patched RTL
+B6     759c881  ECO design and bench              RTL         n/a       n/a         n/a        n/a       n/a    n/a                n/a
+B7     759c881  ECO coverage with the clear run   RTL         n/a       n/a         n/a        n/a       n/a    n/a                n/a
+M1     e7e1866  base mutants with the gate bench  RTL         n/a       n/a         n/a        n/a       n/a    n/a                n/a
+M2     759c881  ECO mutants                       RTL         n/a       n/a         n/a        n/a       n/a    n/a                n/a
+C1     0cd3304  clear run in the simulator, and   RTL         n/a       n/a         n/a        n/a       n/a    n/a                n/a
+                on the unpatched RTL
 =====  =======  ================================  ==========  ========  ==========  =========  ========  =====  =================  ===============
 
 The two area columns hold different quantities. Design area is the area of
@@ -119,6 +140,10 @@ standard-cell area of the finished layout without the macros, as the
 sign-off command gives it among the figures of its report. A run that had no
 such figure gives n/a, and one whose figure was not taken from its reports
 gives not read.
+
+E2 to E4 ran the ECO stage before it was committed. (1) E5's worst path
+lies outside the change, at ``u_soft_read.merge_sum[116]``, on placement
+estimates of nets that keep their routing; sign-off passes it (T4).
 
 2 Records
 =========
@@ -158,6 +183,9 @@ gives not read.
   of R7's layout by kind against R3's.
 - ``views_second.rst``: V3, the views read-back of R7's layout with the
   parasitics read before the constraints.
+- ``eco_first.rst``: P1 and P2, the patched synthesis and its cone, E2 to
+  E5, the ECO stage, T4 and Q1, its sign-off checks and equivalence, and
+  B6, B7, M1, M2 and C1, the clear run, coverage and mutants.
 - ``signoff.csv``: the figures of the last whole run (R7), written by the sign-off
   command's ``--record``.
 
