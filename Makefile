@@ -532,7 +532,7 @@ layout-pictures:
 # ----------------------------------------------------------------------------
 # Sign-off and CI
 # ----------------------------------------------------------------------------
-.PHONY: signoff ci clean
+.PHONY: signoff project-checks ci clean
 
 SIGNOFF_CONFIG     := signoff/$(DESIGN).toml
 ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
@@ -559,7 +559,11 @@ signoff: finish eco-views eco-except
 	 { taskset -c $(SIGNOFF_BASE_CPUS) signoff run -j $(SIGNOFF_JOBS) --record $(SIGNOFF_CONFIG) > build/signoff_base.log 2>&1 || \
 	   echo "signoff run $(SIGNOFF_CONFIG)" >> $(FAILED_CHECKS); } & \
 	 wait
-	@tail -3 build/signoff_eco.log build/signoff_base.log
+	@tail -n 3 build/signoff_eco.log build/signoff_base.log
+	@$(MAKE) --no-print-directory project-checks
+
+# The project's own checks on the ECO's layout, after the sign-off runs
+project-checks:
 	@for check in $(PROJECT_CHECKS); do \
 	  $(ECO_SUBMAKE) $$check LAST_DEF=$(ECO_BUILD_DIR)/7_finish.def || echo "$$check (ECO layout)" >> $(FAILED_CHECKS); \
 	done
