@@ -15,17 +15,34 @@ and for hold also at FF. It sits south of its flash-channel neighbour, which
 abuts its north edge. The controller carries two pools. The die is 389.664 x
 280.800 um, fixed at RTL freeze.
 
-These notes describe release 1.1. Its layout is signed off by run R7,
-``make signoff`` from a clean checkout of commit 100a0f1
-(``runs/signoff_third.rst``), and its release run is named in the README's
-release table. The figures below are those of R7 unless a table names
-another run. V3 (``runs/views_second.rst``) is the read-back of R7's views
-with the parasitics read before the constraints; the views themselves are
-byte-identical with R7's. Release 1.1 keeps release 1.0's outline, pins,
-grid and constraints. It stitches the scan chains again after the clock tree
-and moves each macro clock buffer 5 um into its channel. Release 1.0 (commit
-2fa0816, runs R3 and R4, ``runs/signoff_second.rst``) is described by these
-notes as of that commit.
+These notes describe release 1.2. Its layout is release 1.1's with a
+functional ECO: the seven counters of the register file are cleared by a
+write (section 1.1), and the stage that brings the change into release 1.1's
+finished database changes only the cones of the 204 counter registers. It
+removed 669 cells and added 853, and kept the outline, pins, pin order,
+placement of every other cell, clock tree and scan chains of release 1.1.
+The layout is signed off by run R9, ``make signoff`` from a clean checkout
+of commit ab0a627 (``runs/signoff_fourth.rst``), and its release run is
+named in the README's release table. The figures below are those of R9's
+ECO layout unless a table names another run. Release 1.1 (commit 9cb6919,
+runs R7 and R8, ``runs/signoff_third.rst``) and release 1.0 (commit
+2fa0816, runs R3 and R4) are described by these notes as of their commits.
+
+1.1  Changes for software in release 1.2
+----------------------------------------
+
+A write of any data to RECEIVED, CONVERGED, FAILED, REQUESTED,
+ITERATIONS, STALE or ITERATION_MAX clears that counter and is answered with
+status 0. An event in the clearing cycle is counted in the new value, so no
+event is lost to a clear, and a read that follows returns the count since
+the clear (interface specification, sections 6 and 8.1). Writes to ID,
+STATUS, ACTIVE_OFFSET, ACTIVE_BUDGET and INFO still change nothing. In
+release 1.1 a write to a counter is answered with status 0 and changes
+nothing, so firmware that wrote counters on release 1.1 now clears them.
+Firmware that needs to know whether a clear took effect across a core reset
+repeats it once the node stops answering with status 3, as the interface
+specification, section 6, describes. Ports, pins, timing views and
+constraints are unchanged for the chip.
 
 2  Hand-off views
 =================
@@ -35,7 +52,7 @@ notes as of that commit.
 table.
 
 ==================================  ==================================================  ===================================
-View                                Produced by                                         Read back in V1, R7 and V3
+View                                Produced by                                         Read back in V1, R7, V3, R9
 ==================================  ==================================================  ===================================
 ``ldpc_pool.gds``                   finishing stage, DEF merged with the cell and        no
                                     SRAM layouts in KLayout
@@ -133,7 +150,7 @@ them as asynchronous.
 
 The latency from the clock pin to the block's registers, as the late
 arrival of the rising edge with extracted parasitics, is given in the
-following table in ps (run R7, ``make clock-report``). The SRAMs are clocked
+following table in ps (run R9's layout, ``make clock-report``). The SRAMs are clocked
 ahead of the registers on purpose. The port registers are those that a data
 port reaches through logic alone.
 
@@ -141,9 +158,9 @@ port reaches through logic alone.
 Corner  ``core_clk`` register  ``core_clk`` port         SRAMs ahead of   ``ring_clk``
         mean (spread)          registers (min to max)    register mean    registers
 ======  =====================  ========================  ===============  ================
-SS      351.6 (107.2)          329.8 to 364.2            39.1             79.2 to 81.6
-TT      272.4 (85.1)           257.1 to 280.6            29.3             58.6 to 61.1
-FF      230.2 (71.9)           218.7 to 237.9            23.9             47.8 to 50.5
+SS      351.6 (106.9)          331.2 to 364.3            39.1             79.2 to 81.6
+TT      272.4 (84.9)           258.1 to 280.6            29.3             58.6 to 61.1
+FF      230.2 (71.7)           218.8 to 237.9            23.9             47.8 to 50.5
 ======  =====================  ========================  ===============  ================
 
 5  Resets
@@ -198,9 +215,11 @@ and 2 mW for each of the other five, 58 mW in all.
 =========================================  ===========  ===========  ==============  ======
 Analysis                                   VDD          VSS          Power           Run
 =========================================  ===========  ===========  ==============  ======
-Finishing stage, SS, 0.63 V, every M9      1.79%        1.61%        292 mW          R7
+Finishing stage, SS, 0.63 V, every M9      1.79%        1.61%        292 mW          R9
 strap a source                             (11.3 mV)    (10.2 mV)
-Sign-off command, TT (0.70 V)              2.48%        2.19%        244.5 mW        R7
+Sign-off command, TT (0.70 V)              2.48%        2.19%        244.5 mW        R9
+                                           (17.4 mV)    (15.3 mV)    (power check)
+Sign-off command, TT, release 1.1          2.48%        2.19%        244.5 mW        R7
                                            (17.4 mV)    (15.3 mV)    (power check)
 Sign-off command, TT, release 1.0          2.88%        2.34%        245.7 mW        R3
                                            (20.2 mV)    (16.4 mV)    (power check)
@@ -217,7 +236,8 @@ a macro halo short of its via stack (specification, section 13.4).
 
 Full scan has 16 chains, stitched by location after global placement and
 stitched again by clock latency once the tree is built (specification,
-section 12.5). The chains are given in the following table (run R7,
+section 12.5). The ECO adds and moves no flop, so the chains are release
+1.1's. They are given in the following table (run R9's layout,
 ``check_floorplan`` on the final DEF and the scan shift through every
 chain).
 
@@ -256,16 +276,16 @@ Scan ports                          20% of the  own chain clock
 
 The worst port slack that the timing views give under these budgets, with
 the clock arrival of the reference pin that the constraints choose once the
-parasitics are read, is given in the following table in ps (run V3 on R7's
-layout). It agrees with the flat block within 1.1 ps.
+parasitics are read, is given in the following table in ps (the views
+read-back of R9's ECO layout). It agrees with the flat block within 0.9 ps.
 
 ==================================  ==============  ==============  ==============
 Ports                               SS setup, hold  TT setup, hold  FF setup, hold
 ==================================  ==============  ==============  ==============
-``rd_*``, ``dec_*``                 91.4, 64.9      183.1, 39.9     221.3, 25.1
-``desc_*``, ``req_*``, ``cpl_*``    44.2, 32.8      135.8, 20.9     178.3, 11.0
+``rd_*``, ``dec_*``                 91.6, 64.5      181.2, 38.5     220.9, 24.9
+``desc_*``, ``req_*``, ``cpl_*``    44.3, 33.0      134.7, 19.8     178.5, 11.2
 ``ring_in_*``, ``ring_out_*``       4850.6, 39.8    5051.0, 21.3    5163.0, 13.4
-Scan ports                          90.3, 42.4      174.9, 27.4     220.3, 14.5
+Scan ports                          90.5, 42.6      173.9, 27.4     220.6, 14.5
 ==================================  ==============  ==============  ==============
 
 9  Using the timing views
@@ -287,9 +307,11 @@ use them at the top.
 - The views hold no driving cell, because the views stage reads the
   constraints with the driving cells off. In that session, with ideal edges
   at every input and clock pin, the worst hold is from ``req_ready`` to
-  ``u_pool_sched.req_valid_q``: -5.71 ps at TT and -6.58 ps at FF (V3). With
-  the ``BUFx2_ASAP7_75t_R`` drive of section 8 the command group's hold is
-  +20.3 ps at TT and +10.3 ps at FF (V3, ``runs/views_second.rst``). Hold at
+  ``u_pool_sched.req_valid_q``: -6.72 ps at TT and -6.37 ps at FF on the
+  ECO layout (-5.71 and -6.58 on release 1.1's, V3). With the
+  ``BUFx2_ASAP7_75t_R`` drive of section 8 the command group's hold is
+  +19.8 ps at TT and +11.2 ps at FF (V3 on release 1.1: +20.3 and +10.3,
+  ``runs/views_second.rst``). Hold at
   ``req_ready`` must therefore be checked at the top with the real drivers
   of the data and clock pins.
 - The hand-off SDCs choose the reference pin of the port budgets from the
@@ -316,12 +338,16 @@ IR drop rests on the macro powers of section 6 and is also an estimate.
 
 The following items are open.
 
-- DRC checked 532 of the die's 1,092 windows over four draws (the default
-  draw of R7 and R8, and D4 to D6), with no judged marker
-  (``runs/signoff_third.rst``). The SRAMs are black boxes in DRC and LVS.
+- DRC checked the default draw of 219 of the die's 1,092 windows on the ECO
+  layout (R9), with no judged marker. On release 1.1's layout four draws
+  covered 532 windows (``runs/signoff_third.rst``). The SRAMs are black
+  boxes in DRC and LVS.
 - The hold margin at ``req_ready`` rests on the input drive (section 9).
-  Sign-off's worst hold at FF, +11.6 ps (R7), is on the path from
+  Sign-off's worst hold at FF, +11.9 ps (R9), is on the path from
   ``req_ready`` to ``u_pool_sched.req_valid_q``.
+- The counter-clear run of the patched bench runs at the RTL only, not on
+  the final netlist, and meets an event in a clearing cycle only for STALE
+  (``runs/eco_first.rst``).
 - The layout stages read the constraints before the parasitics, so their
   port repair counted from another reference pin than sign-off's
   (``runs/views_second.rst``, section 5).

@@ -46,8 +46,8 @@ Codeword interval, 2 decoders          10,670 cycles in the workload (runs B5
                                        and R7), at most 11,308 for eight
                                        iterations (limit 11,600)
 SRAM macros                            17
-Placed cells                           138,753 besides taps and macros (run
-                                       R7, release 1.1)
+Placed cells                           138,937 besides taps and macros (run
+                                       R9, release 1.2)
 =====================================  ==========================================
 
 The plan gave four decoders, 19 SRAM macros and about 80,000 placed cells.

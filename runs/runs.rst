@@ -131,6 +131,10 @@ M1     e7e1866  base mutants with the gate bench  RTL         n/a       n/a     
 M2     759c881  ECO mutants                       RTL         n/a       n/a         n/a        n/a       n/a    n/a                n/a
 C1     0cd3304  clear run in the simulator, and   RTL         n/a       n/a         n/a        n/a       n/a    n/a                n/a
                 on the unpatched RTL
+R9     ab0a627  make signoff, clean checkout,     finish      +34.1     0           +11.9      1 (GR)    0      not read           22,180
+                ECO and base configurations
+R10    81ee558  release bars on R9's ECO layout   finish      running   n/a         n/a        n/a       n/a    n/a                n/a
+K3     63110eb  cells of R9's ECO layout by kind  finish      n/a       n/a         n/a        n/a       n/a    n/a                n/a
 =====  =======  ================================  ==========  ========  ==========  =========  ========  =====  =================  ===============
 
 The two area columns hold different quantities. Design area is the area of
@@ -186,7 +190,9 @@ estimates of nets that keep their routing; sign-off passes it (T4).
 - ``eco_first.rst``: P1 and P2, the patched synthesis and its cone, E2 to
   E5, the ECO stage, T4 and Q1, its sign-off checks and equivalence, and
   B6, B7, M1, M2 and C1, the clear run, coverage and mutants.
-- ``signoff.csv``: the figures of the last whole run (R7), written by the sign-off
+- ``signoff_fourth.rst``: R9 and R10, the sign-off and release of 1.2, and
+  K3, the cells of the ECO's layout by kind.
+- ``signoff.csv``: the figures of the last whole run (R9), written by the sign-off
   command's ``--record``.
 
 3 Sign-off runs
