@@ -102,7 +102,18 @@ netlist, the clear run excepted, which stands on the extra bench list.
 R10 is ``signoff run -j 4 --release`` on the ECO configuration in the project
 folder at commit 81ee558, with ``build/`` linked to R9's build folder. It
 started after R9's sign-off runs had ended and its figures were committed.
-Its verdict had not come when this record was last written.
+It did not end. The checks that had ended when work stopped, 50 minutes
+in, were::
+
+    PASS  lock size placement structure grid design bench coverage crossings frozen equiv lvs
+          electrical parasitics slack corners macros power exceptions constrained clocks sdc rtl
+    N/A   rebuilt antenna
+
+IR drop, routing, the gate-level runs, mutants and DRC were still running,
+and DRC had read 33 of its 219 windows, at about one a minute, since the
+other long checks held three of the four jobs. The coverage bar was met by
+the design's own bench alone at the release, as R9 had read (99.7% of lines,
+97.5% of branches). The release run of 1.2 has to be repeated.
 
 3  Cells of the ECO's layout (K3)
 =================================
