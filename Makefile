@@ -403,7 +403,7 @@ check-clear-bad:
 	@mkdir -p $(CLEAR_DIR)
 	@printf '%s\n' $(BASE_RTL) $(CLEAR_BENCH) > $(CLEAR_DIR)/unpatched.f
 	@! $(call sim_check,$(CLEAR_DIR)/unpatched.f,ldpc_pool_tb,$(CLEAR_DIR)/unpatched.log,$(CELL_MODELS),+test=clear)
-	@grep -m3 -E 'reads|BENCH' $(CLEAR_DIR)/unpatched.log
+	@grep -m1 -E 'ERROR: .* reads [0-9]+ after its clear' $(CLEAR_DIR)/unpatched.log
 
 # Equivalence of a survivor of the sign-off mutant draw with the RTL, on the
 # smallest unit that holds the logic that masks it. MUTANT is a name of

@@ -171,7 +171,10 @@ failing on the unpatched RTL::
     ERROR: build/eco/tb/ldpc_pool_tb.sv:400: RECEIVED reads 3 after its clear, with 2 to 2 events since
 
 A run makes 96 clears, four of them cut by a core reset and seven with a
-commit pending. RECEIVED, REQUESTED and STALE are read back exactly, and
+commit pending. In C1 the probe counts 97 clears performed in the core, one
+more than the bench counts as sent. A clear cut by a core reset can be
+performed before the reset and again when repeated, but the difference was
+not traced to a clear. RECEIVED, REQUESTED and STALE are read back exactly, and
 CONVERGED, FAILED, ITERATIONS and ITERATION_MAX within bounds, since their
 events fall inside the decoders. A sweep of stale packets across STALE
 clears gives one to three events in a clearing cycle, and the run fails

@@ -133,7 +133,7 @@ C1     0cd3304  clear run in the simulator, and   RTL         n/a       n/a     
                 on the unpatched RTL
 R9     ab0a627  make signoff, clean checkout,     finish      +34.1     0           +11.9      1 (GR)    0      not read           22,180
                 ECO and base configurations
-R10    81ee558  release bars on R9's ECO layout   finish      +34.1     0           +11.9      n/a       not    n/a                n/a
+R10    81ee558  release bars on R9's ECO layout   finish      pass      not read    pass       n/a       not    n/a                n/a
                 (did not end, DRC unfinished)                                                            ended
 K3     63110eb  cells of R9's ECO layout by kind  finish      n/a       n/a         n/a        n/a       n/a    n/a                n/a
 =====  =======  ================================  ==========  ========  ==========  =========  ========  =====  =================  ===============
