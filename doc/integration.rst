@@ -277,7 +277,7 @@ Scan ports                          20% of the  own chain clock
 The worst port slack that the timing views give under these budgets, with
 the clock arrival of the reference pin that the constraints choose once the
 parasitics are read, is given in the following table in ps (the views
-read-back of R9's ECO layout). It agrees with the flat block within 0.9 ps.
+read-back of R9's ECO layout). It agrees with the flat block within 1.1 ps.
 
 ==================================  ==============  ==============  ==============
 Ports                               SS setup, hold  TT setup, hold  FF setup, hold
