@@ -205,7 +205,7 @@ eco-equiv: eco-finish
 # ----------------------------------------------------------------------------
 # Project checks
 # ----------------------------------------------------------------------------
-.PHONY: check-clear check-clear-bad
+.PHONY: check-clear check-clear-bad check-clear-unit check-clear-unit-bad
 .PHONY: units check-slvt check-floorplan check-pin-order check-views check-views-faults check-scripts clock-report \
         equiv check-scan check-scan-faults check-reset-state check-reset-state-short check-reset-random
 
@@ -405,6 +405,42 @@ check-clear-bad:
 	@! $(call sim_check,$(CLEAR_DIR)/unpatched.f,ldpc_pool_tb,$(CLEAR_DIR)/unpatched.log,$(CELL_MODELS),+test=clear)
 	@grep -m1 -E 'ERROR: .* reads [0-9]+ after its clear' $(CLEAR_DIR)/unpatched.log
 
+# The register-file clear bench of the ECO's patched bench: each counter's
+# event one and two cycles before its clearing cycle, in it, and one and two
+# cycles after, on the patched register file alone. Its bad run takes copies
+# of the patched register file that each drop one counter's clearing-cycle
+# event, and the unpatched one: every copy must fail with a counter that
+# reads other than its model after a clear. The script that writes the
+# copies must refuse the unpatched register file, which has no such arms.
+CLEAR_UNIT_DIR  := $(BUILD_DIR)/clear_unit
+CLEAR_UNIT_TB   := $(ECO_COPY)/tb/regfile_clear_tb.sv
+CLEAR_ARMS      := received converged failed requested stale iterations iteration_max
+
+check-clear-unit:
+	@test -f $(CLEAR_UNIT_TB) || { echo "check-clear-unit: no patched bench under $(ECO_COPY) (make eco-sources)"; exit 1; }
+	@mkdir -p $(CLEAR_UNIT_DIR)
+	@printf '%s\n' $(RTL_FILES) $(CLEAR_UNIT_TB) > $(CLEAR_UNIT_DIR)/files.f
+	@$(call sim_check,$(CLEAR_UNIT_DIR)/files.f,regfile_clear_tb,$(CLEAR_UNIT_DIR)/clear.log,,) || \
+	  { grep -v warning $(CLEAR_UNIT_DIR)/clear.log | tail -20; exit 1; }
+	@grep -E '^regfile clear|BENCH' $(CLEAR_UNIT_DIR)/clear.log
+	@grep -v warning $(CLEAR_UNIT_DIR)/clear.log | tail -1 | grep -q 'BENCH PASS'
+
+check-clear-unit-bad:
+	@test -f $(CLEAR_UNIT_TB) || { echo "check-clear-unit-bad: no patched bench under $(ECO_COPY) (make eco-sources)"; exit 1; }
+	@rm -rf $(CLEAR_UNIT_DIR)/arms && mkdir -p $(CLEAR_UNIT_DIR)/arms/unpatched
+	@python3 scripts/clear_arms.py $(filter %/regfile.sv,$(RTL_FILES)) $(CLEAR_UNIT_DIR)/arms > /dev/null
+	@cp $(filter %/regfile.sv,$(BASE_RTL)) $(CLEAR_UNIT_DIR)/arms/unpatched/regfile.sv
+	@! python3 scripts/clear_arms.py $(CLEAR_UNIT_DIR)/arms/unpatched/regfile.sv $(CLEAR_UNIT_DIR)/arms/bad 2> /dev/null
+	@for arm in $(CLEAR_ARMS) unpatched; do \
+	  dir=$(CLEAR_UNIT_DIR)/arms/$$arm; \
+	  printf '%s\n' $(filter-out %/regfile.sv,$(RTL_FILES)) $$dir/regfile.sv $(CLEAR_UNIT_TB) > $$dir/files.f; \
+	  $(call sim_check,$$dir/files.f,regfile_clear_tb,$$dir/clear.log,,); \
+	  if grep -q 'BENCH PASS' $$dir/clear.log; then echo "check-clear-unit-bad: the $$arm copy passes"; exit 1; fi; \
+	  grep -m1 -E 'ERROR: .* reads [0-9]+ after a clear with its event' $$dir/clear.log > $$dir/miss.txt || \
+	    { echo "check-clear-unit-bad: the $$arm copy fails, but not on a counter after a clear"; tail -5 $$dir/clear.log; exit 1; }; \
+	  echo "$$arm: $$(sed -e 's/.*: \([A-Z_]* reads\)/\1/' $$dir/miss.txt)"; \
+	done
+
 # Equivalence of a survivor of the sign-off mutant draw with the RTL, on the
 # smallest unit that holds the logic that masks it. MUTANT is a name of
 # scripts/mutant_rtl. scan_en is held at 0, as in the sign-off runs, unless
@@ -543,7 +579,7 @@ SIGNOFF_JOBS      ?= 2
 SIGNOFF_BASE_CPUS ?= 0-6
 SIGNOFF_ECO_CPUS  ?= 7-14
 PROJECT_CHECKS := check-slvt check-floorplan check-pin-order clock-report check-scan check-reset-state check-reset-random \
-                  check-views hold-buffers equiv check-clear
+                  check-views hold-buffers equiv check-clear check-clear-unit
 FINAL_DEF      := $(BUILD_DIR)/7_finish.def
 CI_STAGE       ?= route
 FAILED_CHECKS  := build/failed_checks
@@ -579,7 +615,7 @@ ci:
 	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory eco-sources
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench
-	$(MAKE) --no-print-directory check-clear check-clear-bad DESIGN_FILE=$(ECO_DESIGN)
+	$(MAKE) --no-print-directory check-clear check-clear-bad check-clear-unit check-clear-unit-bad DESIGN_FILE=$(ECO_DESIGN)
 	$(MAKE) --no-print-directory eco-except
 	$(MAKE) --no-print-directory eco-equiv
 
