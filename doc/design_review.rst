@@ -166,8 +166,12 @@ following table.
        mid-traffic and reads it back. Its probe checks each counter in the
        cycle after a clear and fails the run unless some clear meets an
        event. Passed (``runs/eco_first.rst``). Only STALE's event is met in
-       the clearing cycle, so a lost event of the other six counters is not
-       caught.
+       the clearing cycle there. The register-file clear bench (``make
+       check-clear-unit``, a project check) puts each counter's event two
+       and one cycles before its clearing cycle, in it, and one and two
+       after, and fails on each of seven copies of the register file that
+       lose one counter's clearing-cycle event (``make
+       check-clear-unit-bad``, run U1). Passed.
    * - CR2
      - medium
      - A core reset during a clear is answered with status 3 although the

@@ -347,7 +347,9 @@ The following items are open.
   ``req_ready`` to ``u_pool_sched.req_valid_q``.
 - The counter-clear run of the patched bench runs at the RTL only, not on
   the final netlist, and meets an event in a clearing cycle only for STALE
-  (``runs/eco_first.rst``).
+  (``runs/eco_first.rst``). The register-file clear bench, a project check
+  added after release 1.2's commit, meets each counter's event in its
+  clearing cycle on the register file alone (run U1).
 - The layout stages read the constraints before the parasitics, so their
   port repair counted from another reference pin than sign-off's
   (``runs/views_second.rst``, section 5).

@@ -155,8 +155,8 @@ scan outputs taken off::
 
     Verdict: EQUIVALENT (exit 0): ... boxes, compared at their pins alone: 17
 
-5  Benches and mutants (B6, B7, M1, M2, C1)
-===========================================
+5  Benches and mutants (B6, B7, M1, M2, C1, U1)
+===============================================
 
 The patched bench, ``eco/tb.patch``, adds the run ``+test=clear`` and a
 probe bound into the register file (``counter_clear_probe.sv`` in the
@@ -180,7 +180,30 @@ events fall inside the decoders. A sweep of stale packets across STALE
 clears gives one to three events in a clearing cycle, and the run fails
 without one. Copies of the register file that drop the clearing-cycle event
 of ITERATIONS, ITERATION_MAX or CONVERGED still pass, because no run meets
-those events in a clearing cycle. That stays open.
+those events in a clearing cycle: an access reaches the core only at
+ring-clock steps, 10 ns apart, and a decoder's done comes once a pass.
+
+After release 1.2's commit, the patched bench gained a register-file clear
+bench (``regfile_clear_tb.sv`` in the patched copy, commit f7a34d0). It
+drives the patched register file alone on one clock, with its access
+handshake and its event inputs, so that each counter's event can be put at
+any cycle around its clearing cycle: two and one cycles before it, in it,
+and one and two after, with another counter's event in the same cycle. After
+each of the 35 clears it reads all seven counters back against a model. Run
+U1 (commit 259a086, ``make check-clear-unit`` and ``make
+check-clear-unit-bad``) passed, and the bench failed on each of the seven
+copies of the patched register file that drop one counter's clearing-cycle
+event (``scripts/clear_arms.py``) and on the unpatched one::
+
+    received: RECEIVED reads 0 after a clear with its event 0 cycles from the clearing cycle, expected 1
+    iterations: ITERATIONS reads 0 after a clear with its event 0 cycles from the clearing cycle, expected 5
+    iteration_max: ITERATION_MAX reads 0 after a clear with its event 0 cycles from the clearing cycle, expected 324
+    unpatched: RECEIVED reads 4 after a clear with its event -2 cycles from the clearing cycle, expected 0
+
+(four of the eight lines; CONVERGED, FAILED, REQUESTED and STALE read 0
+where 1 was expected). Sign-off's extra benches are benches of the block's
+top, so this one is a project check only: it is not in sign-off's coverage
+or mutants checks, and it was not in R9 or in the release run.
 
 Mutant 12 of release 1.1 ties soft-read queue 0's gate reset low. The bench
 ``tb/queue_gate_reset_tb.sv``, on the extra bench list of both
@@ -197,10 +220,13 @@ B7     ECO            coverage                                    pass, lines 10
 M1     base           mutants                                     pass, 28 of 30 (93.3%), control 20 of 20
 M2     ECO            mutants                                     pass, 28 of 30 (93.3%), control 20 of 20
 C1     ECO            ``make check-clear``, ``check-clear-bad``   BENCH PASS, and fails on the old RTL
+U1     ECO            ``make check-clear-unit``,                  BENCH PASS (35 clears, 7 with the event
+                      ``check-clear-unit-bad``                    in the clearing cycle), and fails on
+                                                                  each of 8 copies
 =====  =============  ==========================================  ========================================
 
 The two uncovered branches of B7 are the clearing-cycle arms of the
-ITERATIONS and ITERATION_MAX clears. By the design's own bench alone, which
+ITERATIONS and ITERATION_MAX clears. U1 runs both, outside sign-off's count. By the design's own bench alone, which
 is what binds at a release, both mutant draws catch 90.0% and the control
 draw 100%. The survivors are 10 (ring node state, argued unreachable from
 the ports since the stuck bit only makes an answer register load again

@@ -136,6 +136,8 @@ R9     ab0a627  make signoff, clean checkout,     finish      +34.1     0       
 R10    81ee558  release bars on R9's ECO layout   finish      pass      not read    pass       n/a       not    n/a                n/a
                 (did not end, DRC unfinished)                                                            ended
 K3     63110eb  cells of R9's ECO layout by kind  finish      n/a       n/a         n/a        n/a       n/a    n/a                n/a
+U1     259a086  register-file clear bench, and    RTL         n/a       n/a         n/a        n/a       n/a    n/a                n/a
+                copies that lose an event
 =====  =======  ================================  ==========  ========  ==========  =========  ========  =====  =================  ===============
 
 The two area columns hold different quantities. Design area is the area of
