@@ -22,8 +22,8 @@ finished database changes only the cones of the 204 counter registers. It
 removed 669 cells and added 853, and kept the outline, pins, pin order,
 placement of every other cell, clock tree and scan chains of release 1.1.
 The layout is signed off by run R9, ``make signoff`` from a clean checkout
-of commit ab0a627 (``runs/signoff_fourth.rst``), and its release run is
-named in the README's release table. The figures below are those of R9's
+of commit ab0a627 (``runs/signoff_fourth.rst``), and released by run R11,
+``signoff run --release`` at commit 154a66d on R9's layout. The figures below are those of R9's
 ECO layout unless a table names another run. Release 1.1 (commit 9cb6919,
 runs R7 and R8, ``runs/signoff_third.rst``) and release 1.0 (commit
 2fa0816, runs R3 and R4) are described by these notes as of their commits.
@@ -348,7 +348,7 @@ The following items are open.
 - The counter-clear run of the patched bench runs at the RTL only, not on
   the final netlist, and meets an event in a clearing cycle only for STALE
   (``runs/eco_first.rst``). The register-file clear bench, a project check
-  added after release 1.2's commit, meets each counter's event in its
+  added after R9, meets each counter's event in its
   clearing cycle on the register file alone (run U1).
 - The layout stages read the constraints before the parasitics, so their
   port repair counted from another reference pin than sign-off's

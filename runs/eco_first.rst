@@ -183,7 +183,7 @@ of ITERATIONS, ITERATION_MAX or CONVERGED still pass, because no run meets
 those events in a clearing cycle: an access reaches the core only at
 ring-clock steps, 10 ns apart, and a decoder's done comes once a pass.
 
-After release 1.2's commit, the patched bench gained a register-file clear
+After R9, the patched bench gained a register-file clear
 bench (``regfile_clear_tb.sv`` in the patched copy, commit f7a34d0). It
 drives the patched register file alone on one clock, with its access
 handshake and its event inputs, so that each counter's event can be put at
@@ -203,7 +203,7 @@ event (``scripts/clear_arms.py``) and on the unpatched one::
 (four of the eight lines; CONVERGED, FAILED, REQUESTED and STALE read 0
 where 1 was expected). Sign-off's extra benches are benches of the block's
 top, so this one is a project check only: it is not in sign-off's coverage
-or mutants checks, and it was not in R9 or in the release run.
+or mutants checks, and sign-off's runs R9 and R11 did not run it.
 
 Mutant 12 of release 1.1 ties soft-read queue 0's gate reset low. The bench
 ``tb/queue_gate_reset_tb.sv``, on the extra bench list of both

@@ -1,10 +1,10 @@
 .. ============================================================================
-.. signoff_fourth.rst : runs R9, R10 and K3, sign-off of release 1.2
+.. signoff_fourth.rst : runs R9, R10, R11 and K3, sign-off of release 1.2
 .. ============================================================================
 
-=================================================
-Runs R9, R10 and K3: sign-off and release of 1.2
-=================================================
+======================================================
+Runs R9, R10, R11 and K3: sign-off and release of 1.2
+======================================================
 
 1  Run R9
 =========
@@ -115,7 +115,55 @@ other long checks held three of the four jobs. The coverage bar was met by
 the design's own bench alone at the release, as R9 had read (99.7% of lines,
 97.5% of branches). The release run of 1.2 has to be repeated.
 
-3  Cells of the ECO's layout (K3)
+3  Run R11 (release)
+====================
+
+R11 is ``signoff run -j 10 --release`` on the ECO configuration in the
+project folder at commit 154a66d, with ``build/`` linked to R9's build
+folder and its own output folder. The commits from ab0a627 to 154a66d change
+no input of a layout stage: the Makefile's sign-off, CI and check recipes,
+the bench patch by one new file (the register-file clear bench, run U1 in
+``eco_first.rst``), the script of that check, run records and documents. So
+R9's layout is the layout that 154a66d builds. R11 took 53 min 37 s; with ten
+jobs DRC ran three windows at a time and ended after 2,565 s, against about
+three hours at two jobs in R9. The last lines of its log::
+
+    PASS  drc          3 of 3 items passed, 2565 s
+    PASS  routing      5 of 5 items passed, 3165 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS ldpc_pool_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The lock check passed (0 of 67 locked files missing or changed, no pending
+row), ``signoff/pending`` was empty, and the record check found all 20
+figures equal to R9's in ``runs/signoff.csv``. Under the release bars, which
+count the design's own bench alone, the figures were:
+
+=================================  ====================================================
+Check                              R11
+=================================  ====================================================
+frozen                             853 cells added, 669 removed, 0 resized, 0 moved,
+                                   1,843 nets rerouted
+goals                              cells moved 0 (at most 0), resized 0 (0), removed 669
+                                   (669), added 853 (871)
+slack                              setup +34.1 ps at SS, hold +11.9 ps at FF
+ir                                 VDD 2.479%, VSS 2.187% (at most 3%)
+power                              244.5 mW on the workload at TT
+drc                                219 of 1,092 windows, no judged marker
+coverage                           lines 99.68% (1,254 of 1,258), branches 97.46%
+                                   (422 of 433)
+mutants                            28 of 30 (93.3%), control 20 of 20; survivors 10
+                                   and 21
+=================================  ====================================================
+
+The uncovered lines and branches are the clear selects of the register
+file, which only the extra clear run reaches, and the clearing-cycle arms of
+ITERATIONS and ITERATION_MAX (section 5 of ``eco_first.rst``). Release 1.2
+is commit 154a66d.
+
+4  Cells of the ECO's layout (K3)
 =================================
 
 ``make cell-kinds`` on the ECO's final database (the same DEF as R9's)
