@@ -155,10 +155,15 @@ drc                                219 of 1,092 windows, no judged marker
 coverage                           lines 99.68% (1,254 of 1,258), branches 97.46%
                                    (422 of 433)
 mutants                            28 of 30 (93.3%), control 20 of 20; survivors 10
-                                   and 21
+                                   and 21; mutant 12 set aside and redrawn
 =================================  ====================================================
 
-The uncovered lines and branches are the clear selects of the register
+Under the release bars the mutants check counts the design's bench alone,
+which does not catch mutant 12 (soft-read queue 0's gate enable held in
+reset; R9 caught it by ``tb/queue_gate_reset_tb.sv``, an extra bench). The
+command set it aside by its rule for mutants that change only a RAM's idle
+pins, unused reads, the order of words or scan mode, without a proof, and
+drew another, which was caught. The uncovered lines and branches are the clear selects of the register
 file, which only the extra clear run reaches, and the clearing-cycle arms of
 ITERATIONS and ITERATION_MAX (section 5 of ``eco_first.rst``). Release 1.2
 is commit 154a66d.
