@@ -411,13 +411,16 @@ check-clear-bad:
 # of the patched register file that each drop one counter's clearing-cycle
 # event, and the unpatched one: every copy must fail with a counter that
 # reads other than its model after a clear. The script that writes the
-# copies must refuse the unpatched register file, which has no such arms.
+# copies names them, and must refuse the unpatched register file, which has
+# no such arms. Both targets take the patched RTL (DESIGN_FILE=$(ECO_DESIGN)).
 CLEAR_UNIT_DIR  := $(BUILD_DIR)/clear_unit
 CLEAR_UNIT_TB   := $(ECO_COPY)/tb/regfile_clear_tb.sv
-CLEAR_ARMS      := received converged failed requested stale iterations iteration_max
+CLEAR_REGFILE   := $(filter %/regfile.sv,$(RTL_FILES))
+clear_unit_inputs = test -f $(CLEAR_UNIT_TB) || { echo "$(1): no patched bench under $(ECO_COPY) (make eco-sources)"; exit 1; }; \
+  case "$(CLEAR_REGFILE)" in $(ECO_COPY)/*) ;; *) echo "$(1): the design file names no patched register file (DESIGN_FILE=$(ECO_DESIGN))"; exit 1;; esac
 
 check-clear-unit:
-	@test -f $(CLEAR_UNIT_TB) || { echo "check-clear-unit: no patched bench under $(ECO_COPY) (make eco-sources)"; exit 1; }
+	@$(call clear_unit_inputs,$@)
 	@mkdir -p $(CLEAR_UNIT_DIR)
 	@printf '%s\n' $(RTL_FILES) $(CLEAR_UNIT_TB) > $(CLEAR_UNIT_DIR)/files.f
 	@$(call sim_check,$(CLEAR_UNIT_DIR)/files.f,regfile_clear_tb,$(CLEAR_UNIT_DIR)/clear.log,,) || \
@@ -426,12 +429,12 @@ check-clear-unit:
 	@grep -v warning $(CLEAR_UNIT_DIR)/clear.log | tail -1 | grep -q 'BENCH PASS'
 
 check-clear-unit-bad:
-	@test -f $(CLEAR_UNIT_TB) || { echo "check-clear-unit-bad: no patched bench under $(ECO_COPY) (make eco-sources)"; exit 1; }
+	@$(call clear_unit_inputs,$@)
 	@rm -rf $(CLEAR_UNIT_DIR)/arms && mkdir -p $(CLEAR_UNIT_DIR)/arms/unpatched
-	@python3 scripts/clear_arms.py $(filter %/regfile.sv,$(RTL_FILES)) $(CLEAR_UNIT_DIR)/arms > /dev/null
+	@python3 scripts/clear_arms.py $(CLEAR_REGFILE) $(CLEAR_UNIT_DIR)/arms > $(CLEAR_UNIT_DIR)/arms/names.txt
 	@cp $(filter %/regfile.sv,$(BASE_RTL)) $(CLEAR_UNIT_DIR)/arms/unpatched/regfile.sv
 	@! python3 scripts/clear_arms.py $(CLEAR_UNIT_DIR)/arms/unpatched/regfile.sv $(CLEAR_UNIT_DIR)/arms/bad 2> /dev/null
-	@for arm in $(CLEAR_ARMS) unpatched; do \
+	@for arm in $$(cat $(CLEAR_UNIT_DIR)/arms/names.txt) unpatched; do \
 	  dir=$(CLEAR_UNIT_DIR)/arms/$$arm; \
 	  printf '%s\n' $(filter-out %/regfile.sv,$(RTL_FILES)) $$dir/regfile.sv $(CLEAR_UNIT_TB) > $$dir/files.f; \
 	  $(call sim_check,$$dir/files.f,regfile_clear_tb,$$dir/clear.log,,); \

@@ -661,7 +661,7 @@
 +);
 --- tb/regfile_clear_tb.sv
 +++ tb/regfile_clear_tb.sv
-@@ -0,0 +1,379 @@
+@@ -0,0 +1,376 @@
 +// ============================================================================
 +// regfile_clear_tb.sv : counter clears against events, cycle by cycle, on
 +// the register file alone
@@ -1014,21 +1014,18 @@
 +    end
 +
 +    // ITERATION_MAX after a clear follows later marks up, not down
-+    begin
-+      int performed_clear;
-+      access(1'b1, ADDR_RECEIVED + 8'(ITERATION_MAX), $urandom, value, status, performed_clear);
-+      model[ITERATION_MAX] = 0;
-+      drive_event(ITERATION_MAX, 2, 700);
-+      model_count(ITERATION_MAX, 700);
-+      next_fall();
-+      quiet_events();
-+      drive_event(ITERATION_MAX, 3, 650);
-+      model_count(ITERATION_MAX, 650);
-+      next_fall();
-+      quiet_events();
-+      next_fall();
-+      check_all("marks of 700 and 650 cycles after a clear");
-+    end
++    access(1'b1, ADDR_RECEIVED + 8'(ITERATION_MAX), $urandom, value, status, performed);
++    model[ITERATION_MAX] = 0;
++    drive_event(ITERATION_MAX, 2, 700);
++    model_count(ITERATION_MAX, 700);
++    next_fall();
++    quiet_events();
++    drive_event(ITERATION_MAX, 3, 650);
++    model_count(ITERATION_MAX, 650);
++    next_fall();
++    quiet_events();
++    next_fall();
++    check_all("marks of 700 and 650 cycles after a clear");
 +
 +    $display("regfile clear: %0d clears, %0d with an event in the clearing cycle, %0d reads", trials, kept, reads);
 +    if (errors == 0) begin
