@@ -191,7 +191,8 @@ any cycle around its clearing cycle: two and one cycles before it, in it,
 and one and two after, with another counter's event in the same cycle. After
 each of the 35 clears it reads all seven counters back against a model. Run
 U1 (commit 259a086, ``make check-clear-unit`` and ``make
-check-clear-unit-bad``) passed, and the bench failed on each of the seven
+check-clear-unit-bad``; repeated at b1ef959, where the Makefile takes the
+copies' names from the script, with the same output) passed, and the bench failed on each of the seven
 copies of the patched register file that drop one counter's clearing-cycle
 event (``scripts/clear_arms.py``) and on the unpatched one::
 

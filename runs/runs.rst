@@ -139,6 +139,8 @@ K3     63110eb  cells of R9's ECO layout by kind  finish      n/a       n/a     
 U1     259a086  register-file clear bench, and    RTL         n/a       n/a         n/a        n/a       n/a    n/a                n/a
                 copies that lose an event
 R11    154a66d  release bars on R9's ECO layout   finish      +34.1     0           +11.9      n/a       0      n/a                22,180
+CI1    8aac187  .ci/run, clean clone, empty       finish      n/a       n/a         n/a        n/a       n/a    n/a                n/a
+                HOME; final DEFs against R9's
 =====  =======  ================================  ==========  ========  ==========  =========  ========  =====  =================  ===============
 
 The two area columns hold different quantities. Design area is the area of
@@ -193,7 +195,8 @@ estimates of nets that keep their routing; sign-off passes it (T4).
   parasitics read before the constraints.
 - ``eco_first.rst``: P1 and P2, the patched synthesis and its cone, E2 to
   E5, the ECO stage, T4 and Q1, its sign-off checks and equivalence, and
-  B6, B7, M1, M2 and C1, the clear run, coverage and mutants.
+  B6, B7, M1, M2, C1 and U1, the clear run, the register-file clear bench,
+  coverage and mutants.
 - ``signoff_fourth.rst``: R9, R10 and R11, the sign-off and release of 1.2, and
   K3, the cells of the ECO's layout by kind.
 - ``signoff.csv``: the figures of the last whole run (R9), written by the sign-off

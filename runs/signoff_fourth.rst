@@ -124,9 +124,13 @@ folder and its own output folder. The commits from ab0a627 to 154a66d change
 no input of a layout stage: the Makefile's sign-off, CI and check recipes,
 the bench patch by one new file (the register-file clear bench, run U1 in
 ``eco_first.rst``), the script of that check, run records and documents. So
-R9's layout is the layout that 154a66d builds. R11 took 53 min 37 s; with ten
-jobs DRC ran three windows at a time and ended after 2,565 s, against about
-three hours at two jobs in R9. The last lines of its log::
+R9's layout is the layout that 154a66d builds. CI1, ``.ci/run`` from a clean
+clone of 8aac187 with an empty HOME (whose layout inputs are those of
+154a66d), bore this out: its ``7_finish.def`` of release 1.1 and of the ECO
+and its patched synthesis are byte for byte R9's (same SHA-256). R11 took
+53 min 37 s; with ten jobs DRC ran several windows side by side (three
+deck runs were seen at once) and ended after 2,565 s, against about three
+hours at two jobs in R9. The last lines of its log::
 
     PASS  drc          3 of 3 items passed, 2565 s
     PASS  routing      5 of 5 items passed, 3165 s
