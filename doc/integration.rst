@@ -150,7 +150,8 @@ them as asynchronous.
 
 The latency from the clock pin to the block's registers, as the late
 arrival of the rising edge with extracted parasitics, is given in the
-following table in ps (run R9's layout, ``make clock-report``). The SRAMs are clocked
+following table in ps (``make clock-report`` among R9's project checks,
+run on R9's build at commit ffa6902). The SRAMs are clocked
 ahead of the registers on purpose. The port registers are those that a data
 port reaches through logic alone.
 
@@ -237,9 +238,9 @@ a macro halo short of its via stack (specification, section 13.4).
 Full scan has 16 chains, stitched by location after global placement and
 stitched again by clock latency once the tree is built (specification,
 section 12.5). The ECO adds and moves no flop, so the chains are release
-1.1's. They are given in the following table (run R9's layout,
-``check_floorplan`` on the final DEF and the scan shift through every
-chain).
+1.1's. They are given in the following table (``check_floorplan`` on the
+final DEF and the scan shift through every chain, among R9's project checks
+on R9's build at commit ffa6902).
 
 ==========  ===========================  ============================  ============  ==============
 Chains      Input                        Output                        Clock         Flops a chain
@@ -277,7 +278,8 @@ Scan ports                          20% of the  own chain clock
 The worst port slack that the timing views give under these budgets, with
 the clock arrival of the reference pin that the constraints choose once the
 parasitics are read, is given in the following table in ps (the views
-read-back of R9's ECO layout). It agrees with the flat block within 1.1 ps.
+read-back among R9's project checks, run on R9's build at commit ffa6902,
+``runs/signoff_fourth.rst``). It agrees with the flat block within 1.1 ps.
 
 ==================================  ==============  ==============  ==============
 Ports                               SS setup, hold  TT setup, hold  FF setup, hold
