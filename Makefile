@@ -126,25 +126,28 @@ views-only:
 	$(call stage,7_views,$(VIEW_INPUTS),$(VIEW_FILES),$(views_recipe))
 
 # ----------------------------------------------------------------------------
-# Functional ECO of release 1.2
+# Functional ECO
 # ----------------------------------------------------------------------------
-# The patches in eco/ change a copy of the RTL and of the bench under
-# build/eco, whose design file names the patched files. The copy is
-# synthesized in its own folder, and the ECO stage takes the changed
-# registers' cones from that netlist into release 1.1's final database.
+# A functional change to a finished layout comes as patches in eco/ (rtl.patch,
+# and tb.patch for the bench) with the list of changed registers in
+# eco/registers.txt. The patches change a copy of the RTL and of the bench
+# under build/eco, whose design file names the patched files. The copy is
+# synthesized in its own folder, and stage 8_eco takes the changed registers'
+# cones from that netlist into the final database of this build. Release
+# 1.2's counter clear was the last such change; it is now in the RTL, and
+# eco/ holds no patch, so these targets stop with a message until the next
+# change brings one.
 ECO_COPY       := build/eco
 ECO_BUILD_DIR  := build/$(DESIGN)_eco
 ECO_DESIGN     := $(ECO_COPY)/design.json
-ECO_PATCHES    := eco/rtl.patch eco/tb.patch
-
-# The bench already has the twelve runs that sign-off allows, so the patched
-# bench's clear run is an extra bench of the ECO configuration instead.
+ECO_PATCHES    := $(wildcard eco/rtl.patch eco/tb.patch)
 ECO_BENCH_RUNS :=
 ECO_SUBMAKE    := $(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD_DIR) DESIGN_FILE=$(ECO_DESIGN) VIEWS_TARGET=views-only
 
 .PHONY: eco-sources eco-synth eco-layout eco-finish eco-views eco-stage eco-final eco-equiv eco-except eco-except-bad
 
 eco-sources:
+	@test -n "$(ECO_PATCHES)" || { echo "eco-sources: eco/ holds no functional change (rtl.patch, tb.patch)"; exit 1; }
 	@rm -rf $(ECO_COPY) && mkdir -p $(ECO_COPY)
 	@cp -r rtl tb $(ECO_COPY)/
 	@for patch in $(ECO_PATCHES); do \
@@ -155,8 +158,8 @@ eco-sources:
 eco-synth: eco-sources
 	@$(ECO_SUBMAKE) synth
 
-# The ECO stage and its finishing run in the ECO's folder, from release
-# 1.1's final database in BASE_BUILD_DIR.
+# The ECO stage and its finishing run in the ECO's folder, from the final
+# database in BASE_BUILD_DIR.
 eco-layout: final eco-synth
 	@$(ECO_SUBMAKE) eco-stage BASE_BUILD_DIR=$(BUILD_DIR)
 
@@ -188,7 +191,7 @@ eco-final:
 
 # The committed [frozen] exceptions name exactly the cells that this build's
 # ECO stage removed. The check must fail on a list with one cell left out.
-ECO_EXCEPT := signoff/ldpc_pool_eco.removed.toml
+ECO_EXCEPT := signoff/$(DESIGN)_eco.removed.toml
 
 eco-except: eco-layout
 	python3 scripts/eco_except.py $(ECO_BUILD_DIR)/eco_removed.txt $(ECO_EXCEPT) --check
@@ -205,7 +208,7 @@ eco-equiv: eco-finish
 # ----------------------------------------------------------------------------
 # Project checks
 # ----------------------------------------------------------------------------
-.PHONY: check-clear check-clear-bad check-clear-unit check-clear-unit-bad
+.PHONY: clear-arms check-clear check-clear-bad check-clear-unit check-clear-unit-bad
 .PHONY: units check-slvt check-floorplan check-pin-order check-views check-views-faults check-scripts clock-report \
         equiv check-scan check-scan-faults check-reset-state check-reset-state-short check-reset-random
 
@@ -381,16 +384,29 @@ check-reset-random: $(RESET_STATE_DIR)/bench.f
 	@grep -E '^run |BENCH' $(RESET_STATE_DIR)/random.log
 	@grep -v warning $(RESET_STATE_DIR)/random.log | tail -1 | grep -q 'BENCH PASS'
 
-# The counter-clear run of the ECO's patched bench on the patched RTL in the
-# four-state simulator. Sign-off runs it only as an extra bench, in its
-# coverage and mutants checks. The bad run takes the unpatched RTL and must
-# fail.
-CLEAR_DIR   := $(BUILD_DIR)/clear
-CLEAR_BENCH := $(sort $(wildcard $(ECO_COPY)/tb/models/*.sv)) $(ECO_COPY)/tb/ldpc_pool_tb.sv $(ECO_COPY)/tb/counter_clear_probe.sv
-BASE_RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# The counter-clear run of the bench on the RTL in the four-state simulator,
+# with the probe bound into the register file. Sign-off runs it only as an
+# extra bench, in its coverage and mutants checks. The bad run takes a copy
+# of the register file whose clears never fire (scripts/clear_arms.py) and
+# must fail.
+CLEAR_DIR      := $(BUILD_DIR)/clear
+CLEAR_BENCH    := $(sort $(wildcard tb/models/*.sv)) tb/ldpc_pool_tb.sv tb/counter_clear_probe.sv
+CLEAR_REGFILE  := $(filter %/regfile.sv,$(RTL_FILES))
+CLEAR_ARMS_DIR := $(BUILD_DIR)/clear_arms
+
+# Copies of the register file: one for each counter without its
+# clearing-cycle event, and one whose clears never fire. The script must
+# refuse a register file that lacks an arm, such as its own first copy.
+clear-arms:
+	@test -n "$(CLEAR_REGFILE)" || { echo "clear-arms: the design file names no regfile.sv"; exit 1; }
+	@rm -rf $(CLEAR_ARMS_DIR) && mkdir -p $(CLEAR_ARMS_DIR)
+	@python3 scripts/clear_arms.py $(CLEAR_REGFILE) $(CLEAR_ARMS_DIR) > $(CLEAR_ARMS_DIR)/names.txt
+	@first=$$(head -1 $(CLEAR_ARMS_DIR)/names.txt); \
+	  if python3 scripts/clear_arms.py $(CLEAR_ARMS_DIR)/$$first/regfile.sv $(CLEAR_ARMS_DIR)/refused > /dev/null 2>&1; then \
+	    echo "clear-arms: the $$first copy was not refused"; exit 1; fi
+	@echo "clear-arms: $$(tr '\n' ' ' < $(CLEAR_ARMS_DIR)/names.txt)"
 
 check-clear:
-	@test -f $(ECO_COPY)/tb/counter_clear_probe.sv || { echo "check-clear: no patched bench under $(ECO_COPY) (make eco-sources)"; exit 1; }
 	@mkdir -p $(CLEAR_DIR)
 	@printf '%s\n' $(RTL_FILES) $(CLEAR_BENCH) > $(CLEAR_DIR)/files.f
 	@$(call sim_check,$(CLEAR_DIR)/files.f,ldpc_pool_tb,$(CLEAR_DIR)/clear.log,$(CELL_MODELS),+test=clear) || \
@@ -398,29 +414,20 @@ check-clear:
 	@grep -E '^counter [0-9]|BENCH' $(CLEAR_DIR)/clear.log
 	@grep -q 'BENCH PASS' $(CLEAR_DIR)/clear.log
 
-check-clear-bad:
-	@test -f $(ECO_COPY)/tb/counter_clear_probe.sv || { echo "check-clear-bad: no patched bench under $(ECO_COPY) (make eco-sources)"; exit 1; }
+check-clear-bad: clear-arms
 	@mkdir -p $(CLEAR_DIR)
-	@printf '%s\n' $(BASE_RTL) $(CLEAR_BENCH) > $(CLEAR_DIR)/unpatched.f
-	@! $(call sim_check,$(CLEAR_DIR)/unpatched.f,ldpc_pool_tb,$(CLEAR_DIR)/unpatched.log,$(CELL_MODELS),+test=clear)
-	@grep -m1 -E 'ERROR: .* reads [0-9]+ after its clear' $(CLEAR_DIR)/unpatched.log
+	@printf '%s\n' $(filter-out %/regfile.sv,$(RTL_FILES)) $(CLEAR_ARMS_DIR)/no_clear/regfile.sv $(CLEAR_BENCH) > $(CLEAR_DIR)/no_clear.f
+	@! $(call sim_check,$(CLEAR_DIR)/no_clear.f,ldpc_pool_tb,$(CLEAR_DIR)/no_clear.log,$(CELL_MODELS),+test=clear)
+	@grep -m1 -E 'ERROR: .* reads [0-9]+ after its clear' $(CLEAR_DIR)/no_clear.log
 
-# The register-file clear bench of the ECO's patched bench: each counter's
-# event one and two cycles before its clearing cycle, in it, and one and two
-# cycles after, on the patched register file alone. Its bad run takes copies
-# of the patched register file that each drop one counter's clearing-cycle
-# event, and the unpatched one: every copy must fail with a counter that
-# reads other than its model after a clear. The script that writes the
-# copies names them, and must refuse the unpatched register file, which has
-# no such arms. Both targets take the patched RTL (DESIGN_FILE=$(ECO_DESIGN)).
-CLEAR_UNIT_DIR  := $(BUILD_DIR)/clear_unit
-CLEAR_UNIT_TB   := $(ECO_COPY)/tb/regfile_clear_tb.sv
-CLEAR_REGFILE   := $(filter %/regfile.sv,$(RTL_FILES))
-clear_unit_inputs = test -f $(CLEAR_UNIT_TB) || { echo "$(1): no patched bench under $(ECO_COPY) (make eco-sources)"; exit 1; }; \
-  case "$(CLEAR_REGFILE)" in $(ECO_COPY)/*) ;; *) echo "$(1): the design file names no patched register file (DESIGN_FILE=$(ECO_DESIGN))"; exit 1;; esac
+# The register-file clear bench: each counter's event one and two cycles
+# before its clearing cycle, in it, and one and two cycles after, on the
+# register file alone. Its bad run takes the copies of clear-arms: every copy
+# must fail with a counter that reads other than its model after a clear.
+CLEAR_UNIT_DIR := $(BUILD_DIR)/clear_unit
+CLEAR_UNIT_TB  := tb/regfile_clear_tb.sv
 
 check-clear-unit:
-	@$(call clear_unit_inputs,$@)
 	@mkdir -p $(CLEAR_UNIT_DIR)
 	@printf '%s\n' $(RTL_FILES) $(CLEAR_UNIT_TB) > $(CLEAR_UNIT_DIR)/files.f
 	@$(call sim_check,$(CLEAR_UNIT_DIR)/files.f,regfile_clear_tb,$(CLEAR_UNIT_DIR)/clear.log,,) || \
@@ -428,18 +435,13 @@ check-clear-unit:
 	@grep -E '^regfile clear|BENCH' $(CLEAR_UNIT_DIR)/clear.log
 	@grep -v warning $(CLEAR_UNIT_DIR)/clear.log | tail -1 | grep -q 'BENCH PASS'
 
-check-clear-unit-bad:
-	@$(call clear_unit_inputs,$@)
-	@rm -rf $(CLEAR_UNIT_DIR)/arms && mkdir -p $(CLEAR_UNIT_DIR)/arms/unpatched
-	@python3 scripts/clear_arms.py $(CLEAR_REGFILE) $(CLEAR_UNIT_DIR)/arms > $(CLEAR_UNIT_DIR)/arms/names.txt
-	@cp $(filter %/regfile.sv,$(BASE_RTL)) $(CLEAR_UNIT_DIR)/arms/unpatched/regfile.sv
-	@! python3 scripts/clear_arms.py $(CLEAR_UNIT_DIR)/arms/unpatched/regfile.sv $(CLEAR_UNIT_DIR)/arms/bad 2> /dev/null
-	@for arm in $$(cat $(CLEAR_UNIT_DIR)/arms/names.txt) unpatched; do \
-	  dir=$(CLEAR_UNIT_DIR)/arms/$$arm; \
+check-clear-unit-bad: clear-arms
+	@for arm in $$(cat $(CLEAR_ARMS_DIR)/names.txt); do \
+	  dir=$(CLEAR_ARMS_DIR)/$$arm; \
 	  printf '%s\n' $(filter-out %/regfile.sv,$(RTL_FILES)) $$dir/regfile.sv $(CLEAR_UNIT_TB) > $$dir/files.f; \
 	  $(call sim_check,$$dir/files.f,regfile_clear_tb,$$dir/clear.log,,); \
 	  if grep -q 'BENCH PASS' $$dir/clear.log; then echo "check-clear-unit-bad: the $$arm copy passes"; exit 1; fi; \
-	  grep -m1 -E 'ERROR: .* reads [0-9]+ after a clear with its event' $$dir/clear.log > $$dir/miss.txt || \
+	  grep -m1 -E 'ERROR: .* reads [0-9]+ after a clear' $$dir/clear.log > $$dir/miss.txt || \
 	    { echo "check-clear-unit-bad: the $$arm copy fails, but not on a counter after a clear"; tail -5 $$dir/clear.log; exit 1; }; \
 	  echo "$$arm: $$(sed -e 's/.*: \([A-Z_]* reads\)/\1/' $$dir/miss.txt)"; \
 	done
@@ -573,54 +575,43 @@ layout-pictures:
 # ----------------------------------------------------------------------------
 .PHONY: signoff project-checks ci clean
 
-SIGNOFF_CONFIG     := signoff/$(DESIGN).toml
-ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-# A whole run at this size needs about 36 GB with four jobs, so the base and
-# ECO runs go side by side with two jobs each, on cores of their own.
-SIGNOFF_JOBS      ?= 2
-SIGNOFF_BASE_CPUS ?= 0-6
-SIGNOFF_ECO_CPUS  ?= 7-14
+# Ten jobs ran release 1.2's release run within the machine's memory and swap
+# (47 GB and 16 GB) in 54 minutes.
+SIGNOFF_JOBS   ?= 10
 PROJECT_CHECKS := check-slvt check-floorplan check-pin-order clock-report check-scan check-reset-state check-reset-random \
                   check-views hold-buffers equiv check-clear check-clear-unit
 FINAL_DEF      := $(BUILD_DIR)/7_finish.def
 CI_STAGE       ?= route
 FAILED_CHECKS  := build/failed_checks
 
-# Every result is rebuilt from committed files first: release 1.1's layout,
-# then the ECO on it. Both configurations are signed off, and the project's
-# own checks run on the ECO's layout, even when a sign-off run fails. Any
-# failure fails.
-signoff: finish eco-views eco-except
+# Every result is rebuilt from committed files first. The project's own
+# checks run on the layout even when the sign-off run fails. Any failure
+# fails.
+signoff: finish
 	@rm -f $(FAILED_CHECKS)
-	@{ taskset -c $(SIGNOFF_ECO_CPUS) signoff run -j $(SIGNOFF_JOBS) --record $(ECO_SIGNOFF_CONFIG) > build/signoff_eco.log 2>&1 || \
-	   echo "signoff run $(ECO_SIGNOFF_CONFIG)" >> $(FAILED_CHECKS); } & \
-	 { taskset -c $(SIGNOFF_BASE_CPUS) signoff run -j $(SIGNOFF_JOBS) --record $(SIGNOFF_CONFIG) > build/signoff_base.log 2>&1 || \
-	   echo "signoff run $(SIGNOFF_CONFIG)" >> $(FAILED_CHECKS); } & \
-	 wait
-	@tail -n 3 build/signoff_eco.log build/signoff_base.log
+	@signoff run -j $(SIGNOFF_JOBS) --record $(SIGNOFF_CONFIG) > build/signoff.log 2>&1 || \
+	  echo "signoff run $(SIGNOFF_CONFIG)" >> $(FAILED_CHECKS)
+	@tail -n 3 build/signoff.log
 	@$(MAKE) --no-print-directory project-checks
 
-# The project's own checks on the ECO's layout, after the sign-off runs
+# The project's own checks on the final layout, after the sign-off run
 project-checks:
 	@for check in $(PROJECT_CHECKS); do \
-	  $(ECO_SUBMAKE) $$check LAST_DEF=$(ECO_BUILD_DIR)/7_finish.def || echo "$$check (ECO layout)" >> $(FAILED_CHECKS); \
+	  $(MAKE) --no-print-directory $$check || echo "$$check" >> $(FAILED_CHECKS); \
 	done
 	@if [ -s $(FAILED_CHECKS) ]; then echo "failed:"; cat $(FAILED_CHECKS); exit 1; fi
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+	$(MAKE) --no-print-directory check-clear check-clear-bad check-clear-unit check-clear-unit-bad
 	$(MAKE) --no-print-directory $(CI_STAGE)
 	scripts/route_slack $(BUILD_DIR)/logs/6_route.log signoff/pending
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/4_place.def
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-scripts
 	$(MAKE) --no-print-directory equiv
-	$(MAKE) --no-print-directory eco-sources
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench
-	$(MAKE) --no-print-directory check-clear check-clear-bad check-clear-unit check-clear-unit-bad DESIGN_FILE=$(ECO_DESIGN)
-	$(MAKE) --no-print-directory eco-except
-	$(MAKE) --no-print-directory eco-equiv
 
 clean:
 	rm -rf $(BUILD_DIR)

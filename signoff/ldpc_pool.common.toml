@@ -1,5 +1,5 @@
 # ============================================================================
-# ldpc_pool.common.toml : sign-off settings shared by the base and ECO
+# ldpc_pool.common.toml : sign-off settings of the block
 # ============================================================================
 
 # ----------------------------------------------------------------------------
