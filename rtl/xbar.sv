@@ -542,21 +542,24 @@ module xbar
   // --------------------------------------------------------------------------
   // Pair select
   // --------------------------------------------------------------------------
-  logic         select_posterior_enable     [PAIRS];
-  logic         select_posterior_write      [PAIRS];
+  // The one-bit enable and write stages are packed vectors, bit k for pair
+  // k, so that every reader of the RTL names their registers as synthesis
+  // does. The wider stages stay arrays of words.
+  logic [PAIRS-1:0] select_posterior_enable;
+  logic [PAIRS-1:0] select_posterior_write;
   logic [7:0]   select_posterior_address    [PAIRS];
   logic [255:0] select_posterior_data       [PAIRS];
-  logic         select_level_enable         [PAIRS];
-  logic         select_level_write          [PAIRS];
+  logic [PAIRS-1:0] select_level_enable;
+  logic [PAIRS-1:0] select_level_write;
   logic [7:0]   select_level_address        [PAIRS];
   logic [223:0] select_level_data           [PAIRS];
 
-  logic         select_posterior_enable_q   [PAIRS];
-  logic         select_posterior_write_q    [PAIRS];
+  logic [PAIRS-1:0] select_posterior_enable_q;
+  logic [PAIRS-1:0] select_posterior_write_q;
   logic [7:0]   select_posterior_address_q  [PAIRS];
   logic [255:0] select_posterior_data_q     [PAIRS];
-  logic         select_level_enable_q       [PAIRS];
-  logic         select_level_write_q        [PAIRS];
+  logic [PAIRS-1:0] select_level_enable_q;
+  logic [PAIRS-1:0] select_level_write_q;
   logic [7:0]   select_level_address_q      [PAIRS];
   logic [223:0] select_level_data_q         [PAIRS];
 
@@ -619,12 +622,12 @@ module xbar
   // --------------------------------------------------------------------------
   // Pair channel copy
   // --------------------------------------------------------------------------
-  logic         pair_posterior_enable_q     [PAIRS];
-  logic         pair_posterior_write_q      [PAIRS];
+  logic [PAIRS-1:0] pair_posterior_enable_q;
+  logic [PAIRS-1:0] pair_posterior_write_q;
   logic [7:0]   pair_posterior_address_q    [PAIRS];
   logic [255:0] pair_posterior_data_q       [PAIRS];
-  logic         pair_level_enable_q         [PAIRS];
-  logic         pair_level_write_q          [PAIRS];
+  logic [PAIRS-1:0] pair_level_enable_q;
+  logic [PAIRS-1:0] pair_level_write_q;
   logic [7:0]   pair_level_address_q        [PAIRS];
   logic [223:0] pair_level_data_q           [PAIRS];
 

@@ -118,12 +118,6 @@ what   = "constant_output"
 names  = ["req_data[14]", "req_data[15]", "req_data[16]", "req_data[17]", "req_data[18]", "req_data[19]", "req_data[20]", "req_data[21]", "req_data[22]", "req_data[23]"]
 reason = "request bits 23:14 are zero by the interface specification"
 
-[[retimed]]
-registers = ["u_xbar.pair_posterior_enable_q*", "u_xbar.pair_posterior_write_q*", "u_xbar.pair_level_enable_q*", "u_xbar.pair_level_write_q*",
-             "u_xbar.g_pair*.u_pair.posterior_enable_q", "u_xbar.g_pair*.u_pair.posterior_write_q",
-             "u_xbar.g_pair*.u_pair.level_enable_q", "u_xbar.g_pair*.u_pair.level_write_q"]
-reason = "synthesis keeps every one of these 72 registers under its own name, none merged, dropped or retimed (runs A2 and A3). The register check reads each one-bit unpacked array of the crossbar's pair stages with element 0 on the top bit, so its u_xbar.pair_posterior_enable_q[k] holds pair 5-k where the netlist's holds pair k, and the next states then differ; with the arrays declared packed in a copy of the RTL the check passed on the same layout without this entry, and the equivalence check proves the netlist equal to the RTL"
-
 # ----------------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
