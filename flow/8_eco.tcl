@@ -3,27 +3,14 @@
 # ============================================================================
 
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
+source [file join $flow_dir eco_steps.tcl]
 set_thread_count $threads
 
 set start_odb  [file normalize $::env(ECO_START)]
 set start_spef [file join [file dirname $start_odb] $design.spef]
 set cones      [file normalize $::env(ECO_CONES)]
 
-read_physical
-read_libraries {slow fast}
-read_db $start_odb
-repair_settings
-set ::clock_tree_built 1
-
-# Parasitics go in before the constraints, as at sign-off, so that the port
-# budgets count from the same reference pin.
-foreach corner {slow fast} {
-    read_spef -corner $corner $start_spef
-}
-read_constraints
-set_propagated_clock [all_clocks]
-set_dont_use $dont_use
-set_routing_resources
+eco_read_start $start_odb $start_spef
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -31,18 +18,6 @@ set db    [ord::get_db]
 # ----------------------------------------------------------------------------
 # Snapshot
 # ----------------------------------------------------------------------------
-proc net_state {net} {
-    set state {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend state "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,][$inst getOrient]"
-    }
-    foreach bterm [$net getBTerms] {
-        lappend state "port/[$bterm getName]"
-    }
-    return [lsort $state]
-}
-
 proc unloaded {inst} {
     set outputs 0
     foreach iterm [$inst getITerms] {
@@ -58,21 +33,12 @@ proc unloaded {inst} {
     return [expr {$outputs > 0}]
 }
 
-set before {}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    dict set before [$net getName] [net_state $net]
-}
-set masters {}
-set places {}
+eco_snapshot $block
 set idle {}
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    dict set masters $name [[$inst getMaster] getName]
-    dict set places $name [$inst getLocation]
-    if {[unloaded $inst]} { dict set idle $name 1 }
+    if {[unloaded $inst]} { dict set idle [$inst getName] 1 }
 }
-puts "ECO: [dict size $masters] cells at the start, [dict size $idle] with no load"
+puts "ECO: [dict size $::eco_masters] cells at the start, [dict size $idle] with no load"
 
 # ----------------------------------------------------------------------------
 # Cones of the changed registers
@@ -136,7 +102,7 @@ while {$sweeping} {
         if {[$master isBlock] || [$master getType] ne "CORE"} continue
         if {[$inst findITerm CLK] ne "NULL"} continue
         set name [$inst getName]
-        if {[dict exists $idle $name] || ![dict exists $masters $name]} continue
+        if {[dict exists $idle $name] || ![dict exists $::eco_masters $name]} continue
         if {![unloaded $inst]} continue
         set inputs {}
         foreach iterm [$inst getITerms] {
@@ -177,7 +143,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
             foreach other [$net getITerms] {
                 set neighbour [$other getInst]
                 if {$neighbour eq $inst} continue
-                if {[dict exists $masters [$neighbour getName]] || [dict exists $placed [$neighbour getName]]} {
+                if {[dict exists $::eco_masters [$neighbour getName]] || [dict exists $placed [$neighbour getName]]} {
                     lassign [$neighbour getLocation] x y
                     lappend xs $x
                     lappend ys $y
@@ -196,20 +162,7 @@ if {[dict size $placed] != [llength $eco_new_cells]} {
     error "eco: [expr {[llength $eco_new_cells] - [dict size $placed]}] new cells found no place"
 }
 
-proc lock_start_cells {} {
-    set locked {}
-    foreach inst [$::block getInsts] {
-        if {[dict exists $::masters [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    return $locked
-}
-
-set locked [lock_start_cells]
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
+eco_legalize $block
 
 # ----------------------------------------------------------------------------
 # Repair of the new paths
@@ -219,13 +172,13 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 # estimates, because the start nets' extracted parasitics still hold the
 # wires to the removed cells. The margin covers the routes still to come.
 foreach inst [$block getInsts] {
-    if {[dict exists $masters [$inst getName]]} { $inst setDoNotTouch 1 }
+    if {[dict exists $::eco_masters [$inst getName]]} { $inst setDoNotTouch 1 }
 }
 set held_nets {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
-    if {![$net isDoNotTouch] && [dict exists $before $name] && [dict get $before $name] eq [net_state $net]} {
+    if {![$net isDoNotTouch] && [dict exists $::eco_before $name] && [dict get $::eco_before $name] eq [eco_net_state $net]} {
         $net setDoNotTouch 1
         lappend held_nets $net
     }
@@ -238,16 +191,14 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin 20 -skip_cell_moves
 repair_timing -hold -skip_cell_moves
 foreach inst [$block getInsts] {
-    if {[dict exists $masters [$inst getName]]} { $inst setDoNotTouch 0 }
+    if {[dict exists $::eco_masters [$inst getName]]} { $inst setDoNotTouch 0 }
 }
 foreach net $held_nets { $net setDoNotTouch 0 }
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 -group_path_count 3
 
-set locked [lock_start_cells]
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
+eco_legalize $block
 global_connect
 
 # ----------------------------------------------------------------------------
@@ -255,55 +206,21 @@ global_connect
 # ----------------------------------------------------------------------------
 set added {}
 foreach inst [$block getInsts] {
-    if {![dict exists $masters [$inst getName]]} { lappend added "[$inst getName] [[$inst getMaster] getName]" }
+    if {![dict exists $::eco_masters [$inst getName]]} { lappend added "[$inst getName] [[$inst getMaster] getName]" }
 }
 set handle [open [file join $build_dir eco_added.txt] w]
 puts $handle [join [lsort $added] \n]
 close $handle
 
-set moved 0
-foreach inst [$block getInsts] {
+set moved [eco_moved_cells $block]
+puts "ECO: [llength $added] cells added, [llength $removed] removed, [llength $moved] start cells moved"
+foreach inst $moved {
     set name [$inst getName]
-    if {[dict exists $places $name] && [dict get $places $name] ne [$inst getLocation]} { incr moved }
+    puts "ECO: moved $name [dict get $::eco_masters $name] -> [[$inst getMaster] getName] [dict get $::eco_places $name] -> [$inst getLocation]"
 }
-puts "ECO: [llength $added] cells added, [llength $removed] removed, $moved start cells moved"
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $places $name] && [dict get $places $name] ne [$inst getLocation]} {
-        puts "ECO: moved $name [dict get $masters $name] -> [[$inst getMaster] getName] [dict get $places $name] -> [$inst getLocation]"
-    }
-}
-if {$moved > 0} { error "eco: $moved start cells moved" }
+if {[llength $moved] > 0} { error "eco: [llength $moved] start cells moved" }
 
-set changed 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [net_state $net]} {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        incr changed
-    }
-}
-puts "ECO: $changed nets rerouted"
+eco_unroute_changed $block
 global_route -end_incremental
 
-detailed_route \
-    -output_drc           [file join $build_dir 8_eco_drc.rpt] \
-    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer    [lindex [split $signal_layers -] 1] \
-    -verbose 1
-global_connect
-check_placement
-
-set violations 0
-set handle [open [file join $build_dir 8_eco_drc.rpt]]
-while {[gets $handle line] >= 0} {
-    if {[string match "violation type:*" $line]} { incr violations }
-}
-close $handle
-puts "ECO: $violations router violations"
-
-write_checkpoint_files 8_eco
-if {$violations > 0} {
-    error "eco: $violations router violations left (see 8_eco_drc.rpt)"
-}
+eco_route_and_write 8_eco
