@@ -70,10 +70,10 @@ pdn: floorplan
 	$(call layout_stage,3_pdn,2_floorplan.odb)
 
 place: pdn
-	$(call layout_stage,4_place,3_pdn.odb,flow/scan.tcl)
+	$(call layout_stage,4_place,3_pdn.odb,flow/scan.tcl flow/clock_structure.tcl)
 
 cts: place
-	$(call layout_stage,5_cts,4_place.odb,flow/scan.tcl)
+	$(call layout_stage,5_cts,4_place.odb,flow/scan.tcl flow/clock_structure.tcl)
 
 route: cts
 	$(call layout_stage,6_route,5_cts.odb)
@@ -85,7 +85,7 @@ ECO       := $(if $(wildcard $(ECO_EDITS)),eco)
 ROUTED    := $(if $(ECO),6_eco,6_route)
 
 eco: route
-	$(call layout_stage,6_eco,6_route.odb,$(ECO_EDITS),,ECO_EDITS=$(ECO_EDITS))
+	$(call layout_stage,6_eco,6_route.odb,$(ECO_EDITS) flow/eco_steps.tcl,,ECO_EDITS=$(ECO_EDITS))
 
 # The finishing stage also writes the final netlist, LEF, SPEF and GDS.
 FINAL_FILES := $(BUILD_DIR)/7_finish.v $(BUILD_DIR)/$(DESIGN).lef $(BUILD_DIR)/$(DESIGN).spef $(BUILD_DIR)/$(DESIGN).gds
@@ -180,7 +180,7 @@ eco-stage:
 	python3 scripts/eco_cones.py $(BUILD_DIR)/1_synth.v $(ECO_REGISTERS) $(KIT_LEFS) --start $(BASE_BUILD_DIR)/7_finish.v \
 	  --tcl $(BUILD_DIR)/eco_cones.tcl --report $(BUILD_DIR)/eco_cones.txt
 	@cat $(BUILD_DIR)/eco_cones.txt
-	$(call stage,8_eco,$(BASE_BUILD_DIR)/7_finish.odb $(BUILD_DIR)/eco_cones.tcl $(SDC_FILES) $(FLOW_SETTINGS) flow/8_eco.tcl \
+	$(call stage,8_eco,$(BASE_BUILD_DIR)/7_finish.odb $(BUILD_DIR)/eco_cones.tcl $(SDC_FILES) $(FLOW_SETTINGS) flow/8_eco.tcl flow/eco_steps.tcl \
 	  tools/tools.mk $(ROUTER_SETTINGS),$(BUILD_DIR)/8_eco.odb $(BUILD_DIR)/8_eco.def,\
 	  $(call pnr_recipe,flow/8_eco.tcl,8_eco,ECO_START=$(BASE_BUILD_DIR)/7_finish.odb ECO_CONES=$(BUILD_DIR)/eco_cones.tcl))
 

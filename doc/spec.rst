@@ -661,46 +661,96 @@ words settle before the synchronized strobe samples them.
 12.2  Clock tree
 ----------------
 
-The ``core_clk`` pin lies on the west edge at y = 205 um, and the tree must
-reach 31,848 registers, 17 macros and the clock gates over a die of 390 x
-281 um. The farthest register is 552 um of Manhattan wire from the pin, and
-the mean register 229 um. The insertion delay is therefore set by the
-repeated wire to the far corner, because a balanced tree brings every
-register to the latency of the farthest one.
+The ``core_clk`` pin lies on the west edge at y = 205 um. The clock reaches
+31,848 registers, 27 clock gates and 17 macros over a die of 390 x 281 um.
+The macros stand in facing pairs, and the 12 gaps between facing macros
+(pair channels, the corridors beside the south pairs, the message and
+check-row channels) hold about 7,000 registers. The farthest registers, in
+pair 4's channel, are 513 um of Manhattan wire from the pin.
 
-At SS the platform gives M5 19.3 ohm/um and 0.17 fF/um. An SLVT BUFx12f
-every 75 um then costs about 25 ps of cell and 9 ps of wire, or 0.45 ps/um,
-so the run to the farthest register takes about 250 ps. A clock gate adds
-about 30 ps and two leaf levels about 35 ps each. The planned insertion
-delay at SS is given in the following table.
+Release 1.2's tree was left to the tree builder. Its latency grew with the
+distance from the pin, and the channel registers trailed, because the
+builder placed their leaf repeaters at the channel mouths. The following
+table gives its latency at SS (run R9, extracted).
 
-=============================  ===========  ======================================
+=============================  ==========  ==========  ==========
+Area                           Registers   Mean (ps)   Max (ps)
+=============================  ==========  ==========  ==========
+North band                     10,433      342         367
+West (soft-read path)          1,360       336         356
+Centre                         13,999      353         407
+Pair 3 and pair 4 channels     1,960       390 to 394  433
+Whole core                     31,848      351.6       433.1
+=============================  ==========  ==========  ==========
+
+The structure of release 1.3 is built by ``flow/clock_structure.tcl`` from
+the floorplan, which it reads by query.
+
+1. Regions. Each register joins a region, either a 12 um segment of a
+   channel or a 24 um cell of a grid over the rest of the core. A region
+   with fewer than 60 registers joins its nearest neighbour. This gives
+   about 120 regions of 100 to 450 registers.
+2. Taps and leaves. Each region has a tap, an SLVT BUFx16f at the centroid
+   of its registers. The tap drives one leaf level. The registers are taken
+   in 4 um bands, back and forth, and each run of 10 gets an SLVT BUFx6f at
+   its centroid. Every register therefore has exactly two cells between the
+   trunk and its clock pin.
+3. Gates. A gate whose registers lie in several regions is copied into each
+   region that holds 8 or more of them, with the same enable and test
+   enable. Fewer go with the nearest copy. Copies are SLVT ICGx4 cells at
+   their registers' centroid, clocked from the net that feeds the tap, and
+   drive leaf buffers as the taps do. A gated register then has a gate and a
+   leaf buffer below the trunk where an ungated one has a tap and a leaf
+   buffer.
+4. Trunk. A tree of repeated wires runs from the pin to every tap. Each node
+   splits its taps into up to four groups and stands at the point of the
+   group's bounding box nearest to itself, so that every tap is reached over
+   its shortest Manhattan way from the pin. Nodes are SLVT BUFx16f cells.
+   Repeaters are SLVT BUFx24 cells at most 90 um apart, and the trunk wires
+   run on M6 and M7 at twice the width and spacing.
+5. Room. Every trunk, tap, leaf and gate cell is fixed on the nearest free
+   sites before the logic is legalized around it. Placement keeps a 1.7 um
+   strip down the middle of each channel free, and the strips are released
+   before the tree is built.
+6. Balance. The registers behind each tap or gate form a balance point. A
+   point that comes early gets pads (SLVT BUFx4, about 22 ps each), placed
+   in front of the highest trunk cell whose points are all early by a pad or
+   more, so that one pad serves a whole branch. Three rounds each add 80% of
+   what is lacking.
+7. Macros. Each macro clock pin gets an LVT BUFx12f beside it, fed from the
+   net that feeds the nearest tap, and is balanced with the points to come
+   40 ps ahead of the registers. This gives the macro inputs hold margin and
+   the read path time.
+
+The tree builder only builds the small ``ring_clk`` tree.
+
+The latency follows from the repeated wire and the two cells below the
+trunk. At SS one 90 um stage of the trunk takes 34 to 44 ps, about
+0.43 ps/um, and each node adds about 20 ps. The following table gives the
+expected latency of the latest branch, to pair 4's channel, and the spread
+that follows. The figures at the tree stage are those of trial C20 in the
+run records (placement estimates).
+
+=============================  ===========  ==============================================
 Item                           SS (ps)      Basis
-=============================  ===========  ======================================
-Repeated wire, 552 um          250          0.45 ps/um with SLVT repeaters
-Clock gate                     30           ICGx3 to ICGx8 at their loads
-Two leaf levels                70           10 registers a leaf buffer
-Insertion delay                about 350    every register, balanced to the far one
-Spread                         45           bound given to the tree builder
-=============================  ===========  ======================================
+=============================  ===========  ==============================================
+Port to root buffer            12           BUFx24 beside the pin
+Trunk to the farthest tap      about 270    513 um at 0.43 ps/um, with four nodes
+Tap and leaf buffer            45 to 60     BUFx16f over a region, BUFx6f over 10 registers
+Gate and leaf buffer           55 to 70     ICGx4 in place of the tap
+Latest point                   about 340    every other point is padded to it
+Mean insertion delay           about 355    at the tree stage, C20: 357.0
+Spread                         about 50     C20: 1% to 99% of registers within 47 ps
+Routing                        +15 to +25   release 1.1's tree grew 23 ps from tree stage to sign-off
+=============================  ===========  ==============================================
 
-The tree builder does not reach that balance on this floorplan. The pair
-channels are filled by the crossbar's registers, so the builder finds no room
-for its repeaters inside them and places them at the channel mouths and in
-the gaps between the pairs. The branches into the channels far from the pin
-then run back and forth across the mouths, and their leaf repeaters stand up
-to 47 um from their registers. In the routed layout 95% of the registers lie
-within about 60 ps of the earliest, and the channel registers form a tail up
-to about 110 ps after it. That spread, not the planned 45 ps, is what this
-floorplan gives. Bringing the tail in needs room for repeaters inside the
-channels, which the floorplan gives to the crossbar. The trials of the
-release are in the run records.
-
-LVT repeaters are about 20% slower, which puts the tree near 420 ps. The
-tree uses SLVT repeaters for that reason. Their 3,800 cells are about 2.6%
-of the placed cells, well inside the 35% bound on SLVT. The macro clocks are
-planned to come from an earlier tap of the tree than the register clock, by
-about 40 ps, to give the macro inputs hold margin and the read path time.
+The 45 ps spread is met only if the points end within about 20 ps of each
+other after the pads, and the registers of each point within about 25 ps.
+Gate copies whose registers are scattered over a region and its merged
+neighbours have the widest leaf wires and are the risk. The mean target of
+351.6 ps is reached only if the latest branch stays near 340 ps after
+routing, since every point is brought to it. The pin on the west edge sets
+that branch, and a faster trunk is the only lever left in this floorplan.
 
 12.3  Reset windows
 -------------------

@@ -116,6 +116,24 @@ if {[llength $decoder_fences]} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock strips
+# ----------------------------------------------------------------------------
+# A strip down the middle of each channel between macros is kept free of
+# logic, so that the leaf buffers of the clock tree find room beside their
+# registers. The clock stage removes the blockages before the tree is built.
+source [file join $flow_dir clock_structure.tcl]
+set strip [expr {round($clock_strip_width * $dbu)}]
+set strips 0
+foreach channel [cs_channels [cs_macro_boxes $block]] {
+    lassign $channel x0 y0 x1 y1
+    if {$x1 - $x0 < 2 * $strip} continue
+    set middle [expr {($x0 + $x1) / 2}]
+    odb::dbBlockage_create $block [expr {$middle - $strip / 2}] $y0 [expr {$middle + $strip / 2}] $y1
+    incr strips
+}
+puts "Place: $strips clock strips"
+
+# ----------------------------------------------------------------------------
 # First placement
 # ----------------------------------------------------------------------------
 # Only the flops' places matter here: the chains are stitched in their order,

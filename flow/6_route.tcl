@@ -54,7 +54,11 @@ if {$overflow > $overflow_limit} {
 # ----------------------------------------------------------------------------
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
+# The constraints are read again over the routed tree's parasitics, as at
+# sign-off, so that the port budgets count from the same reference pin.
 estimate_parasitics -global_routing
+read_constraints
+set_propagated_clock [all_clocks]
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

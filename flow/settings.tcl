@@ -178,12 +178,39 @@ set tree_diameter      20
 # repair settings.
 set tree_limits        {}
 
-# Macro clock taps (ps, um)
+# Core clock structure (um, ps). A tree of repeated wires on the upper
+# layers runs from the port to a tap in each region, and the tree builder
+# grows only the leaves below the taps. Gates are copied into each region
+# that holds enough of their registers, and early taps and gates get pads.
+set clock_channel_max     25.0
+set clock_strip_width     1.728
+set clock_channel_segment 12.0
+set clock_grid_cell       24.0
+set clock_region_min      60
+set clock_gate_copy_min   8
+set clock_tree_fanout     4
+set clock_repeater_pitch  90.0
+set clock_macro_margin    1.0
+set clock_trunk_layers    M6-M7
+set clock_trunk_width     {M6 *2 M7 *2}
+set clock_trunk_spacing   {M6 *2 M7 *2}
+set clock_root            BUFx24_ASAP7_75t_SL
+set clock_node            BUFx16f_ASAP7_75t_SL
+set clock_repeater        BUFx24_ASAP7_75t_SL
+set clock_tap             BUFx16f_ASAP7_75t_SL
+set clock_gate            ICGx4_ASAP7_75t_SL
+set clock_pad             BUFx4_ASAP7_75t_SL
+set clock_leaf            BUFx6f_ASAP7_75t_SL
+set clock_leaf_size       10
+set clock_leaf_band       4.0
+set clock_pad_delay       22.0
+set clock_pad_share       0.8
+set clock_balance_rounds  3
+
+# Macro clocks come from the feed of the nearest tap, this many ps ahead of
+# the registers (ps)
 set macro_clock_offset 40
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
-set macro_buffer_delay 30
-set macro_tap_reach    100
-set macro_tap_tries    8
 
 # ----------------------------------------------------------------------------
 # Repair margins (ps; percent for slew and capacitance)
