@@ -176,3 +176,67 @@ define mutant_equiv_recipe
 	@cd -P $(1) && timeout $$(( $(MUTANT_EQUIV_WALL_S) + 120 )) $(EQUIV) --config equiv/job.yaml > logs/equiv.log 2>&1; \
 	  status=$$?; grep -v 'search is at work' logs/equiv.log | tail -6; exit $$status
 endef
+
+# ----------------------------------------------------------------------------
+# Equivalence of the RTL with the RTL of another commit
+# ----------------------------------------------------------------------------
+# The other commit's RTL is the reference, and the RTL under test is
+# synthesized by flags with every register kept, as a mutant is. The SRAM
+# macros stay boxes compared at their pins. The recipe writes the outcome to
+# WORK FOLDER/verdict.txt as equivalent, different or undecided, and only
+# exit code 0 passes: a time-out counts as undecided.
+RTL_EQUIV_WALL_S := 1800
+
+# $(call rtl_equiv_recipe,WORK FOLDER,UNIT,PARAMETERS,REFERENCE RTL,RTL,CLOCKS,RESETS,HELD INPUTS)
+# PARAMETERS, RESETS and HELD INPUTS are NAME=VALUE words.
+define rtl_equiv_recipe
+	@mkdir -p $(1)/equiv $(1)/logs
+	@rm -f $(1)/verdict.txt
+	@echo "rtl equiv: reference, unit $(2)"
+	@$(SYNTH) ref --top $(2) $(addprefix -G ,$(3)) $(addprefix --lib ,$(KIT_LIBS)) \
+	  -o $(1)/equiv/ref.v --findings $(1)/equiv/ref.findings $(4) \
+	  > $(1)/logs/ref.log 2>&1 || { tail -30 $(1)/logs/ref.log; exit 1; }
+	@echo "rtl equiv: synthesis of the RTL under test"
+	@$(SYNTH) --top $(2) $(addprefix -G ,$(3)) $(addprefix --lib ,$(KIT_LIBS)) \
+	  --registers keep --same-polarity --mem-max-bits 40000 $(foreach cell,$(MUTANT_DONT_USE),--dont-use '$(cell)') \
+	  --threads $(THREADS) --stages $(1)/stages -o $(1)/equiv/net.v $(5) \
+	  > $(1)/logs/synth.log 2>&1 || { tail -30 $(1)/logs/synth.log; exit 1; }
+	@unknown=free; grep -q -E '^(x|undriven|full_case|parallel_case)\b' $(1)/equiv/ref.findings && unknown=dont_care; \
+	libraries=$$(printf "'%s', " $(KIT_LIBS)); \
+	{ echo "input_paths:"; \
+	  echo "  - ['equiv/ref.v', 'equiv/ref.v.boxes']"; \
+	  echo "  - ['equiv/net.v', 'equiv/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(2)'"; \
+	  echo "verilog_design2_top: '$(2)'"; \
+	  echo "liberty_files: [$${libraries%, }]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: $$unknown"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $(mutant_space),$(mutant_comma) ,$(foreach clock,$(6),'$(clock)'))]"; \
+	  $(if $(word 2,$(6)),echo "control_rule: off";) \
+	  $(if $(8),echo "constants: $(call job_map,$(8))";) \
+	  echo "reset: $(call job_map,$(7))"; \
+	  echo "reset_cycles: 8"; \
+	  echo "hints: ['stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(RTL_EQUIV_WALL_S)"; \
+	  echo "report_json: 'equiv/report.json'"; \
+	  echo "log_file: 'equiv/equiv.log'"; \
+	  echo "trace_vcd: 'equiv/difference.vcd'"; } > $(1)/equiv/job.yaml
+	@echo "rtl equiv: the RTL under test against the reference"
+	@cd -P $(1) && start=$$(date +%s) && \
+	  timeout $$(( $(RTL_EQUIV_WALL_S) + 120 )) $(EQUIV) --config equiv/job.yaml > logs/equiv.log 2>&1; \
+	  status=$$?; grep -v 'search is at work' logs/equiv.log | tail -6; \
+	  case $$status in 0) verdict=equivalent;; 1) verdict=different;; *) verdict=undecided;; esac; \
+	  echo "$$verdict" > verdict.txt; \
+	  echo "rtl equiv: $$verdict (exit $$status) in $$(( $$(date +%s) - start )) s"; exit $$status
+endef
+
+# ----------------------------------------------------------------------------
+# Four-state run of a layout netlist
+# ----------------------------------------------------------------------------
+# The netlist runs from X without the cells' timing blocks, with the cell
+# models that scripts/gate_models writes from the kit's.
+# $(call gate_sim_check,FILE LIST,TOP,LOG,PLUSARGS)
+gate_sim_check = $(SIM) sim -f $(1) --top $(2) --seed 1 -nospecify --timescale 1ns/10ps \
+  --threads $(THREADS) --build-threads $(THREADS) $(4) > $(3) 2>&1
