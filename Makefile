@@ -420,6 +420,29 @@ check-clear-bad: clear-arms
 	@! $(call sim_check,$(CLEAR_DIR)/no_clear.f,ldpc_pool_tb,$(CLEAR_DIR)/no_clear.log,$(CELL_MODELS),+test=clear)
 	@grep -m1 -E 'ERROR: .* reads [0-9]+ after its clear' $(CLEAR_DIR)/no_clear.log
 
+# The clear run on a layout netlist, the final one unless GATE_NETLIST names
+# another, with the two seeds of the sign-off extra bench. The netlist starts
+# from X in place of the second run's random register values. The probe binds
+# into the register file, which a flat netlist lacks, so it is left out and
+# the bench's own read-backs decide.
+GATE_NETLIST     ?= $(BUILD_DIR)/7_finish.v
+CLEAR_GATE_DIR   := $(abspath $(BUILD_DIR)/clear_gate)
+CLEAR_GATE_SEEDS := 1 2
+
+.PHONY: check-clear-gate
+
+check-clear-gate:
+	@rm -rf $(CLEAR_GATE_DIR)
+	@scripts/gate_files $(GATE_NETLIST) tb/ldpc_pool_tb.sv --work $(CLEAR_GATE_DIR) --cells $(KIT_CELL_MODELS)
+	@for seed in $(CLEAR_GATE_SEEDS); do \
+	  log=$(CLEAR_GATE_DIR)/clear_seed$$seed.log; start=$$(date +%s); \
+	  $(call gate_sim_check,$(CLEAR_GATE_DIR)/files.f,ldpc_pool_tb,$$log,+test=clear +seed=$$seed); \
+	  status=$$?; echo "check-clear-gate: seed $$seed on $(GATE_NETLIST), $$(( $$(date +%s) - start )) s"; \
+	  grep -E '^run clear: .*(clears|accesses)|BENCH' $$log; \
+	  if [ $$status -ne 0 ]; then grep -v warning $$log | tail -20; exit 1; fi; \
+	  grep -v warning $$log | tail -1 | grep -q 'BENCH PASS' || exit 1; \
+	done
+
 # The register-file clear bench: each counter's event one and two cycles
 # before its clearing cycle, in it, and one and two cycles after, on the
 # register file alone. Its bad run takes the copies of clear-arms: every copy
@@ -489,6 +512,63 @@ mutant-equiv:
 	$(call mutant_equiv_recipe,$(MUTANT_WORK),$(MUTANT_UNIT_$(MUTANT)),$(MUTANT_PARAMETERS_$(MUTANT)),\
 	  $(addprefix $(MUTANT_WORK)/source/,$(RTL_FILES)),$(MUTANT_MODELS_$(MUTANT)),$(MUTANT_CLOCKS_$(MUTANT)),\
 	  $(MUTANT_RESETS_$(MUTANT)),$(MUTANT_HELD))
+
+# Equivalence of the RTL with the RTL of REF_COMMIT, on the block or on the
+# unit RTL_EQUIV_UNIT. The reference is taken from the commit with git, and
+# its eco/rtl.patch, where it has one, is applied to that copy, as release
+# 1.2's RTL is commit 154a66d with its patch. RTL_EQUIV_FILE names a file
+# that takes the place of the RTL file of the same name.
+RTL_EQUIV_UNIT ?= $(DESIGN)
+RTL_EQUIV_WORK ?= $(BUILD_DIR)/rtl_equiv/$(RTL_EQUIV_UNIT)
+RTL_EQUIV_RTL  := $(foreach file,$(RTL_FILES),$(if $(filter $(notdir $(file)),$(notdir $(RTL_EQUIV_FILE))),$(RTL_EQUIV_FILE),$(file)))
+
+RTL_EQUIV_CLOCKS_$(DESIGN) := $(POOL_CLOCKS)
+RTL_EQUIV_RESETS_$(DESIGN) := $(POOL_RESETS)
+RTL_EQUIV_HELD_$(DESIGN)   := scan_en=0
+
+RTL_EQUIV_PARAMETERS_regfile := NUM_DECODERS=$(POOL_DECODERS)
+RTL_EQUIV_CLOCKS_regfile     := clk
+RTL_EQUIV_RESETS_regfile     := rst=1
+
+RTL_EQUIV_PARAMETERS_xbar := NUM_DECODERS=$(POOL_DECODERS)
+RTL_EQUIV_CLOCKS_xbar     := clk
+RTL_EQUIV_RESETS_xbar     := rst=1
+
+.PHONY: rtl-equiv rtl-equiv-bad
+
+rtl-equiv:
+	@test -n "$(REF_COMMIT)" || { echo "rtl-equiv: no REF_COMMIT"; exit 1; }
+	@test -n "$(RTL_EQUIV_CLOCKS_$(RTL_EQUIV_UNIT))" || { echo "rtl-equiv: no clocks for unit $(RTL_EQUIV_UNIT)"; exit 1; }
+	@test -z "$(RTL_EQUIV_FILE)" || test -n "$(filter-out $(RTL_FILES),$(RTL_EQUIV_RTL))" || \
+	  { echo "rtl-equiv: $(RTL_EQUIV_FILE) takes the place of no RTL file"; exit 1; }
+	@rm -rf $(RTL_EQUIV_WORK) && mkdir -p $(RTL_EQUIV_WORK)/reference
+	@git archive $(REF_COMMIT) rtl $$(git ls-tree --name-only $(REF_COMMIT) design.json eco/rtl.patch) | \
+	  tar -x -C $(RTL_EQUIV_WORK)/reference
+	@if [ -f $(RTL_EQUIV_WORK)/reference/eco/rtl.patch ]; then \
+	  patch --quiet --batch --no-backup-if-mismatch -p0 -d $(RTL_EQUIV_WORK)/reference < $(RTL_EQUIV_WORK)/reference/eco/rtl.patch || \
+	    { echo "rtl-equiv: eco/rtl.patch of $(REF_COMMIT) does not apply"; exit 1; }; \
+	  echo "rtl-equiv: eco/rtl.patch of $(REF_COMMIT) applied to its RTL"; \
+	fi
+	@python3 -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[1] + "/design.json"))["files"]))' \
+	  $(RTL_EQUIV_WORK)/reference > $(RTL_EQUIV_WORK)/reference.f
+	@echo "rtl-equiv: RTL of $(REF_COMMIT) ($$(git rev-parse --short $(REF_COMMIT))) against the working tree$(if $(RTL_EQUIV_FILE), with $(RTL_EQUIV_FILE))"
+	$(call rtl_equiv_recipe,$(RTL_EQUIV_WORK),$(RTL_EQUIV_UNIT),$(RTL_EQUIV_PARAMETERS_$(RTL_EQUIV_UNIT)),\
+	  $$(cat $(RTL_EQUIV_WORK)/reference.f),$(RTL_EQUIV_RTL),$(RTL_EQUIV_CLOCKS_$(RTL_EQUIV_UNIT)),\
+	  $(RTL_EQUIV_RESETS_$(RTL_EQUIV_UNIT)),$(RTL_EQUIV_HELD_$(RTL_EQUIV_UNIT)))
+
+# The proof must find a difference where the register file is the copy of
+# clear-arms whose clears never fire, against REF_COMMIT (HEAD if not given).
+# Only a difference passes: a proof or no answer fails. It runs on the
+# register file, because on the whole block the checker names the 204
+# counter registers but ends without an answer after about 21 minutes.
+RTL_EQUIV_BAD_UNIT ?= regfile
+
+rtl-equiv-bad: clear-arms
+	@$(MAKE) --no-print-directory rtl-equiv REF_COMMIT=$(or $(REF_COMMIT),HEAD) RTL_EQUIV_FILE=$(CLEAR_ARMS_DIR)/no_clear/regfile.sv \
+	  RTL_EQUIV_UNIT=$(RTL_EQUIV_BAD_UNIT) RTL_EQUIV_WORK=$(BUILD_DIR)/rtl_equiv/no_clear_$(RTL_EQUIV_BAD_UNIT); \
+	  verdict=$$(cat $(BUILD_DIR)/rtl_equiv/no_clear_$(RTL_EQUIV_BAD_UNIT)/verdict.txt 2>/dev/null); \
+	  if [ "$$verdict" != different ]; then echo "rtl-equiv-bad: the copy without clears gave '$$verdict'"; exit 1; fi; \
+	  echo "rtl-equiv-bad: the copy without clears differs, as it must"
 
 # ----------------------------------------------------------------------------
 # Layout analysis
