@@ -560,7 +560,7 @@ rtl-equiv:
 # clear-arms whose clears never fire, against REF_COMMIT (HEAD if not given).
 # Only a difference passes: a proof or no answer fails. It runs on the
 # register file, because on the whole block the checker names the 204
-# counter registers but ends without an answer after about 21 minutes.
+# counter registers but ends without an answer after 22 to 23 minutes.
 RTL_EQUIV_BAD_UNIT ?= regfile
 
 rtl-equiv-bad: clear-arms
