@@ -661,7 +661,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 # (47 GB and 16 GB) in 54 minutes.
 SIGNOFF_JOBS   ?= 10
 PROJECT_CHECKS := check-slvt check-floorplan check-pin-order clock-report check-scan check-reset-state check-reset-random \
-                  check-views hold-buffers equiv check-clear check-clear-unit
+                  check-views hold-buffers equiv check-clear check-clear-unit check-clear-gate
 FINAL_DEF      := $(BUILD_DIR)/7_finish.def
 CI_STAGE       ?= route
 FAILED_CHECKS  := build/failed_checks
@@ -685,7 +685,7 @@ project-checks:
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
-	$(MAKE) --no-print-directory check-clear check-clear-bad check-clear-unit check-clear-unit-bad
+	$(MAKE) --no-print-directory check-clear check-clear-bad check-clear-unit check-clear-unit-bad rtl-equiv-bad
 	$(MAKE) --no-print-directory $(CI_STAGE)
 	scripts/route_slack $(BUILD_DIR)/logs/6_route.log signoff/pending
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/4_place.def

@@ -1,9 +1,9 @@
 .. ============================================================================
-.. fold_first.rst : runs F1 to F3, G1, G2 and M1, checks of the fold
+.. fold_first.rst : runs F1 to F3, N1, N2 and B8, checks of the fold
 .. ============================================================================
 
 =======================================================================
-Runs F1 to F3, G1, G2 and M1: equivalence, netlist clears and mutants
+Runs F1 to F3, N1, N2 and B8: equivalence, netlist clears and mutants
 =======================================================================
 
 1  Equivalence of the fold (F1 to F3)
@@ -83,7 +83,7 @@ only on a difference::
 
     rtl-equiv-bad: the copy without clears differs, as it must
 
-2  Clear run on the final netlist (G1, G2)
+2  Clear run on the final netlist (N1, N2)
 ==========================================
 
 The clear run of the bench (``+test=clear``) had run only on the RTL, since
@@ -109,15 +109,15 @@ The results are given in the following table.
 =====  ==============================  =====  =========================================  ======
 Run    Netlist                         Seed   Result                                     Time
 =====  ==============================  =====  =========================================  ======
-G1     release 1.2, final (R9's ECO    1      BENCH PASS, 96 clears, 21 read-backs       16 s
+N1     release 1.2, final (R9's ECO    1      BENCH PASS, 96 clears, 21 read-backs       16 s
        layout)                                exact and 75 bounded, 287,920 core cycles
-G1     (same netlist)                  2      BENCH PASS, 96 clears, 277,892 core        15 s
+N1     (same netlist)                  2      BENCH PASS, 96 clears, 277,892 core        15 s
                                               cycles
-G2     release 1.1, final (R9's base   1      BENCH FAIL at the first read-back after    8 s
+N2     release 1.1, final (R9's base   1      BENCH FAIL at the first read-back after    8 s
        layout), no clear                      a clear, ten mismatches
 =====  ==============================  =====  =========================================  ======
 
-The whole G1 command took 31 s. G1's first seed gives the same counts as the
+The whole N1 command took 31 s. N1's first seed gives the same counts as the
 clear run on the RTL (``make check-clear``, 7 s), 659 ring accesses and
 287,920 core cycles::
 
@@ -125,7 +125,7 @@ clear run on the RTL (``make check-clear``, 7 s), 659 ring accesses and
     run clear: 96 counter clears, 4 cut by a core reset, 7 with a commit pending; 21 read-backs exact, 75 bounded
     BENCH PASS
 
-G2 fails on the first counter read after its clear, with the same line as
+N2 fails on the first counter read after its clear, with the same line as
 the clear run on the RTL without clears (run C1, path shortened)::
 
     run clear: RECEIVED reads 3, 2 to 2 events since its clear
@@ -134,10 +134,10 @@ the clear run on the RTL without clears (run C1, path shortened)::
 No unknown value reached a check in either run, although every flop of the
 netlist starts unknown and the ASAP7 flops have no reset pin: the resets
 that the bench drives reach the registers through logic, and no run failed
-for an unknown value. G2 is not a make target, because release 1.1's netlist is
+for an unknown value. N2 is not a make target, because release 1.1's netlist is
 not built by this commit: the run is recorded here as the check's bad input.
 
-3  Mutants and coverage on the base configuration (M1)
+3  Mutants and coverage on the base configuration (B8)
 ======================================================
 
 Since commit 34b50aa the clear run is an extra bench of the base
@@ -173,7 +173,7 @@ The mutants check drew 30 mutants and 20 control mutants and caught 28 and
 100%: mutant 12 (soft-read queue 0's gate reset) is caught by the queue
 gate bench's second seed and not by the design's own bench. The survivors
 are 10 (ring node state) and 21 (spare check-row bit), the same as in the
-earlier M1 and in M2 (``eco_first.rst``), and argued in
+earlier B8 and in M2 (``eco_first.rst``), and argued in
 ``bench_third.rst``. Two mutants lie in the register file, and neither in
 the clear logic:
 
@@ -189,7 +189,7 @@ in the following table.
 
 =========================  ==========================  ==========================  ==========================
 Figure                     Base, before the fold       ECO configuration           Base, after the fold
-                           (e7e1866, earlier M1)       (759c881, B7 and M2)        (ceb66c6, M1)
+                           (e7e1866, earlier B8)       (759c881, B7 and M2)        (ceb66c6, B8)
 =========================  ==========================  ==========================  ==========================
 Extra benches              queue gate                  queue gate, clear run       queue gate, clear run
 Lines                      not run                     100% (1,258 of 1,258)       100% (1,258 of 1,258)
@@ -199,7 +199,7 @@ Mutants, control           20 of 20                    20 of 20                 
 Survivors                  10, 21                      10, 21                      10, 21
 =========================  ==========================  ==========================  ==========================
 
-The earlier M1 is the base configuration's mutant run of
+The earlier B8 is the base configuration's mutant run of
 ``eco_first.rst``, made before the fold.
 
 4  Times
@@ -232,7 +232,7 @@ answer, and an earlier run of the same job, before the target was committed,
   crossings unchecked, as the netlist check does.
 - The clear run on a netlist runs without timing and without the register
   file probe, so the clears performed inside the core are not counted there.
-- G1 and G2 ran on release 1.2's and release 1.1's netlists. No netlist of
+- N1 and N2 ran on release 1.2's and release 1.1's netlists. No netlist of
   the folded RTL exists until release 1.3's layout is built, and the clear
   run on it is then ``make check-clear-gate``.
 - No clear mutant was drawn, so the mutants check says nothing about the
