@@ -85,7 +85,7 @@ ECO       := $(if $(wildcard $(ECO_EDITS)),eco)
 ROUTED    := $(if $(ECO),6_eco,6_route)
 
 eco: route
-	$(call layout_stage,6_eco,6_route.odb,$(ECO_EDITS) flow/eco_steps.tcl,,ECO_EDITS=$(ECO_EDITS))
+	$(call layout_stage,6_eco,6_route.odb,$(ECO_EDITS) flow/eco_steps.tcl flow/clock_structure.tcl,,ECO_EDITS=$(ECO_EDITS))
 
 # The finishing stage also writes the final netlist, LEF, SPEF and GDS.
 FINAL_FILES := $(BUILD_DIR)/7_finish.v $(BUILD_DIR)/$(DESIGN).lef $(BUILD_DIR)/$(DESIGN).spef $(BUILD_DIR)/$(DESIGN).gds
@@ -653,7 +653,7 @@ layout-pictures:
 # ----------------------------------------------------------------------------
 # Sign-off and CI
 # ----------------------------------------------------------------------------
-.PHONY: signoff project-checks ci clean
+.PHONY: signoff project-checks ci ci-rtl ci-layout clean
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
@@ -683,15 +683,24 @@ project-checks:
 	done
 	@if [ -s $(FAILED_CHECKS) ]; then echo "failed:"; cat $(FAILED_CHECKS); exit 1; fi
 
+# CI runs the checks of the RTL and the layout through routing side by side,
+# each sign-off run in a folder of its own.
+CI_THREADS ?= 10
+
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
-	$(MAKE) --no-print-directory check-clear check-clear-bad check-clear-unit check-clear-unit-bad rtl-equiv-bad
-	$(MAKE) --no-print-directory $(CI_STAGE)
+	@$(MAKE) --no-print-directory -j 2 ci-rtl ci-layout
+
+ci-rtl:
+	signoff run -j 4 $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci_rtl
+	$(MAKE) --no-print-directory check-clear check-clear-bad check-clear-unit check-clear-unit-bad rtl-equiv-bad THREADS=4
+
+ci-layout:
+	$(MAKE) --no-print-directory $(CI_STAGE) THREADS=$(CI_THREADS)
 	scripts/route_slack $(BUILD_DIR)/logs/6_route.log signoff/pending
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/4_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/4_place.def --out build/signoff_ci_early
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-scripts
-	$(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory equiv THREADS=$(CI_THREADS)
 
 clean:
 	rm -rf $(BUILD_DIR)

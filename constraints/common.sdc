@@ -54,9 +54,10 @@ set ring_outside [at_mean_arrival ring_clk]
 set stream_inputs  [get_ports {rd_* dec_*} -filter "direction == input"]
 set stream_outputs [get_ports {rd_* dec_*} -filter "direction == output"]
 
-set_input_delay  {*}$core_outside -max 284 $stream_inputs
+set stream_budget 284
+set_input_delay  {*}$core_outside -max $stream_budget $stream_inputs
 set_input_delay  {*}$core_outside -min   0 $stream_inputs
-set_output_delay {*}$core_outside -max 284 $stream_outputs
+set_output_delay {*}$core_outside -max $stream_budget $stream_outputs
 set_output_delay {*}$core_outside -min   0 $stream_outputs
 
 # ----------------------------------------------------------------------------
@@ -65,17 +66,19 @@ set_output_delay {*}$core_outside -min   0 $stream_outputs
 set command_inputs  [get_ports {desc_* req_* cpl_*} -filter "direction == input"]
 set command_outputs [get_ports {desc_* req_* cpl_*} -filter "direction == output"]
 
-set_input_delay  {*}$core_outside -max 355 $command_inputs
+set command_budget 355
+set_input_delay  {*}$core_outside -max $command_budget $command_inputs
 set_input_delay  {*}$core_outside -min   0 $command_inputs
-set_output_delay {*}$core_outside -max 355 $command_outputs
+set_output_delay {*}$core_outside -max $command_budget $command_outputs
 set_output_delay {*}$core_outside -min   0 $command_outputs
 
 # ----------------------------------------------------------------------------
 # Ring clock: register ring ports
 # ----------------------------------------------------------------------------
-set_input_delay  {*}$ring_outside -max 4500 [get_ports ring_in_*]
+set ring_budget 4500
+set_input_delay  {*}$ring_outside -max $ring_budget [get_ports ring_in_*]
 set_input_delay  {*}$ring_outside -min    0 [get_ports ring_in_*]
-set_output_delay {*}$ring_outside -max 4500 [get_ports ring_out_*]
+set_output_delay {*}$ring_outside -max $ring_budget [get_ports ring_out_*]
 set_output_delay {*}$ring_outside -min    0 [get_ports ring_out_*]
 
 # ----------------------------------------------------------------------------

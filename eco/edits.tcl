@@ -32,6 +32,7 @@ foreach inst [$block getInsts] {
     set box [$macro getBBox]
     lassign [$inst getLocation] x y
     set step [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -$setback : $setback}]
+    $inst setPlacementStatus PLACED
     $inst setLocation [expr {$x + $step}] $y
     incr moved
 }

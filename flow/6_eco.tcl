@@ -34,13 +34,19 @@ eco_snapshot $block
 # ----------------------------------------------------------------------------
 # Edit
 # ----------------------------------------------------------------------------
+# The clock's points are balanced again on the extracted parasitics, then
+# the edits of eco/ are made.
 global_route -start_incremental
+source [file join $flow_dir clock_structure.tcl]
+cs_balance_routed $block
 source $edits
 
-# On extracted parasitics the repair mends only what misses. With the
+# On extracted parasitics the repair mends only what misses hold. With the
 # routing stage's 15 ps hold margin it added 4,941 hold buffers for ends that
-# sign-off passes, which took the cell count near its limit.
-repair_timing -setup
+# sign-off passes, which took the cell count near its limit. Setup keeps the
+# stages' margin, since the balanced tree's unshared branches cost setup
+# under OCV that the router's timer does not fully see.
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold
 
 # Only new, resized and moved cells move

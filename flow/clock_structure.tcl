@@ -148,7 +148,7 @@ proc cs_regions {registers channels core_box} {
 # sites clear of macros, taps and other trunk cells, and the legalizer then
 # moves the logic aside. Left movable, a repeater in a full channel was moved
 # 50 um away.
-proc cs_reserve_init {block} {
+proc cs_reserve_init {block {every 0}} {
     set row [lindex [$block getRows] 0]
     set site [$row getSite]
     set ::cs_site_width [$site getWidth]
@@ -165,7 +165,7 @@ proc cs_reserve_init {block} {
     set ::cs_bins {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} continue
-        if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER}} { cs_occupy [cs_inst_box $inst] }
+        if {$every || [$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER}} { cs_occupy [cs_inst_box $inst] }
     }
 }
 
@@ -342,18 +342,31 @@ proc cs_copy_gate {gate groups region_taps} {
         dict lappend kept [lindex $nearest 0] {*}$registers
     }
 
+    # A copy drives at most clock_gate_copy_max registers
+    set parts {}
+    foreach {region registers} $kept {
+        set count [llength $registers]
+        set pieces [expr {max(1, ($count + $::clock_gate_copy_max - 1) / $::clock_gate_copy_max)}]
+        set ordered [cs_band_order $registers]
+        for {set piece 0} {$piece < $pieces} {incr piece} {
+            lappend parts [list $region [expr {$pieces > 1 ? "${region}_$piece" : $region}] \
+                [lrange $ordered [expr {$piece * $count / $pieces}] [expr {($piece + 1) * $count / $pieces - 1}]]]
+        }
+    }
+
     set master [[ord::get_db] findMaster $::clock_gate]
     if {$master eq "NULL"} { error "clock: no cell $::clock_gate" }
     set copies {}
     set first 1
-    foreach {region registers} $kept {
+    foreach part $parts {
+        lassign $part region suffix registers
         if {$first} {
             set copy $gate
             $copy swapMaster $master
             set net $output
             set first 0
         } else {
-            set name "[$gate getName]_copy_$region"
+            set name "[$gate getName]_copy_$suffix"
             set copy [odb::dbInst_create $::block $master $name]
             foreach pin {ENA SE} {
                 [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
@@ -622,61 +635,71 @@ proc cs_driver {inst} {
 }
 
 # Early points get pads in front: first in front of the highest trunk cell
-# whose points are all early by a pad or more, then nearer the points. Each
-# round pads a share of the lack, so that a round never overshoots.
+# whose points are all early by a pad or more, then nearer the points. A
+# cell gets as many whole pads as its earliest point lacks, so that no point
+# overshoots. Less than a pad is left.
 proc cs_balance {rounds} {
     for {set round 0} {$round <= $rounds} {incr round} {
         estimate_parasitics -placement
         set means [cs_point_latency]
-        set latest [tcl::mathfunc::max {*}[dict values $means]]
-        set earliest [tcl::mathfunc::min {*}[dict values $means]]
-        puts [format "Clock: balance round %d, %d points, means %.1f to %.1f ps" $round [dict size $means] $earliest $latest]
-        if {[info exists ::env(CLOCK_POINTS)]} {
-            dict for {index mean} $means {
-                lassign [lindex $::cs_points $index] cell pin names
-                lassign [$cell getLocation] x y
-                set input [get_property [get_pins "[$cell getName]/$pin"] arrival_max_rise]
-                puts [format "Clock: point %3d %-60s (%5.1f, %5.1f) %4d registers, input %6.1f, mean %6.1f" $index [$cell getName] [cs_um $x] [cs_um $y] [llength $names] $input $mean]
-            }
-        }
+        puts [format "Clock: balance round %d, %d points, means %.1f to %.1f ps" $round [dict size $means] \
+            [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
+        if {[info exists ::env(CLOCK_POINTS)]} { cs_print_points $means }
         if {$round == $rounds} break
-
-        # Lack of each cell on the way to a point: the least of its points'
-        set lack {}
-        set parent {}
-        dict for {index mean} $means {
-            set cell [lindex $::cs_points $index 0]
-            set chain {}
-            for {set inst $cell} {$inst ne ""} {set inst [cs_driver $inst]} {
-                if {![string match clock_pad_* [$inst getName]]} { lappend chain $inst }
-                if {[$inst getName] eq "clock_root"} break
-            }
-            set chain [lreverse $chain]
-            set above ""
-            foreach inst $chain {
-                set short [expr {$latest - $mean}]
-                if {![dict exists $lack $inst] || $short < [dict get $lack $inst]} { dict set lack $inst $short }
-                dict set parent $inst $above
-                set above $inst
-            }
-        }
-
-        # Pads from the root down
-        set given {}
-        set added 0
-        foreach inst [cs_by_depth $parent] {
-            set above [dict get $parent $inst]
-            set covered [expr {$above eq "" ? 0.0 : [dict get $given $above]}]
-            set pads [expr {int($::clock_pad_share * ([dict get $lack $inst] - $covered) / $::clock_pad_delay)}]
-            dict set given $inst [expr {$covered + max(0, $pads) * $::clock_pad_delay}]
-            for {set pad 0} {$pad < $pads} {incr pad} {
-                cs_pad $inst "clock_pad_${round}_${added}"
-                incr added
-            }
-        }
-        puts "Clock: $added pads"
+        puts "Clock: [cs_pad_round $means clock_pad_$round $::clock_route_margin] pads"
         detailed_placement
     }
+}
+
+proc cs_print_points {means} {
+    dict for {index mean} $means {
+        lassign [lindex $::cs_points $index] cell pin names
+        lassign [$cell getLocation] x y
+        set input [get_property [get_pins "[$cell getName]/$pin"] arrival_max_rise]
+        puts [format "Clock: point %3d %-60s (%5.1f, %5.1f) %4d registers, input %6.1f, mean %6.1f" $index [$cell getName] \
+            [cs_um $x] [cs_um $y] [llength $names] $input $mean]
+    }
+}
+
+# Pads for one round: the lack of each cell on the way to a point is the
+# least of its points' against the latest register point, less a margin, and each
+# cell gets as many whole pads as that lack holds beyond what the cells
+# above it already got. At the clock stage the margin leaves the points
+# within reach of the latest one unpadded, since routing adds most to the
+# long branches, and the routed balance pads the rest.
+proc cs_pad_round {means prefix {margin 0.0} {pad_delay ""}} {
+    if {$pad_delay eq ""} { set pad_delay $::clock_pad_delay }
+    set latest [expr {[cs_latest_register_point $means] - $margin}]
+    set lack {}
+    set parent {}
+    dict for {index mean} $means {
+        set cell [lindex $::cs_points $index 0]
+        set chain {}
+        for {set inst $cell} {$inst ne ""} {set inst [cs_driver $inst]} {
+            if {![string match clock_pad_* [$inst getName]]} { lappend chain $inst }
+            if {[$inst getName] eq "clock_root"} break
+        }
+        set above ""
+        foreach inst [lreverse $chain] {
+            set short [expr {$latest - $mean}]
+            if {![dict exists $lack $inst] || $short < [dict get $lack $inst]} { dict set lack $inst $short }
+            dict set parent $inst $above
+            set above $inst
+        }
+    }
+    set given {}
+    set added 0
+    foreach inst [cs_by_depth $parent] {
+        set above [dict get $parent $inst]
+        set covered [expr {$above eq "" ? 0.0 : [dict get $given $above]}]
+        set pads [expr {int(([dict get $lack $inst] - $covered) / $pad_delay)}]
+        dict set given $inst [expr {$covered + max(0, $pads) * $pad_delay}]
+        for {set pad 0} {$pad < $pads} {incr pad} {
+            cs_pad $inst "${prefix}_$added"
+            incr added
+        }
+    }
+    return $added
 }
 
 proc cs_by_depth {parent} {
@@ -756,7 +779,7 @@ proc cs_report_macros {} {
 # clock_leaf_band, back and forth, and each run of clock_leaf_size gets a
 # leaf buffer at its centroid. The tap or gate drives the leaf buffers
 # directly, so every register sees the same two cells below it.
-proc cs_leaves {driver_net registers name} {
+proc cs_band_order {registers} {
     set band [cs_dbu $::clock_leaf_band]
     set keyed {}
     foreach register $registers {
@@ -764,7 +787,11 @@ proc cs_leaves {driver_net registers name} {
         set row [expr {$y / $band}]
         lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $register]
     }
-    set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+    return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+}
+
+proc cs_leaves {driver_net registers name} {
+    set ordered [cs_band_order $registers]
     set count [llength $ordered]
     set groups [expr {max(1, ($count + $::clock_leaf_size - 1) / $::clock_leaf_size)}]
     for {set group 0} {$group < $groups} {incr group} {
@@ -781,4 +808,125 @@ proc cs_leaves {driver_net registers name} {
             $iterm connect $net
         }
     }
+}
+
+# The point's own cell is sized down one step at a time while the point is
+# early by more than clock_trim_min against the latest register point after
+# the pads. A step that takes a point past the latest one is taken back, and
+# that point is left as it is. Sizing leaves the wires, so the extracted
+# parasitics stay valid.
+proc cs_size {cell step} {
+    set master [[$cell getMaster] getName]
+    foreach ladder $::clock_trim_ladders {
+        set at [lsearch -exact $ladder $master]
+        if {$at < 0} continue
+        set to [lindex $ladder [expr {$at + $step}]]
+        if {$to eq "" || $at + $step < 0} { return 0 }
+        $cell setDoNotTouch 0
+        $cell swapMaster [[ord::get_db] findMaster $to]
+        $cell setDoNotTouch 1
+        return 1
+    }
+    return 0
+}
+
+proc cs_latest_register_point {means} {
+    set latest 0.0
+    dict for {index mean} $means {
+        if {[lindex $::cs_points $index 3] eq ""} { set latest [expr {max($latest, $mean)}] }
+    }
+    return $latest
+}
+
+proc cs_trim {rounds} {
+    set means [cs_point_latency]
+    set target [cs_latest_register_point $means]
+    set settled {}
+    for {set round 0} {$round < $rounds} {incr round} {
+        set stepped {}
+        dict for {index mean} $means {
+            if {[dict exists $settled $index] || $target - $mean <= $::clock_trim_min} continue
+            if {[cs_size [lindex $::cs_points $index 0] 1]} { lappend stepped $index }
+        }
+        set means [cs_point_latency]
+        set back 0
+        foreach index $stepped {
+            if {[dict get $means $index] > $target} {
+                cs_size [lindex $::cs_points $index 0] -1
+                dict set settled $index 1
+                incr back
+            }
+        }
+        if {$back} { set means [cs_point_latency] }
+        puts [format "Clock: trim round %d, %d cells sized down, %d taken back, points %.1f to %.1f ps" $round \
+            [llength $stepped] $back [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Balance on the routed database
+# ----------------------------------------------------------------------------
+# The pads of the clock stage are set on placement estimates, and routing
+# adds most to the longest branches. On the extracted database the points
+# are found again by the names the clock stage gives (taps, gates clocked
+# from the trunk, macro clock buffers), padded once more and trimmed. A macro that
+# comes later than its lead allows is left as it is rather than delaying
+# every register. New
+# pads stand beside the cell they feed, so their short nets are left
+# unextracted until the routing that follows.
+proc cs_registers_below {net} {
+    set names {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match clock_leaf_* [$inst getName]]} {
+            foreach load [[[$inst findITerm Y] getNet] getITerms] {
+                if {[$load isInputSignal]} { lappend names [[$load getInst] getName] }
+            }
+        } else {
+            lappend names [$inst getName]
+        }
+    }
+    return $names
+}
+
+proc cs_points_from_db {block} {
+    set ::cs_points {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {[string match clock_tap_* $name]} {
+            lappend ::cs_points [list $inst A [cs_registers_below [[$inst findITerm Y] getNet]]]
+        } elseif {[string match ICG* $master]} {
+            set driver [cs_driver $inst]
+            if {$driver eq "" || ![string match clock_* [$driver getName]]} continue
+            lappend ::cs_points [list $inst CLK [cs_registers_below [[$inst findITerm GCLK] getNet]]]
+        } elseif {[string match macro_clock_buffer_* $name]} {
+            set macro ""
+            foreach load [[[$inst findITerm Y] getNet] getITerms] {
+                if {[[[$load getInst] getMaster] isBlock]} { set macro [$load getInst] }
+            }
+            lappend ::cs_points [list $inst A {} $macro]
+        }
+    }
+}
+
+proc cs_balance_routed {block} {
+    set ::cs_trunk_cells {}
+    set ::cs_trunk_nets {}
+    set ::block $block
+    set ::dbu [$block getDefUnits]
+    set core [$block getCoreArea]
+    lassign [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] ::cs_core_x0 ::cs_core_y0 ::cs_core_x1 ::cs_core_y1
+    set ::cs_macro_boxes [cs_macro_boxes $block]
+    cs_reserve_init $block 1
+    cs_points_from_db $block
+    set means [cs_point_latency]
+    puts [format "Clock: routed, %d points, means %.1f to %.1f ps" [dict size $means] \
+        [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
+    foreach {index mean} [lrange [lsort -real -decreasing -stride 2 -index 1 $means] 0 9] {
+        puts [format "Clock:   latest %-60s %6.1f ps" [[lindex $::cs_points $index 0] getName] $mean]
+    }
+    puts "Clock: [cs_pad_round $means clock_pad_routed 0.0 $::clock_routed_pad_delay] pads"
+    cs_trim $::clock_trim_rounds
 }

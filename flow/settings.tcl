@@ -187,15 +187,16 @@ set clock_strip_width     1.728
 set clock_channel_segment 12.0
 set clock_grid_cell       24.0
 set clock_region_min      60
-set clock_gate_copy_min   8
-set clock_tree_fanout     4
+set clock_gate_copy_min   1
+set clock_gate_copy_max   120
+set clock_tree_fanout     6
 set clock_repeater_pitch  90.0
 set clock_macro_margin    1.0
 set clock_trunk_layers    M6-M7
 set clock_trunk_width     {M6 *2 M7 *2}
 set clock_trunk_spacing   {M6 *2 M7 *2}
 set clock_root            BUFx24_ASAP7_75t_SL
-set clock_node            BUFx16f_ASAP7_75t_SL
+set clock_node            BUFx24_ASAP7_75t_SL
 set clock_repeater        BUFx24_ASAP7_75t_SL
 set clock_tap             BUFx16f_ASAP7_75t_SL
 set clock_gate            ICGx4_ASAP7_75t_SL
@@ -204,8 +205,20 @@ set clock_leaf            BUFx6f_ASAP7_75t_SL
 set clock_leaf_size       10
 set clock_leaf_band       4.0
 set clock_pad_delay       22.0
-set clock_pad_share       0.8
 set clock_balance_rounds  3
+# The clock stage may hold its pads short of the latest point by a margin
+# and leave more to the routed balance. With 40 ps (run L18) the routed
+# pads, many and unextracted when placed, left 63 ps of spread, so the clock
+# stage balances fully and the routed balance only corrects.
+set clock_route_margin    0.0
+set clock_routed_pad_delay 24.0
+set clock_trim_rounds     4
+set clock_trim_min        3.0
+set clock_trim_ladders    {
+    {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+    {ICGx4_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx1_ASAP7_75t_SL}
+    {BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+}
 
 # Macro clocks come from the feed of the nearest tap, this many ps ahead of
 # the registers (ps)
