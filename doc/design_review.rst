@@ -16,7 +16,10 @@ to SR3 from the second, and each was shown with a failing case and fixed in
 the specification. Rows CR1 to CR4 are the cases in which the counter clear
 of release 1.2 meets another request and an outcome had to be chosen. Each
 gives the case and what fails under the other choice, and the outcomes stand
-in the interface specification, section 6. The rows are given in the
+in the interface specification, section 6. Rows CS1 to CS17 come from the
+review of release 1.3's clock structure (specification, section 12.2),
+made on the requirements and the plan alone. Where no fix was made in this
+release the row says so and what stays open. The rows are given in the
 following table.
 
 .. list-table::
@@ -202,3 +205,145 @@ following table.
        commit stays pending.
      - test=clear clears counters while a commit is pending (seven times in
        a run) and checks that the commit takes effect. Passed.
+   * - CS1
+     - high
+     - The plan's latency table did not add up. 513 um at 0.43 ps/um with
+       four nodes of 20 ps is 301 ps of trunk, not 270, and a latest point
+       of about 340 ps cannot sit below a mean of 355 ps when every point
+       is padded to the latest.
+     - The table is worked again from trial C19's depths below the trunk
+       and C20's figures, and the text states that the mean comes to the
+       latest point's latency, above release 1.2's 351.6 ps after routing.
+     - C19, C20 (tree stage) and the routed clock report of R12.
+   * - CS2
+     - high
+     - The pads round down at 80% of the lack in each of three rounds, so a
+       point early by up to about 27 ps keeps that lack, which alone uses
+       most of the 45 ps spread.
+     - Each cell gets as many whole pads as its earliest point lacks, at
+       the full lack, and the routed balance then sizes each point's own
+       cell down one step at a time while it is early by more than 3 ps,
+       taking back a step that makes it late.
+     - C20: points 322.3 to 350.9 ps after three rounds at 80% (28.6 ps).
+       L19: registers 371.1 to 407.9 ps (36.8 ps) after the routed pads
+       and trims. L17 showed trims at the clock stage spreading the
+       registers to 69.4 ps, so they run only on the routed database.
+   * - CS3
+     - medium
+     - A gate copy is always an ICGx4. One that serves a region of 450
+       gated registers drives 45 leaf buffers, about 70 fF, and comes out
+       slow and with a soft edge.
+     - A copy drives at most 120 registers, 12 leaf buffers (C21). Copies
+       are not sized by load beyond the routed trims.
+     - C19: gate copy and leaf 44 to 135 ps against 33 to 82 ps for taps.
+       L19: worst clock slew at a register 74.7 ps at SS.
+   * - CS4
+     - medium
+     - A gate whose registers lie in many regions with fewer than the
+       copy limit in each, or a few registers merged into a far copy, gets
+       runs of 10 registers spread over 50 um or more, and long leaf wires.
+     - A gate is copied into every region that holds any of its registers,
+       so no copy takes in another region's registers, and a share over 120
+       registers is split between copies (C21).
+     - C19 and C20: the soft-read merge gate's leaves 40 to 50 ps after
+       their point. L16 and L19: every point within 11.4 ps of its own
+       mean.
+   * - CS5
+     - medium
+     - A register near the pin behind a chain of pads and one in pair 4's
+       channel share only the root, so about 330 ps of each clock path is
+       its own and 5% OCV costs about 33 ps of setup at SS.
+     - Pads stand at the highest trunk cell whose points are all early, so
+       one chain serves a whole west branch, but the west and east branches
+       still part at the root. A shared spine is not built. The ECO stage's
+       setup repair keeps the stages' 10 ps margin on extracted parasitics.
+     - Sign-off's slack check on L16 failed by 1.9 ps on one path from pair
+       5's channel to a master register near the pin, whose clock paths
+       share only the root. Sign-off slack of R12.
+   * - CS6
+     - medium
+     - Near branches are mostly pad delay and far ones mostly wire, so a
+       tree balanced at SS is skewed at FF.
+     - None in this release.
+     - Clock report of R12 at SS, TT and FF.
+   * - CS7
+     - medium
+     - The pads are set on placement estimates, and routing adds the most
+       to the longest branch.
+     - The ECO stage balances the points again on the extracted routed
+       database before its edits.
+     - L14: 318.0 to 413.7 ps after routing on the clock stage's balance
+       alone (95.7 ps). L15 and L19: 60.4 and 36.8 ps with the routed
+       balance.
+   * - CS8
+     - medium
+     - Trunk nodes are BUFx16f cells driving up to four branches, weaker
+       than the BUFx24 repeaters, and four of them cost about 80 ps on the
+       latest branch.
+     - None in this release. Stronger nodes or fewer levels stay open.
+     - C17 trunk chain: 34 to 44 ps a repeater stage, about 20 ps a node.
+   * - CS9
+     - medium
+     - Copied gates are made after synthesis, so the final netlist holds
+       more gates than the synthesized one.
+     - Each copy keeps its gate's enable and test enable and its name with
+       a region suffix, and the equivalence checks run on the final
+       netlist.
+     - make equiv (project check) and sign-off's equiv check in R12.
+   * - CS10
+     - medium
+     - Wide trunk wires on M6 and M7 and repeaters on the shortest way may
+       break the kit's rules or land over macros.
+     - Each trunk wire takes the L with less length over macros, repeaters
+       stand only on free sites, and the wires keep twice width and spacing.
+     - Router violations of L14 to L19 (none) and sign-off DRC of R12.
+   * - CS11
+     - low
+     - The 40 ps lead of the macro clocks is fixed rather than derived, and
+       the pad quantum lets it land up to 22 ps further.
+     - Kept from release 1.2's plan. The lead is reported by the clock stage
+       and the read and write paths are judged by sign-off slack.
+     - L19: macros 35.4 ps ahead of the register mean at SS. Sign-off slack
+       of R12.
+   * - CS12
+     - low
+     - Scan links between points can carry the pads' residual and the
+       spread inside a point.
+     - The chains are stitched again by clock latency after the tree, as
+       before, and chain 15 alone runs on ring_clk.
+     - Shift-mode hold of R12 and make check-scan.
+   * - CS13
+     - low
+     - The plan's minimum of 60 registers a region contradicted its range
+       of 100 to 450, and nearest-neighbour merging can join a channel
+       segment to a grid cell across a macro.
+     - The range is 60 to 450. Merging across a macro is not prevented.
+     - C20: 120 regions.
+   * - CS14
+     - low
+     - Release 1.2's latency table by area covered 27,752 of the 31,848
+       registers.
+     - Rows for the other four pair channels and the check-row area added.
+     - R9's register latencies at SS, by area.
+   * - CS15
+     - low
+     - The plan clocks 17 macros where the requirements plan 19.
+     - None. The block is built with two decoders (section 13.1), whose
+       two message macros are the 17th and 16th.
+     - The floorplan check of every run (17 macros placed).
+   * - CS16
+     - low
+     - With about 375 ps of insertion delay, output ports would miss their
+       budget if it counted from the clock pin.
+     - None. Port budgets count from the mean register arrival (the
+       reference pin of the constraints), so they move with the tree.
+     - Sign-off's port timing in R12 and the views read-back.
+   * - CS17
+     - low
+     - The 45 ps spread and the 351.6 ps mean are not requirements, and the
+       plan's own forecast misses the first.
+     - None. Both are release 1.3's own targets, the spread from the tree
+       plan of section 12.2 and the mean from release 1.2. A miss is
+       recorded with its cause.
+     - R12's clock report against R9's.
+

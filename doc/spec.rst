@@ -679,7 +679,9 @@ Area                           Registers   Mean (ps)   Max (ps)
 North band                     10,433      342         367
 West (soft-read path)          1,360       336         356
 Centre                         13,999      353         407
+Pair 0, 1, 2 and 5 channels    3,920       350 to 366  408
 Pair 3 and pair 4 channels     1,960       390 to 394  433
+Check-row area                 176         340         343
 Whole core                     31,848      351.6       433.1
 =============================  ==========  ==========  ==========
 
@@ -688,69 +690,77 @@ the floorplan, which it reads by query.
 
 1. Regions. Each register joins a region, either a 12 um segment of a
    channel or a 24 um cell of a grid over the rest of the core. A region
-   with fewer than 60 registers joins its nearest neighbour. This gives
-   about 120 regions of 100 to 450 registers.
+   with fewer than 60 registers joins its nearest neighbour. This gives 120
+   regions of 60 to 450 registers.
 2. Taps and leaves. Each region has a tap, an SLVT BUFx16f at the centroid
    of its registers. The tap drives one leaf level. The registers are taken
    in 4 um bands, back and forth, and each run of 10 gets an SLVT BUFx6f at
    its centroid. Every register therefore has exactly two cells between the
    trunk and its clock pin.
-3. Gates. A gate whose registers lie in several regions is copied into each
-   region that holds 8 or more of them, with the same enable and test
-   enable. Fewer go with the nearest copy. Copies are SLVT ICGx4 cells at
-   their registers' centroid, clocked from the net that feeds the tap, and
-   drive leaf buffers as the taps do. A gated register then has a gate and a
-   leaf buffer below the trunk where an ungated one has a tap and a leaf
-   buffer.
+3. Gates. A gate is copied into every region that holds any of its
+   registers, with the same enable and test enable, and a region's share of
+   more than 120 registers is split between several copies. Copies are SLVT
+   ICGx4 cells at their registers' centroid, clocked from the net that feeds
+   the tap, and drive leaf buffers as the taps do. A gated register then
+   has a gate and a leaf buffer below the trunk where an ungated one has a
+   tap and a leaf buffer. The 27 gates become 362 cells.
 4. Trunk. A tree of repeated wires runs from the pin to every tap. Each node
-   splits its taps into up to four groups and stands at the point of the
+   splits its taps into up to six groups and stands at the point of the
    group's bounding box nearest to itself, so that every tap is reached over
-   its shortest Manhattan way from the pin. Nodes are SLVT BUFx16f cells.
-   Repeaters are SLVT BUFx24 cells at most 90 um apart, and the trunk wires
-   run on M6 and M7 at twice the width and spacing.
+   its shortest Manhattan way from the pin. Nodes and repeaters are SLVT
+   BUFx24 cells, the repeaters at most 90 um apart, and the trunk wires run
+   on M6 and M7 at twice the width and spacing.
 5. Room. Every trunk, tap, leaf and gate cell is fixed on the nearest free
    sites before the logic is legalized around it. Placement keeps a 1.7 um
    strip down the middle of each channel free, and the strips are released
    before the tree is built.
 6. Balance. The registers behind each tap or gate form a balance point. A
-   point that comes early gets pads (SLVT BUFx4, about 22 ps each), placed
+   point that comes early gets pads (SLVT BUFx4, 22 to 25 ps each), placed
    in front of the highest trunk cell whose points are all early by a pad or
-   more, so that one pad serves a whole branch. Three rounds each add 80% of
-   what is lacking.
+   more, so that one pad serves a whole branch. Each cell gets as many whole
+   pads as its earliest point lacks, so no point overshoots. The clock stage
+   balances on placement estimates in three rounds. The ECO stage balances
+   again on the extracted routed database, with 24 ps pads, and then sizes
+   each point's own cell down one step at a time while it is early by more
+   than 3 ps, taking back a step that makes it late.
 7. Macros. Each macro clock pin gets an LVT BUFx12f beside it, fed from the
    net that feeds the nearest tap, and is balanced with the points to come
-   40 ps ahead of the registers. This gives the macro inputs hold margin and
-   the read path time.
+   40 ps ahead of the registers. A macro that comes later than that is left
+   as it is and does not set the latest point.
 
 The tree builder only builds the small ``ring_clk`` tree.
 
 The latency follows from the repeated wire and the two cells below the
 trunk. At SS one 90 um stage of the trunk takes 34 to 44 ps, about
-0.43 ps/um, and each node adds about 20 ps. The following table gives the
-expected latency of the latest branch, to pair 4's channel, and the spread
-that follows. The figures at the tree stage are those of trial C20 in the
-run records (placement estimates).
+0.43 ps/um, and each node adds about 20 ps. Below the trunk, a tap and its
+leaf take 33 to 82 ps (median 52) and a gate copy and its leaf 44 to 135 ps
+(median 65) in trial C19. Routing adds most to the long branches: on
+extracted parasitics the trunk to pair 4's channel took 338.6 ps against
+about 290 ps estimated at the tree stage, and a near branch of eight pads
+262 ps against 285 ps (L14). The following table gives the latency of the
+latest branch and what follows from it, with the figures of run L19
+(extracted, SS).
 
 =============================  ===========  ==============================================
 Item                           SS (ps)      Basis
 =============================  ===========  ==============================================
-Port to root buffer            12           BUFx24 beside the pin
-Trunk to the farthest tap      about 270    513 um at 0.43 ps/um, with four nodes
-Tap and leaf buffer            45 to 60     BUFx16f over a region, BUFx6f over 10 registers
-Gate and leaf buffer           55 to 70     ICGx4 in place of the tap
-Latest point                   about 340    every other point is padded to it
-Mean insertion delay           about 355    at the tree stage, C20: 357.0
-Spread                         about 50     C20: 1% to 99% of registers within 47 ps
-Routing                        +15 to +25   release 1.1's tree grew 23 ps from tree stage to sign-off
+Port to root buffer            11           BUFx24 beside the pin
+Trunk to the farthest tap      about 340    513 um at 0.43 ps/um (221 ps), nodes, routing
+Tap and leaf buffer            about 50     median of the taps in C19
+Latest point                   about 400    L19: 401.4 before the routed pads
+Mean insertion delay           about 396    L19: 396.2, every point is brought to the latest
+Spread                         about 37     L19: 371.1 to 407.9 ps, a pad's residual and
+                                            the spread inside a point
+Macros ahead of the registers  about 35     L19: 35.4 ps
 =============================  ===========  ==============================================
 
-The 45 ps spread is met only if the points end within about 20 ps of each
-other after the pads, and the registers of each point within about 25 ps.
-Gate copies whose registers are scattered over a region and its merged
-neighbours have the widest leaf wires and are the risk. The mean target of
-351.6 ps is reached only if the latest branch stays near 340 ps after
-routing, since every point is brought to it. The pin on the west edge sets
-that branch, and a faster trunk is the only lever left in this floorplan.
+Every point is brought to the latest one, so the mean comes to about the
+latest point's latency. The pin on the west edge sets that branch, 513 um
+from pair 4's channel, and after routing it lies about 45 ps after release
+1.2's mean of 351.6 ps. The spread stays under the 45 ps aim because the
+routed balance works on extracted parasitics and every register has the
+same two cells below the trunk. The design review of this plan and its
+findings are in the project's review table.
 
 12.3  Reset windows
 -------------------

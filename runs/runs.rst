@@ -141,6 +141,29 @@ U1     259a086  register-file clear bench, and    RTL         n/a       n/a     
 R11    154a66d  release bars on R9's ECO layout   finish      +34.1     0           +11.9      n/a       0      n/a                22,180
 CI1    8aac187  .ci/run, clean clone, empty       finish      n/a       n/a         n/a        n/a       n/a    n/a                n/a
                 HOME; final DEFs against R9's
+F1     3f9ac1c  RTL of 34b50aa against 154a66d    RTL         n/a       n/a         n/a        n/a       n/a    n/a                n/a
+                with its patch, whole block
+F2     3f9ac1c  RTL of ceb66c6 against 34b50aa,   RTL         n/a       n/a         n/a        n/a       n/a    n/a                n/a
+                whole block
+F3     3f9ac1c  register file without clears      RTL         n/a       n/a         n/a        n/a       n/a    n/a                n/a
+                against 34b50aa (bad input)
+N1     3f9ac1c  clear run on release 1.2's        finish      n/a       n/a         n/a        n/a       n/a    n/a                n/a
+                final netlist
+N2     3f9ac1c  clear run on release 1.1's        finish      n/a       n/a         n/a        n/a       n/a    n/a                n/a
+                final netlist (bad input)
+B8     ceb66c6  base bench, coverage, mutants     RTL         n/a       n/a         n/a        n/a       n/a    n/a                n/a
+                with the clear run
+C13    a0e6d2c  clock trials C13 to C21 of the    clock tree  n/a       n/a         n/a        n/a       n/a    n/a                n/a
+to     to       designed structure (tree stage,
+C21    1b2aa77  clock_first.rst)
+L13    a0e6d2c  C17's structure, whole layout     clock tree  stopped   n/a         n/a        n/a       n/a    n/a                n/a
+L14    a0e6d2c  C20's structure, routed           finish      not read  not read    not read   0 (GR)    0      not read           not read
+L15    a0e6d2c  L14 balanced on extraction        finish      not read  not read    not read   n/a       0      not read           not read
+L16    1b2aa77  C21's structure, routed balance   finish      -1.9      not read    not read   0 (GR)    0      not read           not read
+                (sign-off slack check)
+L17    1b2aa77  clock-stage pads 40 ps short      finish      not read  not read    not read   0 (GR)    0      not read           not read
+L18    1b2aa77  L17 routed, pads without trims    finish      not read  not read    not read   n/a       0      not read           not read
+L19    1b2aa77  release layout of 1.3             finish      +24.1     not read    +14.9      0 (GR)    0      not read           not read
 =====  =======  ================================  ==========  ========  ==========  =========  ========  =====  =================  ===============
 
 The two area columns hold different quantities. Design area is the area of
@@ -199,6 +222,12 @@ estimates of nets that keep their routing; sign-off passes it (T4).
   coverage and mutants.
 - ``signoff_fourth.rst``: R9, R10 and R11, the sign-off and release of 1.2, and
   K3, the cells of the ECO's layout by kind.
+- ``fold_first.rst``: F1 to F3, the equivalence of the fold and of the
+  packed crossbar stages, N1 and N2, the clear run on release 1.2's and
+  1.1's final netlists, and B8, coverage and mutants on the base
+  configuration with the clear run.
+- ``clock_first.rst``: C13 to C21 and L13 to L19, the designed core clock
+  structure from its trials to the release layout.
 - ``signoff.csv``: the figures of the last whole run (R9), written by the sign-off
   command's ``--record``.
 
