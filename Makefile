@@ -573,7 +573,7 @@ rtl-equiv-bad: clear-arms
 # ----------------------------------------------------------------------------
 # Layout analysis
 # ----------------------------------------------------------------------------
-.PHONY: hold-buffers hold-buffers-bad cell-kinds cell-kinds-bad floorplan-picture decoder-nets layout-pictures
+.PHONY: hold-buffers hold-buffers-bad cell-kinds cell-kinds-bad floorplan-picture clock-picture decoder-nets layout-pictures
 
 # Hold buffers of the final layout by endpoint class, or of HOLD_DATABASE
 FINAL_ODB     := $(lastword $(wildcard $(foreach stage,6_route 6_eco 7_finish,$(BUILD_DIR)/$(stage).odb)))
@@ -642,6 +642,14 @@ decoder-nets:
 	@mkdir -p $(BUILD_DIR)/reports
 	$(or $(PYTHON_EXE),python3) scripts/decoder_nets.py $(DECODER_DEF) > $(BUILD_DIR)/reports/decoder_nets_$(basename $(notdir $(DECODER_DEF))).txt
 	@cat $(BUILD_DIR)/reports/decoder_nets_$(basename $(notdir $(DECODER_DEF))).txt
+
+# Core clock structure over the macros, from the last placed DEF or CLOCK_DEF
+CLOCK_DEF ?= $(LAST_DEF)
+
+clock-picture:
+	@test -n "$(CLOCK_DEF)" || { echo "clock-picture: no placed DEF in $(BUILD_DIR)"; exit 1; }
+	@mkdir -p $(BUILD_DIR)/pictures
+	$(or $(PYTHON_EXE),python3) scripts/clock_picture.py $(CLOCK_DEF) $(BUILD_DIR)/pictures/clock.png
 
 # Routed picture and global-route congestion map, kept in the build folder
 layout-pictures:

@@ -265,7 +265,9 @@ following table.
      - Near branches are mostly pad delay and far ones mostly wire, so a
        tree balanced at SS is skewed at FF.
      - None in this release.
-     - Clock report of R12 at SS, TT and FF.
+     - R12: the worst hold at FF (+6.5 ps) is a tap's register to a gate
+       copy's register of the same region, whose branch arrives 50 ps later
+       at FF. Clock report of R12 at SS, TT and FF.
    * - CS7
      - medium
      - The pads are set on placement estimates, and routing adds the most
