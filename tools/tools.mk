@@ -120,6 +120,50 @@ define equiv_recipe
 endef
 
 # ----------------------------------------------------------------------------
+# Equivalence of a layout netlist with the synthesized netlist
+# ----------------------------------------------------------------------------
+# The clock stage copies clock gates into the regions of their registers, and
+# the checker finds no relation between the copies' registers and the RTL's
+# within its budget. Against the synthesized netlist the registers pair by
+# name, one to one, and the copies of a gate are allowed (cloned_gates),
+# which the verdict line names. With the RTL against the synthesized netlist
+# this closes the chain from the RTL to the layout.
+# $(call netlist_equiv_recipe,GOLDEN NETLIST,CANDIDATE NETLIST)
+define netlist_equiv_recipe
+	@mkdir -p $(BUILD_DIR)/equiv_layout $(BUILD_DIR)/logs
+	@for design in golden:$(1) candidate:$(2); do \
+	  perl -0777 -pe 's{^(module\s+\S+\s*\()([^;]*?)(\);)}{my ($$head, $$ports, $$tail) = ($$1, $$2, $$3); \
+	    $$ports =~ s/\s*\bscan_out\b\s*,?//; $$ports =~ s/,\s*$$//; "$$head$$ports$$tail"}me; \
+	    s/^(\s*)output\s+(\[15:0\]\s*)?scan_out;/$$1wire $$2scan_out;/m' $${design#*:} > $(BUILD_DIR)/equiv_layout/$${design%%:*}.v || exit 1; \
+	done
+	@libraries=$$(printf "'%s', " $(KIT_LIBS)); \
+	{ echo "input_paths:"; \
+	  echo "  - ['equiv_layout/golden.v']"; \
+	  echo "  - ['equiv_layout/candidate.v']"; \
+	  echo "verilog_design1_top: '$(DESIGN)'"; \
+	  echo "verilog_design2_top: '$(DESIGN)'"; \
+	  echo "liberty_files: [$${libraries%, }]"; \
+	  echo "mode: replace"; \
+	  echo "registers: paired"; \
+	  echo "cloned_gates: allow"; \
+	  echo "golden_x: free"; \
+	  echo "clock: ['core_clk', 'ring_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "reset: {core_rst_n: 0, ring_rst_n: 0}"; \
+	  echo "reset_cycles: 8"; \
+	  echo "ignored_cells: ['TAPCELL*', 'FILLER*', 'DECAP*']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "report_json: 'equiv_layout/report.json'"; \
+	  echo "log_file: 'equiv_layout/equiv.log'"; } > $(BUILD_DIR)/equiv_layout/job.yaml
+	@echo "equiv: $(2) against $(1)"
+	@cd -P $(BUILD_DIR) && timeout $$(( $(EQUIV_WALL_S) + 120 )) $(EQUIV) --config equiv_layout/job.yaml \
+	  > logs/equiv_layout.log 2>&1 || { tail -20 logs/equiv_layout.log; exit 1; }
+	@tail -3 $(BUILD_DIR)/logs/equiv_layout.log
+endef
+
+# ----------------------------------------------------------------------------
 # Equivalence of a mutant's RTL with the RTL
 # ----------------------------------------------------------------------------
 # The mutant's copy of the RTL is synthesized by flags, with every register
