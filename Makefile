@@ -305,17 +305,18 @@ clock-report:
 	  cat $(BUILD_DIR)/reports/clock_$$corner.txt || exit 1; \
 	done
 
-# Equivalence of the last netlist of the flow with the RTL
+# Equivalence of the last netlist of the flow with the RTL, in two proofs:
+# the RTL against the synthesized netlist, and that netlist against the
+# layout's with its copied clock gates, register by register
 LAST_ODB := $(lastword $(wildcard $(foreach stage,2_floorplan 3_pdn 4_place 5_cts 6_route 6_eco 7_finish,$(BUILD_DIR)/$(stage).odb)))
 
 equiv: synth
-ifeq ($(LAST_ODB),)
 	$(call equiv_recipe,$(BUILD_DIR)/1_synth.v)
-else
-	@mkdir -p $(BUILD_DIR)/equiv $(BUILD_DIR)/logs
+ifneq ($(LAST_ODB),)
+	@mkdir -p $(BUILD_DIR)/equiv_layout
 	@echo "equiv: netlist of $(LAST_ODB)"
-	@$(call netlist_recipe,$(LAST_ODB),$(BUILD_DIR)/equiv/layout.v)
-	$(call equiv_recipe,$(BUILD_DIR)/equiv/layout.v)
+	@$(call netlist_recipe,$(LAST_ODB),$(BUILD_DIR)/equiv_layout/layout.v)
+	$(call netlist_equiv_recipe,$(BUILD_DIR)/1_synth.v,$(BUILD_DIR)/equiv_layout/layout.v)
 endif
 
 # Scan chains of the last layout, traced and shifted in simulation. A netlist
