@@ -290,8 +290,13 @@ following table.
        more gates than the synthesized one.
      - Each copy keeps its gate's enable and test enable and its name with
        a region suffix, and the equivalence checks run on the final
-       netlist.
-     - make equiv (project check) and sign-off's equiv check in R12.
+       netlist. The project's direct proof against the RTL found no
+       relation for the copies' registers within its budget, so ``make
+       equiv`` proves the RTL against synthesis and synthesis against the
+       layout's netlist with copied gates allowed.
+     - R12: sign-off's equiv and rtl checks passed, the direct proof ended
+       without an answer. Q2: both proofs of ``make equiv`` passed on R12's
+       layout.
    * - CS10
      - medium
      - Wide trunk wires on M6 and M7 and repeaters on the shortest way may

@@ -15,34 +15,28 @@ and for hold also at FF. It sits south of its flash-channel neighbour, which
 abuts its north edge. The controller carries two pools. The die is 389.664 x
 280.800 um, fixed at RTL freeze.
 
-These notes describe release 1.2. Its layout is release 1.1's with a
-functional ECO: the seven counters of the register file are cleared by a
-write (section 1.1), and the stage that brings the change into release 1.1's
-finished database changes only the cones of the 204 counter registers. It
-removed 669 cells and added 853, and kept the outline, pins, pin order,
-placement of every other cell, clock tree and scan chains of release 1.1.
-The layout is signed off by run R9, ``make signoff`` from a clean checkout
-of commit ab0a627 (``runs/signoff_fourth.rst``), and released by run R11,
-``signoff run --release`` at commit 154a66d on R9's layout. The figures below are those of R9's
-ECO layout unless a table names another run. Release 1.1 (commit 9cb6919,
-runs R7 and R8, ``runs/signoff_third.rst``) and release 1.0 (commit
-2fa0816, runs R3 and R4) are described by these notes as of their commits.
+These notes describe release 1.3. It is rebuilt from source with release
+1.2's counter clear in the RTL and a designed core clock structure
+(specification, section 12.2). The outline, pins, pin order, ports, modes,
+budgets and register map are those of release 1.2. The layout is signed
+off by run R12, ``make signoff`` from a clean checkout of commit 1b2aa77
+(``runs/signoff_fifth.rst``), and released by run R13, ``signoff run
+--release`` at commit ef97e8e on R12's layout. The figures below are those
+of R12 unless a table names another run. Releases 1.2 (commit 154a66d, runs
+R9 and R11), 1.1 (commit 9cb6919) and 1.0 (commit 2fa0816) are described by
+these notes as of their commits.
 
-1.1  Changes for software in release 1.2
+1.1  Changes for the chip in release 1.3
 ----------------------------------------
 
-A write of any data to RECEIVED, CONVERGED, FAILED, REQUESTED,
-ITERATIONS, STALE or ITERATION_MAX clears that counter and is answered with
-status 0. An event in the clearing cycle is counted in the new value, so no
-event is lost to a clear, and a read that follows returns the count since
-the clear (interface specification, sections 6 and 8.1). Writes to ID,
-STATUS, ACTIVE_OFFSET, ACTIVE_BUDGET and INFO still change nothing. In
-release 1.1 a write to a counter is answered with status 0 and changes
-nothing, so firmware that wrote counters on release 1.1 now clears them.
-Firmware that needs to know whether a clear took effect across a core reset
-repeats it once the node stops answering with status 3, as the interface
-specification, section 6, describes. Ports, pins, timing views and
-constraints are unchanged for the chip.
+Software sees no change from release 1.2. The chip sees the clock: the
+block's registers now arrive 396.2 ps after the ``core_clk`` pin at SS
+(release 1.2: 351.6 ps), within 36.8 ps of each other (106.9 ps), and the
+SRAMs 35.4 ps ahead of them (39.1 ps). The chip's tree must therefore reach
+the block's ``core_clk`` about 45 ps earlier, against the neighbours'
+registers, than for release 1.2. The port budgets are unchanged and still
+count from the block's registers, and the timing views' arcs include the
+new latency, so the port slacks of section 8 are what the chip sees.
 
 2  Hand-off views
 =================
@@ -52,7 +46,7 @@ constraints are unchanged for the chip.
 table.
 
 ==================================  ==================================================  ===================================
-View                                Produced by                                         Read back in V1, R7, V3, R9
+View                                Produced by                                         Read back in V1, R7, V3, R9, R12
 ==================================  ==================================================  ===================================
 ``ldpc_pool.gds``                   finishing stage, DEF merged with the cell and        no
                                     SRAM layouts in KLayout
@@ -150,8 +144,9 @@ them as asynchronous.
 
 The latency from the clock pin to the block's registers, as the late
 arrival of the rising edge with extracted parasitics, is given in the
-following table in ps (``make clock-report`` among R9's project checks,
-run on R9's build at commit ffa6902). The SRAMs are clocked
+following table in ps (``make clock-report`` among R12's project checks).
+Release 1.2's figures at SS were 351.6 ps (spread 106.9 ps) for the
+registers and 39.1 ps for the SRAMs' lead. The SRAMs are clocked
 ahead of the registers on purpose. The port registers are those that a data
 port reaches through logic alone.
 
@@ -159,9 +154,9 @@ port reaches through logic alone.
 Corner  ``core_clk`` register  ``core_clk`` port         SRAMs ahead of   ``ring_clk``
         mean (spread)          registers (min to max)    register mean    registers
 ======  =====================  ========================  ===============  ================
-SS      351.6 (106.9)          331.2 to 364.3            39.1             79.2 to 81.6
-TT      272.4 (84.9)           258.1 to 280.6            29.3             58.6 to 61.1
-FF      230.2 (71.7)           218.8 to 237.9            23.9             47.8 to 50.5
+SS      396.2 (36.8)           375.3 to 402.8            35.4             78.8 to 84.1
+TT      313.2 (40.3)           290.3 to 323.7            25.0             58.7 to 63.2
+FF      268.6 (46.4)           244.0 to 283.0            19.2             48.1 to 52.6
 ======  =====================  ========================  ===============  ================
 
 5  Resets
@@ -216,9 +211,9 @@ and 2 mW for each of the other five, 58 mW in all.
 =========================================  ===========  ===========  ==============  ======
 Analysis                                   VDD          VSS          Power           Run
 =========================================  ===========  ===========  ==============  ======
-Finishing stage, SS, 0.63 V, every M9      1.79%        1.61%        292 mW          R9
-strap a source                             (11.3 mV)    (10.2 mV)
-Sign-off command, TT (0.70 V)              2.48%        2.19%        244.5 mW        R9
+Sign-off command, TT (0.70 V)              1.44%        1.43%        257.9 mW        R12
+                                           (10.1 mV)    (10.0 mV)    (power check)
+Sign-off command, TT, release 1.2          2.48%        2.19%        244.5 mW        R9
                                            (17.4 mV)    (15.3 mV)    (power check)
 Sign-off command, TT, release 1.1          2.48%        2.19%        244.5 mW        R7
                                            (17.4 mV)    (15.3 mV)    (power check)
@@ -228,19 +223,21 @@ Sign-off command, TT, release 1.0          2.88%        2.34%        245.7 mW   
 
 The limit is 3% a rail at the block. The chip grid's own drop adds to it, so
 the chip must share its IR-drop limit between the levels. The chip's real
-bumps were not given as sources. The worst points are leaf clock buffers,
-at (235.7, 86.7) um on VDD and (38.7, 97.2) um on VSS, where a rail ends at
-a macro halo short of its via stack (specification, section 13.4).
+bumps were not given as sources. The worst points now lie beside the
+message macros, at (218.8, 241.6) um on VDD and (171.3, 241.2) um on VSS.
+The leaf clock buffers no longer gather at the channel corners, where
+release 1.2's worst points were (specification, section 13.4). Power rose
+by 13.4 mW. The clock structure holds 1,201 pads, 3,432 leaf buffers and
+362 gates, and how much of the rise each takes was not measured.
 
 7  Scan
 =======
 
 Full scan has 16 chains, stitched by location after global placement and
 stitched again by clock latency once the tree is built (specification,
-section 12.5). The ECO adds and moves no flop, so the chains are release
-1.1's. They are given in the following table (``check_floorplan`` on the
-final DEF and the scan shift through every chain, among R9's project checks
-on R9's build at commit ffa6902).
+section 12.5). They are given in the following table (``check_floorplan``
+on the final DEF and the scan shift through every chain, among R12's
+project checks).
 
 ==========  ===========================  ============================  ============  ==============
 Chains      Input                        Output                        Clock         Flops a chain
@@ -250,7 +247,7 @@ Chains      Input                        Output                        Clock    
 ==========  ===========================  ============================  ============  ==============
 
 That is 32,015 scan flops, and ``scan_en`` also reaches the test enable of all
-27 clock gates. In the shift mode ``scan_en`` is 1 and both clocks run at
+362 clock gates (the 27 of the RTL and their copies). In the shift mode ``scan_en`` is 1 and both clocks run at
 100 MHz. Every ASAP7 scan flop has only an inverted output, so each chain
 inverts its data once per flop. The tester gets a fifth of its chain's clock
 period on either side of the scan ports.
@@ -278,16 +275,19 @@ Scan ports                          20% of the  own chain clock
 The worst port slack that the timing views give under these budgets, with
 the clock arrival of the reference pin that the constraints choose once the
 parasitics are read, is given in the following table in ps (the views
-read-back among R9's project checks, run on R9's build at commit ffa6902,
-``runs/signoff_fourth.rst``). It agrees with the flat block within 1.1 ps.
+read-back among R12's project checks, ``runs/signoff_fifth.rst``). It
+agrees with the flat block within 1.6 ps. The command group's setup at SS
+fell from 44.3 ps (release 1.2) to 21.9 ps: its inputs carry hold buffers,
+since about 400 ps of clock path to the reference register and to the
+capture register share only the root, and 5% OCV on both asks for them.
 
 ==================================  ==============  ==============  ==============
 Ports                               SS setup, hold  TT setup, hold  FF setup, hold
 ==================================  ==============  ==============  ==============
-``rd_*``, ``dec_*``                 91.6, 64.5      181.2, 38.5     220.9, 24.9
-``desc_*``, ``req_*``, ``cpl_*``    44.3, 33.0      134.7, 19.8     178.5, 11.2
-``ring_in_*``, ``ring_out_*``       4850.6, 39.8    5051.0, 21.3    5163.0, 13.4
-Scan ports                          90.5, 42.6      173.9, 27.4     220.6, 14.5
+``rd_*``, ``dec_*``                 60.8, 53.5      169.2, 31.2     225.4, 19.3
+``desc_*``, ``req_*``, ``cpl_*``    21.8, 33.6      126.2, 25.3     167.9, 19.2
+``ring_in_*``, ``ring_out_*``       4589.0, 44.3    4885.2, 24.5    5051.1, 15.4
+Scan ports                          130.3, 53.0     225.4, 29.4     283.3, 16.2
 ==================================  ==============  ==============  ==============
 
 9  Using the timing views
@@ -308,14 +308,11 @@ use them at the top.
   (one period, clock latency ignored), not from the view.
 - The views hold no driving cell, because the views stage reads the
   constraints with the driving cells off. In that session, with ideal edges
-  at every input and clock pin, the worst hold is from ``req_ready`` to
-  ``u_pool_sched.req_valid_q``: -6.72 ps at TT and -6.37 ps at FF on the
-  ECO layout (-5.71 and -6.58 on release 1.1's, V3). With the
-  ``BUFx2_ASAP7_75t_R`` drive of section 8 the command group's hold is
-  +19.8 ps at TT and +11.2 ps at FF (V3 on release 1.1: +20.3 and +10.3,
-  ``runs/views_second.rst``). Hold at
-  ``req_ready`` must therefore be checked at the top with the real drivers
-  of the data and clock pins.
+  at every input and clock pin, the worst hold is +12.3 ps at TT and
+  +7.0 ps at FF on release 1.3's layout (release 1.2: -6.72 and -6.37 ps
+  from ``req_ready`` to ``u_pool_sched.req_valid_q``). Hold at the inputs
+  must still be checked at the top with the real drivers of the data and
+  clock pins.
 - The hand-off SDCs choose the reference pin of the port budgets from the
   clock arrivals known when they are read. Read the parasitics first, as
   the sign-off command does: read before them, the pin chosen on R7's
@@ -340,21 +337,14 @@ IR drop rests on the macro powers of section 6 and is also an estimate.
 
 The following items are open.
 
-- DRC checked the default draw of 219 of the die's 1,092 windows on the ECO
-  layout (R9), with no judged marker. On release 1.1's layout four draws
-  covered 532 windows (``runs/signoff_third.rst``). The SRAMs are black
-  boxes in DRC and LVS.
-- The hold margin at ``req_ready`` rests on the input drive (section 9).
-  Sign-off's worst hold at FF, +11.9 ps (R9), is on the path from
-  ``req_ready`` to ``u_pool_sched.req_valid_q``.
-- The counter-clear run of the patched bench runs at the RTL only, not on
-  the final netlist, and meets an event in a clearing cycle only for STALE
-  (``runs/eco_first.rst``). The register-file clear bench, a project check
-  added after R9, meets each counter's event in its
-  clearing cycle on the register file alone (run U1).
-- The layout stages read the constraints before the parasitics, so their
-  port repair counted from another reference pin than sign-off's
-  (``runs/views_second.rst``, section 5).
+- DRC checked the default draw of 219 of the die's 1,092 windows on R12's
+  layout, and further draws as ``runs/signoff_fifth.rst`` gives, with no
+  judged marker. The SRAMs are black boxes in DRC and LVS.
+- The project's direct equivalence of the final netlist with the RTL gave
+  no answer within its budget on R12's layout, whose clock gates are
+  copied. ``make equiv`` now proves the RTL against the synthesized netlist
+  and that netlist against the layout's, register by register with the
+  copies allowed (run Q2, ``runs/signoff_fifth.rst``).
 - The GDS was read back only by the sign-off command's DRC and LVS, the
   netlist ``7_finish.v`` was not read back, and the LEF was not read by a
   top's router.

@@ -164,6 +164,14 @@ L16    1b2aa77  C21's structure, routed balance   finish      -1.9      not read
 L17    1b2aa77  clock-stage pads 40 ps short      finish      not read  not read    not read   0 (GR)    0      not read           not read
 L18    1b2aa77  L17 routed, pads without trims    finish      not read  not read    not read   n/a       0      not read           not read
 L19    1b2aa77  release layout of 1.3             finish      +24.1     not read    +14.9      0 (GR)    0      not read           not read
+R12    1b2aa77  make signoff, clean checkout      finish      +15.5     0           +6.5       0 (GR)    0      not read           22,660
+Q2     ef97e8e  make equiv in two proofs on       finish      n/a       n/a         n/a        n/a       n/a    n/a                n/a
+                R12's layout
+K4     1b2aa77  cells of R12's layout by kind     finish      n/a       n/a         n/a        n/a       n/a    n/a                n/a
+D7     1b2aa77  DRC alone, seed 31 (L19's GDS)    finish      n/a       n/a         n/a        n/a       0      n/a                n/a
+D8     1b2aa77  DRC alone, seed 32 (L19's GDS)    finish      n/a       n/a         n/a        n/a       0      n/a                n/a
+D9     8f43602  DRC alone, seed 33                finish      n/a       n/a         n/a        n/a       0      n/a                n/a
+R13    ef97e8e  release bars on R12's layout      finish      +15.5     0           +6.5       n/a       0       n/a                22,660
 =====  =======  ================================  ==========  ========  ==========  =========  ========  =====  =================  ===============
 
 The two area columns hold different quantities. Design area is the area of
@@ -228,8 +236,12 @@ estimates of nets that keep their routing; sign-off passes it (T4).
   configuration with the clear run.
 - ``clock_first.rst``: C13 to C21 and L13 to L19, the designed core clock
   structure from its trials to the release layout.
-- ``signoff.csv``: the figures of the last whole run (R9), written by the sign-off
-  command's ``--record``.
+- ``signoff_fifth.rst``: R12 and R13, the sign-off and release of 1.3, Q2,
+  the equivalence of its layout in two proofs, K4, its cells by kind, and
+  the DRC draws D7 to D9.
+- ``signoff.csv``: the figures of the last whole run (R12), written by the
+  sign-off command's ``--record``. Its ``ldpc_pool_eco`` rows are R9's,
+  left by the command from release 1.2's configuration.
 
 3 Sign-off runs
 ===============
