@@ -79,13 +79,13 @@ def clock_wires(path):
                 for segment in re.findall(r"(?:ROUTED|NEW)\s+\S+(?:\s+TAPERRULE\s+\S+)?\s+((?:\(\s*[-\d*]+\s+[-\d*]+[^)]*\)\s*)+)", text):
                     points = re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)", segment)
                     x0 = y0 = None
-                    xs, ys = [], []
+                    corners = []
                     for x, y in points:
                         x0 = x0 if x == "*" else int(x)
                         y0 = y0 if y == "*" else int(y)
-                        xs.append(x0)
-                        ys.append(y0)
-                    wires.append((min(xs), min(ys), max(xs), max(ys), trunk))
+                        corners.append((x0, y0))
+                    for (xa, ya), (xb, yb) in zip(corners, corners[1:] or corners):
+                        wires.append((min(xa, xb), min(ya, yb), max(xa, xb), max(ya, yb), trunk))
     if units is None or not wires:
         sys.exit(f"drc_windows: {path} has no UNITS line or no routed clock net")
     return units, wires
