@@ -81,6 +81,16 @@ sim_random = $(SIM) sim -f $(1) $(addprefix -v ,$(4)) --top $(2) --seed 1 \
 # scan outputs are taken off both designs, and scan_en is held at 0.
 EQUIV_WALL_S := 900
 
+# The top's scan outputs taken off a netlist's port list
+# $(call scan_out_off,NETLIST,COPY)
+scan_out_off = perl -0777 -pe 's{^(module\s+$(DESIGN)\s*\()([^;]*?)(\);)}{my ($$head, $$ports, $$tail) = ($$1, $$2, $$3); \
+  $$ports =~ s/\s*\bscan_out\b\s*,?//; $$ports =~ s/,\s*$$//; "$$head$$ports$$tail"}me; \
+  s/^(\s*)output\s+(\[15:0\]\s*)?scan_out;/$$1wire $$2scan_out;/m' $(1) > $(2)
+
+# The block's clocks, resets, held scan enable and physical-only cells
+pool_equiv_job = echo "clock: ['core_clk', 'ring_clk']"; echo "control_rule: off"; echo "constants: {scan_en: 0}"; \
+  echo "reset: {core_rst_n: 0, ring_rst_n: 0}"; echo "reset_cycles: 8"; echo "ignored_cells: ['TAPCELL*', 'FILLER*', 'DECAP*']";
+
 # $(call equiv_recipe,NETLIST)
 define equiv_recipe
 	@mkdir -p $(BUILD_DIR)/equiv $(BUILD_DIR)/logs
@@ -88,9 +98,7 @@ define equiv_recipe
 	@$(SYNTH) ref --top $(DESIGN) $(KIT_LIBS:%=--lib %) -o $(BUILD_DIR)/equiv/ref.v \
 	  --findings $(BUILD_DIR)/equiv/ref.findings --remove-port scan_out $(RTL_FILES) \
 	  > $(BUILD_DIR)/logs/equiv_ref.log 2>&1 || { tail -30 $(BUILD_DIR)/logs/equiv_ref.log; exit 1; }
-	@perl -0777 -pe 's{^(module\s+\S+\s*\()([^;]*?)(\);)}{my ($$head, $$ports, $$tail) = ($$1, $$2, $$3); \
-	  $$ports =~ s/\s*\bscan_out\b\s*,?//; $$ports =~ s/,\s*$$//; "$$head$$ports$$tail"}me; \
-	  s/^(\s*)output\s+(\[15:0\]\s*)?scan_out;/$$1wire $$2scan_out;/m' $(1) > $(BUILD_DIR)/equiv/net.v
+	@$(call scan_out_off,$(1),$(BUILD_DIR)/equiv/net.v)
 	@unknown=free; grep -q -E '^(x|undriven|full_case|parallel_case)\b' $(BUILD_DIR)/equiv/ref.findings && unknown=dont_care; \
 	libraries=$$(printf "'%s', " $(KIT_LIBS)); \
 	{ echo "input_paths:"; \
@@ -102,12 +110,7 @@ define equiv_recipe
 	  echo "mode: replace"; \
 	  echo "golden_x: $$unknown"; \
 	  echo "coarse_cells: true"; \
-	  echo "clock: ['core_clk', 'ring_clk']"; \
-	  echo "control_rule: off"; \
-	  echo "constants: {scan_en: 0}"; \
-	  echo "reset: {core_rst_n: 0, ring_rst_n: 0}"; \
-	  echo "reset_cycles: 8"; \
-	  echo "ignored_cells: ['TAPCELL*', 'FILLER*', 'DECAP*']"; \
+	  $(pool_equiv_job) \
 	  echo "hints: ['synth_stages']"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
@@ -131,11 +134,8 @@ endef
 # $(call netlist_equiv_recipe,GOLDEN NETLIST,CANDIDATE NETLIST)
 define netlist_equiv_recipe
 	@mkdir -p $(BUILD_DIR)/equiv_layout $(BUILD_DIR)/logs
-	@for design in golden:$(1) candidate:$(2); do \
-	  perl -0777 -pe 's{^(module\s+\S+\s*\()([^;]*?)(\);)}{my ($$head, $$ports, $$tail) = ($$1, $$2, $$3); \
-	    $$ports =~ s/\s*\bscan_out\b\s*,?//; $$ports =~ s/,\s*$$//; "$$head$$ports$$tail"}me; \
-	    s/^(\s*)output\s+(\[15:0\]\s*)?scan_out;/$$1wire $$2scan_out;/m' $${design#*:} > $(BUILD_DIR)/equiv_layout/$${design%%:*}.v || exit 1; \
-	done
+	@$(call scan_out_off,$(1),$(BUILD_DIR)/equiv_layout/golden.v)
+	@$(call scan_out_off,$(2),$(BUILD_DIR)/equiv_layout/candidate.v)
 	@libraries=$$(printf "'%s', " $(KIT_LIBS)); \
 	{ echo "input_paths:"; \
 	  echo "  - ['equiv_layout/golden.v']"; \
@@ -147,12 +147,7 @@ define netlist_equiv_recipe
 	  echo "registers: paired"; \
 	  echo "cloned_gates: allow"; \
 	  echo "golden_x: free"; \
-	  echo "clock: ['core_clk', 'ring_clk']"; \
-	  echo "control_rule: off"; \
-	  echo "constants: {scan_en: 0}"; \
-	  echo "reset: {core_rst_n: 0, ring_rst_n: 0}"; \
-	  echo "reset_cycles: 8"; \
-	  echo "ignored_cells: ['TAPCELL*', 'FILLER*', 'DECAP*']"; \
+	  $(pool_equiv_job) \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
 	  echo "report_json: 'equiv_layout/report.json'"; \
@@ -191,9 +186,7 @@ define mutant_equiv_recipe
 	  --registers keep --same-polarity --mem-max-bits 40000 $(foreach cell,$(MUTANT_DONT_USE),--dont-use '$(cell)') \
 	  --threads $(THREADS) --stages $(1)/stages -o $(1)/synth.v $(4) $(5) \
 	  > $(1)/logs/synth.log 2>&1 || { tail -30 $(1)/logs/synth.log; exit 1; }
-	@perl -0777 -pe 's{^(module\s+$(DESIGN)\s*\()([^;]*?)(\);)}{my ($$head, $$ports, $$tail) = ($$1, $$2, $$3); \
-	  $$ports =~ s/\s*\bscan_out\b\s*,?//; $$ports =~ s/,\s*$$//; "$$head$$ports$$tail"}me; \
-	  s/^(\s*)output\s+(\[15:0\]\s*)?scan_out;/$$1wire $$2scan_out;/m' $(1)/synth.v > $(1)/equiv/net.v
+	@$(call scan_out_off,$(1)/synth.v,$(1)/equiv/net.v)
 	@unknown=free; grep -q -E '^(x|undriven|full_case|parallel_case)\b' $(1)/equiv/ref.findings && unknown=dont_care; \
 	libraries=$$(printf "'%s', " $(call mutant_libs,$(5))); \
 	{ echo "input_paths:"; \
