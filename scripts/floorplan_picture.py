@@ -238,6 +238,50 @@ def macro_label(name):
 # ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
+def label_macro(layout, top, text_layer, box, name, die):
+    # Tall narrow macros get their label turned upright
+    units = round(1.0 / layout.dbu)
+    lines = macro_label(name)
+    generator = db.TextGenerator.default_generator()
+    upright = box.height() > 4 * box.width()
+    across = box.height() if upright else box.width()
+    widest = max(generator.text(text, layout.dbu, 1.0).bbox().width() for text in lines)
+    size = min(0.8 * across / widest, (die[3] - die[1]) / 60 * layout.dbu)
+    for row, text in enumerate(lines):
+        region = generator.text(text, layout.dbu, size)
+        if upright:
+            region.transform(db.Trans(db.Trans.R90))
+        bounds = region.bbox()
+        shift = round((len(lines) / 2 - row - 0.5) * 1.6 * size * units)
+        offset = db.Vector(box.center().x - bounds.center().x, box.center().y - bounds.center().y)
+        offset += db.Vector(-shift, 0) if upright else db.Vector(0, shift)
+        top.shapes(text_layer).insert(region.moved(offset))
+
+
+def save_view(layout, top, styles, png, width):
+    # styles: (layer, colour, hollow, line width) in drawing order
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.show_layout(layout, False)
+    view.max_hier()
+    view.clear_layers()
+    for layer, color, hollow, line in styles:
+        properties = lay.LayerPropertiesNode()
+        info = layout.get_info(layer)
+        properties.source = f"{info.layer}/{info.datatype}@1"
+        properties.fill_color = color
+        properties.frame_color = color
+        properties.dither_pattern = 1 if hollow else 0
+        properties.width = line
+        view.insert_layer(view.end_layers(), properties)
+    bounds = top.dbbox()
+    margin = bounds.width() * 0.01
+    view.zoom_box(bounds.enlarged(margin, margin))
+    height = round(width * (bounds.height() + 2 * margin) / (bounds.width() + 2 * margin))
+    view.save_image(png, width, height)
+
+
 def note_generator(path, text):
     with open(path, "rb") as handle:
         data = handle.read()
@@ -314,22 +358,7 @@ def main():
         if master in blocks:
             box = cell_box(x, y, orient, width, height)
             top.shapes(macro_layer).insert(box)
-            lines = macro_label(name)
-            generator = db.TextGenerator.default_generator()
-            # Tall narrow macros get their label turned upright
-            upright = box.height() > 4 * box.width()
-            across = box.height() if upright else box.width()
-            widest = max(generator.text(text, layout.dbu, 1.0).bbox().width() for text in lines)
-            size = min(0.8 * across / widest, (die[3] - die[1]) / 60 * layout.dbu)
-            for row, text in enumerate(lines):
-                region = generator.text(text, layout.dbu, size)
-                if upright:
-                    region.transform(db.Trans(db.Trans.R90))
-                bounds = region.bbox()
-                shift = round((len(lines) / 2 - row - 0.5) * 1.6 * size * units)
-                offset = db.Vector(box.center().x - bounds.center().x, box.center().y - bounds.center().y)
-                offset += db.Vector(-shift, 0) if upright else db.Vector(0, shift)
-                top.shapes(text_layer).insert(region.moved(offset))
+            label_macro(layout, top, text_layer, box, name, die)
             continue
         if name not in unit:
             continue
@@ -352,35 +381,10 @@ def main():
     top.shapes(text_layer).insert(region.moved(db.Vector(die[0], die[3] + swatch)))
 
     # Render
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.show_layout(layout, False)
-    view.max_hier()
-    view.clear_layers()
-
-    def show(layer, color, hollow=False, width=1):
-        properties = lay.LayerPropertiesNode()
-        info = layout.get_info(layer)
-        properties.source = f"{info.layer}/{info.datatype}@1"
-        properties.fill_color = color
-        properties.frame_color = color
-        properties.dither_pattern = 1 if hollow else 0
-        properties.width = width
-        view.insert_layer(view.end_layers(), properties)
-
-    show(strap_layer, STRAP_COLOR)
-    for owner in legend:
-        show(layers[owner], colors[owner])
-    show(macro_layer, MACRO_COLOR, hollow=True, width=2)
-    show(die_layer, MACRO_COLOR, hollow=True, width=1)
-    show(text_layer, TEXT_COLOR)
-
-    bounds = top.dbbox()
-    margin = bounds.width() * 0.01
-    view.zoom_box(bounds.enlarged(margin, margin))
-    height = round(arguments.width * (bounds.height() + 2 * margin) / (bounds.width() + 2 * margin))
-    view.save_image(arguments.png, arguments.width, height)
+    styles = [(strap_layer, STRAP_COLOR, False, 1)]
+    styles += [(layers[owner], colors[owner], False, 1) for owner in legend]
+    styles += [(macro_layer, MACRO_COLOR, True, 2), (die_layer, MACRO_COLOR, True, 1), (text_layer, TEXT_COLOR, False, 1)]
+    save_view(layout, top, styles, arguments.png, arguments.width)
     note_generator(arguments.png, f"Generated by scripts/floorplan_picture.py from {os.path.basename(arguments.def_file)}")
     print(f"floorplan_picture: wrote {arguments.png}, {len(macros)} macros, "
           + ", ".join(f"{owner} {counts[owner]}" for owner in legend))
