@@ -104,8 +104,12 @@ buffers, 17,414 setup and electrical repair buffers, 616 port buffers,
 R13 is ``signoff run -j 9 --release`` in the project folder at commit
 ef97e8e, with ``build/`` linked to R12's build folder. The commits from
 1b2aa77 to ef97e8e change run records, documents, pictures, the Makefile's
-check recipes and the tools' recipes of the project checks, and no input of
-a layout stage, so R12's layout is the one that ef97e8e builds. A first
+check recipes and the tools' recipes of the project checks. No layout script,
+setting or constraint changed, but ``tools/tools.mk``, which gained the
+recipe of the layout netlist's equivalence, is a listed input of every
+layout stage, so ``make`` at ef97e8e runs the stages again, with the same
+commands. That rebuild was not compared with R12's layout, which R13 signed
+off. A first
 start at commit 8f43602 was stopped after 35 minutes, every check passed so
 far, when the project's equivalence check was mended (section 1). R13 took
 43 minutes. The last lines of its log::
