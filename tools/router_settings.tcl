@@ -8,7 +8,13 @@
 # spend area, of which the core has 60% spare.
 set_opt_config -close_reachable 1 -area_per_period 10
 
-# The tree builder spends skew on setup unless bounded. Left free it gave a
-# register spread of 123 ps, and one port register 42 ps after the mean,
-# against the 35.5 ps that sign-off allows, so the tree's skew is bounded.
+# The tree builder grows only the ring clock's tree, and spends skew on
+# setup unless bounded, so its skew is held to the core clock's spread aim.
 set ::tree_limits {-max_skew 45}
+
+# Layer range of single nets, which the flow asks for by route_nets_on: the
+# core clock's trunk on M7 and M8, and every other net kept to the signal
+# layers.
+proc route_nets_on {layers names} {
+    set_net_routing -layers $layers {*}$names
+}
