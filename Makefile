@@ -73,7 +73,7 @@ place: pdn
 	$(call layout_stage,4_place,3_pdn.odb,flow/scan.tcl flow/clock_structure.tcl)
 
 cts: place
-	$(call layout_stage,5_cts,4_place.odb,flow/scan.tcl flow/clock_structure.tcl)
+	$(call layout_stage,5_cts,4_place.odb,flow/scan.tcl flow/clock_structure.tcl flow/clock_plan.py)
 
 route: cts
 	$(call layout_stage,6_route,5_cts.odb)

@@ -86,6 +86,7 @@ proc cs_on_macro {point macro_boxes margin} {
 # channel, or a cell of a grid over the rest of the core. Regions with few
 # registers join their nearest neighbour.
 proc cs_regions {registers channels core_box} {
+    set ::cs_region_parent {}
     lassign $core_box cx0 cy0 cx1 cy1
     set segment [cs_dbu $::clock_channel_segment]
     set cell    [cs_dbu $::clock_grid_cell]
@@ -138,7 +139,31 @@ proc cs_regions {registers channels core_box} {
         dict set members $target [concat [dict get $members $target] [dict get $members $small]]
         dict unset members $small
     }
-    return $members
+    # The ungated registers of a region are cut along its band order into
+    # runs of up to clock_region_max, each with a tap of its own, since a tap
+    # with 40 or more leaf buffers took 50 ps and a slew of 87 ps (trial T5)
+    # and set the latest point. The gated registers stay with the first run,
+    # and their gates keep one copy for the whole region (cs_region_parent).
+    set regions {}
+    dict for {key list} $members {
+        set ungated [lmap register $list {expr {[lindex $register 3] eq "" ? $register : [continue]}}]
+        set gated [lmap register $list {expr {[lindex $register 3] ne "" ? $register : [continue]}}]
+        set count [llength $ungated]
+        set parts [expr {($count + $::clock_region_max - 1) / $::clock_region_max}]
+        dict set ::cs_region_parent $key $key
+        if {$parts <= 1} {
+            dict set regions $key $list
+            continue
+        }
+        set ordered [cs_band_order $ungated]
+        for {set part 0} {$part < $parts} {incr part} {
+            set run [lrange $ordered [expr {$part * $count / $parts}] [expr {($part + 1) * $count / $parts - 1}]]
+            if {$part == 0} { set run [concat $run $gated] }
+            dict set ::cs_region_parent ${key}_$part $key
+            dict set regions ${key}_$part $run
+        }
+    }
+    return $regions
 }
 
 # ----------------------------------------------------------------------------
@@ -259,7 +284,8 @@ proc cs_new_buffer {master_name name point input_net} {
 
 # A repeated wire from a point to another along the L whose wire over the
 # macros is shorter. Repeaters stand at most clock_repeater_pitch apart, on
-# free ground, and the last net is returned.
+# free ground, and none within a quarter pitch of the far end, which its
+# own cell drives. The last net is returned.
 proc cs_repeated_wire {name from to input_net macro_boxes} {
     lassign $from fx fy
     lassign $to tx ty
@@ -293,7 +319,7 @@ proc cs_repeated_wire {name from to input_net macro_boxes} {
     set index 0
     foreach point [lrange $path 0 end-1] {
         if {![cs_on_macro $point $macro_boxes $halo]} { set free $point }
-        if {[cs_distance $last $point] >= $pitch && $free ne ""} {
+        if {[cs_distance $last $point] >= $pitch && $free ne "" && [cs_distance $free $to] >= $pitch / 4} {
             set net [cs_new_buffer $::clock_repeater "${name}_r$index" $free $net]
             set last $free
             set free ""
@@ -306,45 +332,15 @@ proc cs_repeated_wire {name from to input_net macro_boxes} {
 # ----------------------------------------------------------------------------
 # Gate copies
 # ----------------------------------------------------------------------------
-# A gate whose registers lie in several regions gets a copy in each region
-# that holds at least clock_gate_copy_min of them, with the same enables.
-# Fewer registers go with the nearest copy. Each copy then stands at its
-# registers and takes its clock from their region's tap.
+# A gate whose registers lie in several regions gets a copy in each of
+# them, with the same enables. Each copy stands at its registers and takes
+# its clock from the net that feeds their region's tap.
 proc cs_copy_gate {gate groups region_taps} {
     set output [[$gate findITerm GCLK] getNet]
-    set kept {}
-    set small {}
-    foreach {region registers} $groups {
-        if {[llength $registers] >= $::clock_gate_copy_min} {
-            lappend kept $region $registers
-        } else {
-            lappend small $region $registers
-        }
-    }
-    if {![llength $kept]} {
-        set largest ""
-        foreach {region registers} $groups {
-            if {$largest eq "" || [llength $registers] > [llength [lindex $largest 1]]} { set largest [list $region $registers] }
-        }
-        set kept $largest
-        set small {}
-        foreach {region registers} $groups {
-            if {$region ne [lindex $largest 0]} { lappend small $region $registers }
-        }
-    }
-    foreach {region registers} $small {
-        set from [cs_centroid [lmap register $registers {lindex $register 1}]]
-        set nearest ""
-        foreach {other list} $kept {
-            set distance [cs_distance $from [cs_centroid [lmap register $list {lindex $register 1}]]]
-            if {$nearest eq "" || $distance < [lindex $nearest 1]} { set nearest [list $other $distance] }
-        }
-        dict lappend kept [lindex $nearest 0] {*}$registers
-    }
 
     # A copy drives at most clock_gate_copy_max registers
     set parts {}
-    foreach {region registers} $kept {
+    foreach {region registers} $groups {
         set count [llength $registers]
         set pieces [expr {max(1, ($count + $::clock_gate_copy_max - 1) / $::clock_gate_copy_max)}]
         set ordered [cs_band_order $registers]
@@ -393,10 +389,8 @@ proc cs_copy_gate {gate groups region_taps} {
 # ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
-# The port drives a tree of repeated wires to the taps. Each node splits its
-# taps into up to clock_tree_fanout groups and stands at the point of the
-# group's bounding box nearest its parent, so that every tap's way from the
-# port is as short as the floorplan allows. Every tap drives its region's
+# The port drives a spine and a balanced tree of repeated wires to the taps
+# (cs_plan_tree). Every tap drives its region's
 # ungated registers, and the region's gates take their clock from the same
 # net that feeds the tap, so that gated and ungated registers see the same
 # number of cells. The tree builder grows the leaf levels below them only.
@@ -451,7 +445,16 @@ proc cs_build {block clock_port} {
     set ::cs_feeds {}
     set ::cs_tap_cells {}
     set ::cs_region_taps {}
-    cs_tree clock_node $root_point $root_net $taps
+    switch -- $::clock_tree_kind {
+        plan { cs_plan_tree $root_point $root_net $taps $regions }
+        nearest { cs_tree clock_node $root_point $root_net $taps }
+        spine {
+            set spine_point [cs_spine_point $root_point $taps]
+            set wire [cs_repeated_wire clock_spine $root_point $spine_point $root_net $::cs_macro_boxes]
+            set spine_net [cs_new_buffer $::clock_node clock_spine $spine_point $wire]
+            cs_tree clock_node $spine_point $spine_net $taps
+        }
+    }
 
     # Ungated registers on their tap, gates copied to their regions
     set by_gate {}
@@ -464,7 +467,7 @@ proc cs_build {block clock_port} {
                 $iterm connect [dict get $::cs_region_taps $region]
                 lappend ungated $name
             } else {
-                dict lappend by_gate [$gate getName] $region $register
+                dict lappend by_gate [$gate getName] [dict get $::cs_region_parent $region] $register
             }
         }
         if {[llength $ungated]} {
@@ -482,6 +485,11 @@ proc cs_build {block clock_port} {
             dict unset ::cs_tap_cells $region
         }
     }
+    set parent_feeds {}
+    foreach region [lsort [dict keys $::cs_feeds]] {
+        set parent [dict get $::cs_region_parent $region]
+        if {![dict exists $parent_feeds $parent]} { dict set parent_feeds $parent [dict get $::cs_feeds $region] }
+    }
     set gate_nets {}
     set copies 0
     foreach gate $gates {
@@ -489,7 +497,7 @@ proc cs_build {block clock_port} {
         foreach {region register} [dict get $by_gate [$gate getName]] {
             dict lappend groups $region $register
         }
-        foreach {copy net count} [cs_copy_gate $gate $groups $::cs_feeds] {
+        foreach {copy net count} [cs_copy_gate $gate $groups $parent_feeds] {
             lappend gate_nets $net
             if {$copy ne $gate} { incr copies }
         }
@@ -497,10 +505,10 @@ proc cs_build {block clock_port} {
     puts "Clock: [llength $gates] gates, $copies copies, [llength $gate_nets] gated nets"
 
     detailed_placement
-    create_ndr -name clock_trunk -width $::clock_trunk_width -spacing $::clock_trunk_spacing
+    create_ndr -name clock_trunk -spacing $::clock_trunk_spacing
     foreach net $::cs_trunk_nets {
         if {$net ni [dict values $::cs_region_taps]} {
-            set_net_routing -layers $::clock_trunk_layers [$net getName]
+            route_nets_on $::clock_trunk_layers [list [$net getName]]
             assign_ndr -ndr clock_trunk -net [$net getName]
         }
     }
@@ -508,6 +516,71 @@ proc cs_build {block clock_port} {
     set ::cs_regions   $regions
     set ::cs_gate_nets $gate_nets
     puts "Clock: [llength $::cs_trunk_cells] trunk cells, [dict size $::cs_region_taps] taps"
+}
+
+# The tree's shape comes from flow/clock_plan.py: the taps are split in
+# halves and quarters, each node stands where its latest child is earliest,
+# and one spine joins the root to the top node. Each region enters the plan
+# with the delay that its slowest cell below the feed is expected to take,
+# a tap or a gate copy, so that the branches are balanced by where the
+# nodes stand.
+proc cs_plan_tree {root_point root_net taps regions} {
+    set input [file join $::build_dir clock_plan.in]
+    set output [file join $::build_dir clock_plan.out]
+    set handle [open $input w]
+    foreach name {pitch repeater_delay cell_load wire_square node_delay tap_delay tap_load gate_delay leaf_delay hub_taps margin grid} {
+        puts $handle "param $name [set ::clock_plan_$name]"
+    }
+    puts $handle "root [cs_um [lindex $root_point 0]] [cs_um [lindex $root_point 1]]"
+    foreach box $::cs_macro_boxes {
+        puts $handle "macro [join [lmap value $box {cs_um $value}]]"
+    }
+    foreach tap $taps {
+        lassign $tap region point
+        set ungated 0
+        set shares {}
+        foreach register [dict get $regions $region] {
+            set gate [lindex $register 3]
+            if {$gate eq ""} { incr ungated } else { dict incr shares [$gate getName] }
+        }
+        set leaves [expr {($ungated + $::clock_leaf_size - 1) / $::clock_leaf_size}]
+        set gated 0
+        foreach count [dict values $shares] {
+            set share [expr {min($count, $::clock_gate_copy_max)}]
+            set gated [expr {max($gated, ($share + $::clock_leaf_size - 1) / $::clock_leaf_size)}]
+        }
+        puts $handle "tap $region [cs_um [lindex $point 0]] [cs_um [lindex $point 1]] $leaves $gated"
+    }
+    close $handle
+    exec python3 [file join $::flow_dir clock_plan.py] $input $output
+
+    set points [dict create root $root_point]
+    set nets [dict create root $root_net]
+    set handle [open $output r]
+    while {[gets $handle line] >= 0} {
+        set fields [split $line]
+        switch -- [lindex $fields 0] {
+            node {
+                lassign $fields - name parent x y
+                set point [cs_free_point [list [cs_dbu $x] [cs_dbu $y]]]
+                set wire [cs_repeated_wire $name [dict get $points $parent] $point [dict get $nets $parent] $::cs_macro_boxes]
+                dict set nets $name [cs_new_buffer $::clock_node $name $point $wire]
+                dict set points $name $point
+            }
+            tap {
+                lassign $fields - region parent
+                set tap_point [lindex [lsearch -inline -index 0 -exact $taps $region] 1]
+                set feed [cs_repeated_wire clock_feed_$region [dict get $points $parent] $tap_point [dict get $nets $parent] $::cs_macro_boxes]
+                dict set ::cs_feeds $region $feed
+                dict set ::cs_region_taps $region [cs_new_buffer $::clock_tap "clock_tap_$region" $tap_point $feed]
+                dict set ::cs_tap_cells $region [lindex $::cs_trunk_cells end]
+            }
+            default {
+                puts "Clock plan: $line"
+            }
+        }
+    }
+    close $handle
 }
 
 proc cs_tree {name point net taps} {
@@ -537,6 +610,26 @@ proc cs_tree {name point net taps} {
         }
         incr index
     }
+}
+
+# The end of the spine: the point farthest from the root, along the root's
+# row, from which no tap is farther than it is from the root by the way of
+# the spine, so that the spine lengthens no branch.
+proc cs_spine_point {root_point taps} {
+    lassign $root_point rx ry
+    set latest 0
+    foreach tap $taps { set latest [expr {max($latest, [cs_distance $root_point [lindex $tap 1]])}] }
+    set step [cs_dbu 2.0]
+    set best $root_point
+    for {set x $rx} {$x < $::cs_core_x1} {incr x $step} {
+        set point [list $x $ry]
+        if {[cs_on_macro $point $::cs_macro_boxes [cs_dbu $::clock_macro_margin]]} continue
+        set far 0
+        foreach tap $taps { set far [expr {max($far, [cs_distance $point [lindex $tap 1]])}] }
+        if {$far + $x - $rx <= $latest} { set best $point }
+    }
+    puts "Clock: spine from ([cs_um $rx], [cs_um $ry]) to ([cs_um [lindex $best 0]], [cs_um [lindex $best 1]]) um"
+    return $best
 }
 
 # The nearest point off the macros
@@ -644,32 +737,19 @@ proc cs_balance {rounds} {
         set means [cs_point_latency]
         puts [format "Clock: balance round %d, %d points, means %.1f to %.1f ps" $round [dict size $means] \
             [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
-        if {[info exists ::env(CLOCK_POINTS)]} { cs_print_points $means }
         if {$round == $rounds} break
-        puts "Clock: [cs_pad_round $means clock_pad_$round $::clock_route_margin] pads"
+        puts "Clock: [cs_pad_round $means clock_pad_$round] pads"
         detailed_placement
     }
 }
 
-proc cs_print_points {means} {
-    dict for {index mean} $means {
-        lassign [lindex $::cs_points $index] cell pin names
-        lassign [$cell getLocation] x y
-        set input [get_property [get_pins "[$cell getName]/$pin"] arrival_max_rise]
-        puts [format "Clock: point %3d %-60s (%5.1f, %5.1f) %4d registers, input %6.1f, mean %6.1f" $index [$cell getName] \
-            [cs_um $x] [cs_um $y] [llength $names] $input $mean]
-    }
-}
-
 # Pads for one round: the lack of each cell on the way to a point is the
-# least of its points' against the latest register point, less a margin, and each
-# cell gets as many whole pads as that lack holds beyond what the cells
-# above it already got. At the clock stage the margin leaves the points
-# within reach of the latest one unpadded, since routing adds most to the
-# long branches, and the routed balance pads the rest.
-proc cs_pad_round {means prefix {margin 0.0} {pad_delay ""}} {
+# least of its points' against the latest register point, and each cell
+# gets as many whole pads as that lack holds beyond what the cells above it
+# already got.
+proc cs_pad_round {means prefix {pad_delay ""}} {
     if {$pad_delay eq ""} { set pad_delay $::clock_pad_delay }
-    set latest [expr {[cs_latest_register_point $means] - $margin}]
+    set latest [cs_latest_register_point $means]
     set lack {}
     set parent {}
     dict for {index mean} $means {
@@ -726,7 +806,6 @@ proc cs_pad {inst name} {
     $inst setDoNotTouch 1
     $net setDoNotTouch 1
     [lindex $::cs_trunk_cells end] setDoNotTouch 1
-    set_net_routing -layers $::clock_trunk_layers [$net getName]
 }
 
 # Arrival and slew at the input of each trunk cell, at the slow corner
@@ -927,6 +1006,6 @@ proc cs_balance_routed {block} {
     foreach {index mean} [lrange [lsort -real -decreasing -stride 2 -index 1 $means] 0 9] {
         puts [format "Clock:   latest %-60s %6.1f ps" [[lindex $::cs_points $index 0] getName] $mean]
     }
-    puts "Clock: [cs_pad_round $means clock_pad_routed 0.0 $::clock_routed_pad_delay] pads"
+    puts "Clock: [cs_pad_round $means clock_pad_routed $::clock_routed_pad_delay] pads"
     cs_trim $::clock_trim_rounds
 }

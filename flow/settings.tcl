@@ -178,22 +178,23 @@ set tree_diameter      20
 # repair settings.
 set tree_limits        {}
 
-# Core clock structure (um, ps). A tree of repeated wires on the upper
-# layers runs from the port to a tap in each region, and the tree builder
-# grows only the leaves below the taps. Gates are copied into each region
-# that holds enough of their registers, and early taps and gates get pads.
+# Core clock structure (um, ps). A spine of repeated wire runs from the port
+# to the top node of a balanced tree, whose nodes stand where their children
+# come out equal (flow/clock_plan.py), down to a tap in each region. The tree
+# builder grows only the ring clock's tree. Gates are copied into each region
+# that holds their registers, and what stays early gets pads.
+set clock_tree_kind       [expr {[info exists ::env(CLOCK_TREE_KIND)] ? $::env(CLOCK_TREE_KIND) : "spine"}]
+set clock_tree_fanout     6
 set clock_channel_max     25.0
 set clock_strip_width     1.728
 set clock_channel_segment 12.0
 set clock_grid_cell       24.0
 set clock_region_min      60
-set clock_gate_copy_min   1
+set clock_region_max      200
 set clock_gate_copy_max   120
-set clock_tree_fanout     6
-set clock_repeater_pitch  90.0
+set clock_repeater_pitch  150.0
 set clock_macro_margin    1.0
 set clock_trunk_layers    M6-M7
-set clock_trunk_width     {M6 *2 M7 *2}
 set clock_trunk_spacing   {M6 *2 M7 *2}
 set clock_root            BUFx24_ASAP7_75t_SL
 set clock_node            BUFx24_ASAP7_75t_SL
@@ -201,16 +202,30 @@ set clock_repeater        BUFx24_ASAP7_75t_SL
 set clock_tap             BUFx16f_ASAP7_75t_SL
 set clock_gate            ICGx4_ASAP7_75t_SL
 set clock_pad             BUFx4_ASAP7_75t_SL
-set clock_leaf            BUFx6f_ASAP7_75t_SL
+set clock_leaf            [expr {[info exists ::env(CLOCK_LEAF)] ? $::env(CLOCK_LEAF) : "BUFx4_ASAP7_75t_SL"}]
 set clock_leaf_size       10
 set clock_leaf_band       4.0
+# The plan's delay model at the slow corner, from the stages of run R12:
+# a BUFx24 takes repeater_delay plus cell_load per um of wire it drives, and
+# a stage of wire wire_square per um squared; a node with its branches
+# node_delay plus the load; a tap or gate copy tap_delay or gate_delay plus
+# tap_load per leaf buffer, and a leaf leaf_delay. A node with up to hub_taps
+# taps drives them itself. Nodes stand on a grid of grid um, margin um clear
+# of the macros.
+set clock_plan_pitch          $clock_repeater_pitch
+set clock_plan_repeater_delay 24.0
+set clock_plan_cell_load      0.012
+set clock_plan_wire_square    0.0014
+set clock_plan_node_delay     23.0
+set clock_plan_tap_delay      15.0
+set clock_plan_tap_load       0.9
+set clock_plan_gate_delay     28.0
+set clock_plan_leaf_delay     35.0
+set clock_plan_hub_taps       8
+set clock_plan_margin         $clock_macro_margin
+set clock_plan_grid           2.0
 set clock_pad_delay       22.0
 set clock_balance_rounds  3
-# The clock stage may hold its pads short of the latest point by a margin
-# and leave more to the routed balance. With 40 ps (run L18) the routed
-# pads, many and unextracted when placed, left 63 ps of spread, so the clock
-# stage balances fully and the routed balance only corrects.
-set clock_route_margin    0.0
 set clock_routed_pad_delay 24.0
 set clock_trim_rounds     4
 set clock_trim_min        3.0
@@ -346,7 +361,10 @@ proc expand_pins {groups} {
 # Repair settings of the router
 # ----------------------------------------------------------------------------
 # The router's own repair settings live with its commands outside the flow.
-# Each repairing stage calls this after reading its database.
+# Each repairing stage calls this after reading its database. Without them,
+# a net takes the stage's layer range rather than its own.
+proc route_nets_on {layers names} {}
+
 proc repair_settings {} {
     if {[info exists ::env(ROUTER_SETTINGS)] && $::env(ROUTER_SETTINGS) ne ""} {
         source $::env(ROUTER_SETTINGS)
