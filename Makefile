@@ -57,7 +57,7 @@ layout_stage = $(call stage,$(1),$(BUILD_DIR)/$(2) $(SDC_FILES) $(FLOW_SETTINGS)
 # ----------------------------------------------------------------------------
 # Flow
 # ----------------------------------------------------------------------------
-.PHONY: synth floorplan pdn place cts route final finish views eco
+.PHONY: synth floorplan pdn place cts route final finish views eco close
 
 synth:
 	$(call stage,1_synth,$(RTL_FILES) $(wildcard $(DESIGN_FILE)) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk,\
@@ -73,7 +73,7 @@ place: pdn
 	$(call layout_stage,4_place,3_pdn.odb,flow/scan.tcl flow/clock_structure.tcl)
 
 cts: place
-	$(call layout_stage,5_cts,4_place.odb,flow/scan.tcl flow/clock_structure.tcl flow/clock_plan.py)
+	$(call layout_stage,5_cts,4_place.odb,flow/scan.tcl flow/clock_structure.tcl)
 
 route: cts
 	$(call layout_stage,6_route,5_cts.odb)
@@ -90,8 +90,13 @@ eco: route
 # The finishing stage also writes the final netlist, LEF, SPEF and GDS.
 FINAL_FILES := $(BUILD_DIR)/7_finish.v $(BUILD_DIR)/$(DESIGN).lef $(BUILD_DIR)/$(DESIGN).spef $(BUILD_DIR)/$(DESIGN).gds
 
-final: route $(ECO)
-	$(call layout_stage,7_finish,$(ROUTED).odb,flow/gds_merge.py,$(FINAL_FILES),FINISH_FROM=$(ROUTED))
+# Timing is repaired once more on the extracted routed result, and
+# finishing starts from that.
+close: route $(ECO)
+	$(call layout_stage,6_close,$(ROUTED).odb,flow/eco_steps.tcl,,CLOSE_FROM=$(ROUTED))
+
+final: close
+	$(call layout_stage,7_finish,6_close.odb,flow/gds_merge.py,$(FINAL_FILES),FINISH_FROM=6_close)
 
 finish: views
 
@@ -222,7 +227,7 @@ units:
 
 # Both checks take the last placed design, and the SLVT share falls back on
 # the netlist before placement.
-LAST_DEF := $(lastword $(wildcard $(foreach stage,4_place 5_cts 6_route 6_eco 7_finish,$(BUILD_DIR)/$(stage).def)))
+LAST_DEF := $(lastword $(wildcard $(foreach stage,4_place 5_cts 6_route 6_eco 6_close 7_finish,$(BUILD_DIR)/$(stage).def)))
 
 check-slvt:
 	python3 scripts/slvt_share.py $(or $(LAST_DEF),$(BUILD_DIR)/1_synth.v)
@@ -295,7 +300,7 @@ check-scripts: synth
 
 # Insertion delay and skew of the trees on the last database after the tree,
 # at the slow, typical and fast corners
-LAST_TREE_ODB := $(lastword $(wildcard $(foreach stage,5_cts 6_route 6_eco 7_finish,$(BUILD_DIR)/$(stage).odb)))
+LAST_TREE_ODB := $(lastword $(wildcard $(foreach stage,5_cts 6_route 6_eco 6_close 7_finish,$(BUILD_DIR)/$(stage).odb)))
 
 clock-report:
 	@test -n "$(LAST_TREE_ODB)" || { echo "clock-report: no database with a clock tree"; exit 1; }
@@ -308,7 +313,7 @@ clock-report:
 # Equivalence of the last netlist of the flow with the RTL, in two proofs:
 # the RTL against the synthesized netlist, and that netlist against the
 # layout's with its copied clock gates, register by register
-LAST_ODB := $(lastword $(wildcard $(foreach stage,2_floorplan 3_pdn 4_place 5_cts 6_route 6_eco 7_finish,$(BUILD_DIR)/$(stage).odb)))
+LAST_ODB := $(lastword $(wildcard $(foreach stage,2_floorplan 3_pdn 4_place 5_cts 6_route 6_eco 6_close 7_finish,$(BUILD_DIR)/$(stage).odb)))
 
 equiv: synth
 	$(call equiv_recipe,$(BUILD_DIR)/1_synth.v)
@@ -321,7 +326,7 @@ endif
 
 # Scan chains of the last layout, traced and shifted in simulation. A netlist
 # given as SCAN_NETLIST is checked as it is.
-LAST_LAYOUT := $(lastword $(wildcard $(foreach stage,4_place 5_cts 6_route 6_eco 7_finish,$(BUILD_DIR)/$(stage).odb)))
+LAST_LAYOUT := $(lastword $(wildcard $(foreach stage,4_place 5_cts 6_route 6_eco 6_close 7_finish,$(BUILD_DIR)/$(stage).odb)))
 SCAN_DIR    := $(abspath $(BUILD_DIR)/scan)
 
 check-scan:
@@ -577,7 +582,7 @@ rtl-equiv-bad: clear-arms
 .PHONY: hold-buffers hold-buffers-bad cell-kinds cell-kinds-bad floorplan-picture clock-picture decoder-nets layout-pictures
 
 # Hold buffers of the final layout by endpoint class, or of HOLD_DATABASE
-FINAL_ODB     := $(lastword $(wildcard $(foreach stage,6_route 6_eco 7_finish,$(BUILD_DIR)/$(stage).odb)))
+FINAL_ODB     := $(lastword $(wildcard $(foreach stage,6_route 6_eco 6_close 7_finish,$(BUILD_DIR)/$(stage).odb)))
 HOLD_DATABASE ?= $(FINAL_ODB)
 
 hold-buffers:

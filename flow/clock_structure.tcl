@@ -389,8 +389,8 @@ proc cs_copy_gate {gate groups region_taps} {
 # ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
-# The port drives a spine and a balanced tree of repeated wires to the taps
-# (cs_plan_tree). Every tap drives its region's
+# The port drives a spine of repeated wire, and from its end a tree of
+# repeated wires runs to the taps. Every tap drives its region's
 # ungated registers, and the region's gates take their clock from the same
 # net that feeds the tap, so that gated and ungated registers see the same
 # number of cells. The tree builder grows the leaf levels below them only.
@@ -445,16 +445,10 @@ proc cs_build {block clock_port} {
     set ::cs_feeds {}
     set ::cs_tap_cells {}
     set ::cs_region_taps {}
-    switch -- $::clock_tree_kind {
-        plan { cs_plan_tree $root_point $root_net $taps $regions }
-        nearest { cs_tree clock_node $root_point $root_net $taps }
-        spine {
-            set spine_point [cs_spine_point $root_point $taps]
-            set wire [cs_repeated_wire clock_spine $root_point $spine_point $root_net $::cs_macro_boxes]
-            set spine_net [cs_new_buffer $::clock_node clock_spine $spine_point $wire]
-            cs_tree clock_node $spine_point $spine_net $taps
-        }
-    }
+    set spine_point [cs_spine_point $root_point $taps]
+    set wire [cs_repeated_wire clock_spine $root_point $spine_point $root_net $::cs_macro_boxes]
+    set spine_net [cs_new_buffer $::clock_node clock_spine $spine_point $wire]
+    cs_tree clock_node $spine_point $spine_net $taps
 
     # Ungated registers on their tap, gates copied to their regions
     set by_gate {}
@@ -518,71 +512,9 @@ proc cs_build {block clock_port} {
     puts "Clock: [llength $::cs_trunk_cells] trunk cells, [dict size $::cs_region_taps] taps"
 }
 
-# The tree's shape comes from flow/clock_plan.py: the taps are split in
-# halves and quarters, each node stands where its latest child is earliest,
-# and one spine joins the root to the top node. Each region enters the plan
-# with the delay that its slowest cell below the feed is expected to take,
-# a tap or a gate copy, so that the branches are balanced by where the
-# nodes stand.
-proc cs_plan_tree {root_point root_net taps regions} {
-    set input [file join $::build_dir clock_plan.in]
-    set output [file join $::build_dir clock_plan.out]
-    set handle [open $input w]
-    foreach name {pitch repeater_delay cell_load wire_square node_delay tap_delay tap_load gate_delay leaf_delay hub_taps margin grid} {
-        puts $handle "param $name [set ::clock_plan_$name]"
-    }
-    puts $handle "root [cs_um [lindex $root_point 0]] [cs_um [lindex $root_point 1]]"
-    foreach box $::cs_macro_boxes {
-        puts $handle "macro [join [lmap value $box {cs_um $value}]]"
-    }
-    foreach tap $taps {
-        lassign $tap region point
-        set ungated 0
-        set shares {}
-        foreach register [dict get $regions $region] {
-            set gate [lindex $register 3]
-            if {$gate eq ""} { incr ungated } else { dict incr shares [$gate getName] }
-        }
-        set leaves [expr {($ungated + $::clock_leaf_size - 1) / $::clock_leaf_size}]
-        set gated 0
-        foreach count [dict values $shares] {
-            set share [expr {min($count, $::clock_gate_copy_max)}]
-            set gated [expr {max($gated, ($share + $::clock_leaf_size - 1) / $::clock_leaf_size)}]
-        }
-        puts $handle "tap $region [cs_um [lindex $point 0]] [cs_um [lindex $point 1]] $leaves $gated"
-    }
-    close $handle
-    exec python3 [file join $::flow_dir clock_plan.py] $input $output
-
-    set points [dict create root $root_point]
-    set nets [dict create root $root_net]
-    set handle [open $output r]
-    while {[gets $handle line] >= 0} {
-        set fields [split $line]
-        switch -- [lindex $fields 0] {
-            node {
-                lassign $fields - name parent x y
-                set point [cs_free_point [list [cs_dbu $x] [cs_dbu $y]]]
-                set wire [cs_repeated_wire $name [dict get $points $parent] $point [dict get $nets $parent] $::cs_macro_boxes]
-                dict set nets $name [cs_new_buffer $::clock_node $name $point $wire]
-                dict set points $name $point
-            }
-            tap {
-                lassign $fields - region parent
-                set tap_point [lindex [lsearch -inline -index 0 -exact $taps $region] 1]
-                set feed [cs_repeated_wire clock_feed_$region [dict get $points $parent] $tap_point [dict get $nets $parent] $::cs_macro_boxes]
-                dict set ::cs_feeds $region $feed
-                dict set ::cs_region_taps $region [cs_new_buffer $::clock_tap "clock_tap_$region" $tap_point $feed]
-                dict set ::cs_tap_cells $region [lindex $::cs_trunk_cells end]
-            }
-            default {
-                puts "Clock plan: $line"
-            }
-        }
-    }
-    close $handle
-}
-
+# Each node splits its taps into up to clock_tree_fanout groups and stands
+# at the point of the group's box nearest its parent, so that every tap's
+# way from the spine's end is the shortest that the floorplan allows.
 proc cs_tree {name point net taps} {
     if {[llength $taps] == 1} {
         lassign [lindex $taps 0] region tap_point

@@ -179,11 +179,10 @@ set tree_diameter      20
 set tree_limits        {}
 
 # Core clock structure (um, ps). A spine of repeated wire runs from the port
-# to the top node of a balanced tree, whose nodes stand where their children
-# come out equal (flow/clock_plan.py), down to a tap in each region. The tree
-# builder grows only the ring clock's tree. Gates are copied into each region
-# that holds their registers, and what stays early gets pads.
-set clock_tree_kind       [expr {[info exists ::env(CLOCK_TREE_KIND)] ? $::env(CLOCK_TREE_KIND) : "spine"}]
+# along its row to where the paths part, and a tree of repeated wires from
+# there to a tap in each region (section 12.2). The tree builder grows only
+# the ring clock's tree. Gates are copied into each region that holds their
+# registers, and what stays early gets pads.
 set clock_tree_fanout     6
 set clock_channel_max     25.0
 set clock_strip_width     1.728
@@ -202,28 +201,9 @@ set clock_repeater        BUFx24_ASAP7_75t_SL
 set clock_tap             BUFx16f_ASAP7_75t_SL
 set clock_gate            ICGx4_ASAP7_75t_SL
 set clock_pad             BUFx4_ASAP7_75t_SL
-set clock_leaf            [expr {[info exists ::env(CLOCK_LEAF)] ? $::env(CLOCK_LEAF) : "BUFx4_ASAP7_75t_SL"}]
+set clock_leaf            BUFx4_ASAP7_75t_SL
 set clock_leaf_size       10
 set clock_leaf_band       4.0
-# The plan's delay model at the slow corner, from the stages of run R12:
-# a BUFx24 takes repeater_delay plus cell_load per um of wire it drives, and
-# a stage of wire wire_square per um squared; a node with its branches
-# node_delay plus the load; a tap or gate copy tap_delay or gate_delay plus
-# tap_load per leaf buffer, and a leaf leaf_delay. A node with up to hub_taps
-# taps drives them itself. Nodes stand on a grid of grid um, margin um clear
-# of the macros.
-set clock_plan_pitch          $clock_repeater_pitch
-set clock_plan_repeater_delay 24.0
-set clock_plan_cell_load      0.012
-set clock_plan_wire_square    0.0014
-set clock_plan_node_delay     23.0
-set clock_plan_tap_delay      15.0
-set clock_plan_tap_load       0.9
-set clock_plan_gate_delay     28.0
-set clock_plan_leaf_delay     35.0
-set clock_plan_hub_taps       8
-set clock_plan_margin         $clock_macro_margin
-set clock_plan_grid           2.0
 set clock_pad_delay       22.0
 set clock_balance_rounds  3
 set clock_routed_pad_delay 24.0
@@ -248,6 +228,16 @@ set macro_clock_buffer BUFx12f_ASAP7_75t_L
 # so both margins were widened.
 set setup_margin       10
 set hold_margin        15
+
+# The last repair, on the extracted routed database, works to margins that
+# cover the gap between this timer and sign-off's on the same layout. On
+# trial T9 this timer read setup 33.1 ps lower than sign-off's (-14.2
+# against +18.9 ps at SS), and hold 1.8 ps higher (+4.9 against +3.1 ps at
+# FF on a macro's data input). A hold margin of 14 ps, which the target of
+# +11.9 ps at sign-off would take, added 1,670 buffers (trial T11), and
+# 2,023 with the shift links left out (T12), so hold is held to the gap.
+set close_setup_margin 5
+set close_hold_margin  2
 set slew_margin        20
 set cap_margin         10
 

@@ -1,37 +1,1 @@
 name,figure,value
-ldpc_pool,bench_codeword_interval_cycles,10670
-ldpc_pool,bench_decoder_busy_pct,98.8
-ldpc_pool,bench_decoders,2
-ldpc_pool,bench_iteration_cycles,2816
-ldpc_pool,cell_area_um2,22659.5
-ldpc_pool,core_area_um2,106540
-ldpc_pool,decoder_cycles_per_codeword,21340
-ldpc_pool,die_area_um2,109418
-ldpc_pool,excepted_endpoints,236
-ldpc_pool,exceptions,10
-ldpc_pool,hold_slack_ns,0.006476
-ldpc_pool,max_delays_ns,10.7092
-ldpc_pool,period_ns,0.7092
-ldpc_pool,power_mw,257.867
-ldpc_pool,setup_slack_ns,0.015549
-ldpc_pool,synth_cells,105500
-ldpc_pool,timed_endpoints,137332
-ldpc_pool,wire_length_um,2.82211e+06
-ldpc_pool_eco,bench_codeword_interval_cycles,10670
-ldpc_pool_eco,bench_decoder_busy_pct,98.8
-ldpc_pool_eco,bench_decoders,2
-ldpc_pool_eco,bench_iteration_cycles,2816
-ldpc_pool_eco,cell_area_um2,22180.1
-ldpc_pool_eco,core_area_um2,106540
-ldpc_pool_eco,decoder_cycles_per_codeword,21340
-ldpc_pool_eco,die_area_um2,109418
-ldpc_pool_eco,excepted_endpoints,236
-ldpc_pool_eco,exceptions,10
-ldpc_pool_eco,hold_slack_ns,0.011927
-ldpc_pool_eco,max_delays_ns,10.7092
-ldpc_pool_eco,period_ns,0.7092
-ldpc_pool_eco,power_mw,244.501
-ldpc_pool_eco,setup_slack_ns,0.034079
-ldpc_pool_eco,synth_cells,105319
-ldpc_pool_eco,timed_endpoints,136662
-ldpc_pool_eco,wire_length_um,2.80803e+06
