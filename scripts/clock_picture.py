@@ -16,7 +16,7 @@ from floorplan_picture import LEF_FILES, cell_box, label_macro, note_generator, 
 
 # Kind of a clock cell by its name, with its marker size in um and colour
 KINDS = [
-    ("trunk", re.compile(r"^clock_(root|node)"), 3.0, 0x111111),
+    ("trunk", re.compile(r"^clock_(root|spine|node)"), 3.0, 0x111111),
     ("pad", re.compile(r"^clock_pad_"), 1.6, 0xFF7F0E),
     ("tap", re.compile(r"^clock_tap_"), 3.0, 0xD62728),
     ("leaf", re.compile(r"^clock_leaf_"), 0.9, 0x1F77B4),
@@ -59,7 +59,7 @@ def main():
             kinds[name] = kind
     counts = collections.Counter(kinds.values())
     if not counts["trunk"] or not counts["tap"]:
-        fail(f"{arguments.def_file}: no trunk or no taps (names clock_root, clock_node*, clock_tap_*)")
+        fail(f"{arguments.def_file}: no trunk or no taps (names clock_root, clock_spine*, clock_node*, clock_tap_*)")
 
     def centre(name):
         master, x, y, orient = components[name]
