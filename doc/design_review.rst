@@ -18,7 +18,8 @@ of release 1.2 meets another request and an outcome had to be chosen. Each
 gives the case and what fails under the other choice, and the outcomes stand
 in the interface specification, section 6. Rows CS1 to CS17 come from the
 review of release 1.3's clock structure (specification, section 12.2),
-made on the requirements and the plan alone. Where no fix was made in this
+made on the requirements and the plan alone, and rows CT1 to CT14 from the
+same review of release 1.4's structure. Where no fix was made in this
 release the row says so and what stays open. The rows are given in the
 following table.
 
@@ -253,21 +254,24 @@ following table.
      - A register near the pin behind a chain of pads and one in pair 4's
        channel share only the root, so about 330 ps of each clock path is
        its own and 5% OCV costs about 33 ps of setup at SS.
-     - Pads stand at the highest trunk cell whose points are all early, so
-       one chain serves a whole west branch, but the west and east branches
-       still part at the root. A shared spine is not built. The ECO stage's
-       setup repair keeps the stages' 10 ps margin on extracted parasitics.
-     - Sign-off's slack check on L16 failed by 1.9 ps on one path from pair
-       5's channel to a master register near the pin, whose clock paths
-       share only the root. Sign-off slack of R12.
+     - Release 1.4 builds a spine from the root along the pin's row to
+       (194, 205) um, and the tree starts at its end, so every register,
+       gate copy and macro shares the root, the spine and its end node,
+       about 120 ps at SS.
+     - X9 against X10 (the same tree without the spine): sign-off setup at
+       SS +18.9 against +5.7 ps, hold at FF +3.1 against -0.3 ps. Sign-off
+       slack of R14.
    * - CS6
      - medium
      - Near branches are mostly pad delay and far ones mostly wire, so a
        tree balanced at SS is skewed at FF.
-     - None in this release.
+     - Not fixed. The balance still works at SS alone (see CT3). The spine
+       carries the west branches' shared pads above the taps, which leaves
+       fewer pads below them.
      - R12: the worst hold at FF (+6.5 ps) is a tap's register to a gate
        copy's register of the same region, whose branch arrives 50 ps later
-       at FF. Clock report of R12 at SS, TT and FF.
+       at FF. X9: spread 34.1 ps at SS and at FF on the router's extraction.
+       Clock report of R14 at SS, TT and FF.
    * - CS7
      - medium
      - The pads are set on placement estimates, and routing adds the most
@@ -282,8 +286,12 @@ following table.
      - Trunk nodes are BUFx16f cells driving up to four branches, weaker
        than the BUFx24 repeaters, and four of them cost about 80 ps on the
        latest branch.
-     - None in this release. Stronger nodes or fewer levels stay open.
+     - Nodes are BUFx24 cells, as strong as the repeaters, since release
+       1.3's C21. A node driving six branches of up to 150 um still takes
+       25 to 33 ps at SS against 24 to 27 ps for a repeater (X9), and fewer
+       children per node were not tried (see CT1).
      - C17 trunk chain: 34 to 44 ps a repeater stage, about 20 ps a node.
+       X9's trunk stages on extracted parasitics.
    * - CS9
      - medium
      - Copied gates are made after synthesis, so the final netlist holds
@@ -353,4 +361,117 @@ following table.
        plan of section 12.2 and the mean from release 1.2. A miss is
        recorded with its cause.
      - R12's clock report against R9's.
+   * - CT1
+     - high
+     - The mean misses 351.6 ps (X9: 387.9 ps), and the plan's reason did
+       not add up: at its own 0.31 ps/um the 536 um to the farthest tap
+       costs 166 ps, while the latest branch takes about 345 ps.
+     - Not met. The plan now breaks the latest branch down by cell and
+       wire: six-branch nodes, two node levels, the feed to the tap, the
+       tap and the leaf. Nodes with fewer children were not tried. The
+       target stays open with its figure.
+     - X9's latest branch, stage by stage. Clock report of R14.
+   * - CT2
+     - high
+     - The latency table's rows summed to 405.5 ps against a latest point
+       of 394.7 ps, mixed figures from before and after the routed pads,
+       and left the spread's population and the lead's corner unstated.
+     - The table is given from one run after the routed balance, with
+       registers only in the spread and the macros' lead apart, at SS and
+       FF.
+     - Clock report of R14 at SS, TT and FF.
+   * - CT3
+     - high
+     - The balance works at SS only. By the plan's own ratios a pad that
+       stands in for trunk leaves 0.18 ps of skew at FF for each ps, and
+       for bare wire 0.41 ps, so a point beside the spine's end could
+       open by up to 40 ps at FF.
+     - Not fixed in this release. The spread at FF is measured and
+       reported; balancing against both corners stays open.
+     - X9: 34.1 ps at SS and at FF on the router's extraction. R14's
+       clock report and sign-off's hold at FF.
+   * - CT4
+     - high
+     - Port paths time against a reference register that shares only the
+       spine with the port register, so OCV and skew cost 26 to 52 ps of
+       the budget at SS, and the plan gave no port budget or skew limit.
+     - Not fixed. The budgets stand in the constraints (284 ps for the
+       streams, 355 ps for the command ports, from the mean arrival), and
+       sign-off's clocks check bounds the port registers' skew.
+     - Sign-off slack and clocks check of R14.
+   * - CT5
+     - high
+     - Setup WNS at SS (+18.9 ps in X9) and hold WNS at FF (+3.1 ps) miss
+       release 1.2's +34.1 and +11.9 ps.
+     - The closing stage repairs setup to 5 ps on the router's timer,
+       which read 33.1 ps below sign-off on X9. Hold is repaired to the
+       1.8 ps gap only, since 14 ps took 1,670 to 2,023 more buffers
+       (X11, X12). Hold stays open.
+     - X9, X11, X12 and sign-off slack of R14.
+   * - CT6
+     - medium
+     - A gate copy hangs on the feed of its region's first tap, while the
+       region's other taps may part from it as high as the spine's end, so
+       a hold path between them carries more OCV at FF.
+     - Not fixed. Keeping a region's taps and copies under one node was
+       not tried.
+     - Sign-off hold at FF of R14.
+   * - CT7
+     - medium
+     - The macros' 40 ps lead is not derived from the SRAM paths, X9
+       reached 33.0 ps, and pads can only delay, so a late macro cannot be
+       brought forward.
+     - Kept from release 1.2's plan. The read and write paths are judged by
+       sign-off's slack, and a macro later than its lead allows is left as
+       it is rather than delaying every register.
+     - Clock report of R14 (macros' lead at SS and FF), sign-off slack.
+   * - CT8
+     - medium
+     - The enable paths of the 362 gate copies, about 60 ps ahead of their
+       registers, have no budget in the plan.
+     - Left to timing: the copies' enables are timed as any path and
+       repaired with the rest.
+     - Sign-off slack of R14.
+   * - CT9
+     - medium
+     - Scan shift, the chain order against the balance points and the hold
+       buffer counts were not addressed.
+     - The chains are stitched again by clock latency after the tree, as in
+       release 1.3 (section 12.5). The buffers are counted by class.
+     - ``make hold-buffers`` and ``make check-scan`` of R14.
+   * - CT10
+     - medium
+     - The plan gave no power figure against 244.5 mW beyond the leaves'
+       saving.
+     - The clock network's power is given by kind of cell from sign-off's
+       power report, for R12 and R14.
+     - Sign-off power of R12 and R14.
+   * - CT11
+     - low
+     - The plan rejected M8 for the router's faults, whereas the
+       requirements keep signals on M1 to M7 and give M8 and M9 to power.
+     - The requirements' layer rule is the reason given. X5 to X8 stay in
+       the trial record as layouts outside the rule, not as candidates.
+     - The floorplan check of R14 (no signal above M7).
+   * - CT12
+     - low
+     - The stage model (24 ps plus 0.012 ps/um plus r c l^2 / 2) fits
+       neither measured stage, and leaves out the wire's resistance
+       against the next input.
+     - The plan quotes the measured stages as they are and uses the model
+       only for the pitch.
+     - X9's and R12's extracted stages.
+   * - CT13
+     - low
+     - "The spine lengthens no branch" holds for the latest branch only: a
+       region near the pin is 63 um from the root directly and 431 um by
+       way of the spine.
+     - Corrected in the plan, with the pads that the points near the
+       spine's end take.
+     - Pads of R14.
+   * - CT14
+     - low
+     - Figures named no run or corner.
+     - Each figure of the plan names its run and corner.
+     - Section 12.2 of the specification.
 

@@ -665,8 +665,9 @@ The ``core_clk`` pin lies on the west edge at y = 205 um. The clock reaches
 31,848 registers, 27 clock gates and 17 macros over a die of 390 x 281 um.
 The macros stand in facing pairs, and the 12 gaps between facing macros
 (pair channels, the corridors beside the south pairs, the message and
-check-row channels) hold about 7,000 registers. The farthest registers, in
-pair 4's channel, are 513 um of Manhattan wire from the pin.
+check-row channels) hold about 7,000 registers. The farthest tap, at the
+foot of pair 4's channel, lies 536 um of Manhattan wire from the root buffer
+beside the pin.
 
 Release 1.2's tree was left to the tree builder. Its latency grew with the
 distance from the pin, and the channel registers trailed, because the
@@ -685,82 +686,150 @@ Check-row area                 176         340         343
 Whole core                     31,848      351.6       433.1
 =============================  ==========  ==========  ==========
 
-The structure of release 1.3 is built by ``flow/clock_structure.tcl`` from
-the floorplan, which it reads by query.
+Release 1.3 brought every register to the latest branch. Its trunk nodes
+stood on each tap's shortest way from the pin, six branches left the root
+buffer, and 1,201 pads balanced the rest (run R12). The mean came to
+396.2 ps, and two registers on different branches shared only the root, so
+5% OCV cost port and crossbar paths about 40 ps of setup (design review,
+CS5).
+
+Layers and delay along the trunk
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Signals route on M1 to M7 and the grid takes M8 and M9 (requirements), so
+the trunk runs on M6 across and M7 up and down. It is a chain of SLVT
+BUFx24 repeaters (2.3 fF of input). An M6 trunk wire weaves between the via
+stacks that join the M9 straps to the rails, which gives it about
+15 ohm/um against 11.9 ohm/um for straight M6 (R12: 1,406 ohm over 91 um,
+extracted by the router). The router cannot keep twice the width on M6
+and M7, whose table of widths steps from 32 to 160 nm, so the trunk's rule
+asks for twice the spacing only, which the router keeps. A first-order
+model (a cell of about 24 ps plus 0.012 ps per micrometre it drives, and
+r c l^2 / 2 for a stage of l um, with c near 0.15 fF/um) puts the least
+delay per micrometre near l = 150 um. The model leaves out the wire's
+resistance against the next input and fits neither measured stage within
+a few picoseconds, so it sets the pitch only. The following table gives
+measured straight stages, each the cell and the wire after it on the
+router's extraction, which has one set of wire values for every corner.
+
+==================  ==========  ================  ================
+Stage               Length      SS (ps, ps/um)    FF (ps, ps/um)
+==================  ==========  ================  ================
+R12, 90 um pitch    91 um       41.1, 0.45        not measured
+X9, 150 um pitch    150 um      47.1, 0.31        36.6, 0.24
+==================  ==========  ================  ================
+
+Trials X5 to X8 took the trunk to M8 against the layer rule, to see what it
+would buy. The detailed router then took thousands of signal nets up to M8
+as well, and the clock stage had read M8 without resistance, so those
+trials count for nothing here (``runs/clock_second.rst``).
+
+Where the paths part
+~~~~~~~~~~~~~~~~~~~~
+
+A branch that the tree shares is timed once, so its OCV cancels on every
+path between registers below it. The spine runs from the root buffer along
+the pin's row to the farthest point from which no tap lies further than it
+does from the root directly. That point is (194, 205) um: the foot of pair
+4's channel lies 346 um further, and so does the foot of pair 0's channel
+on the west side, so the latest branch keeps its shortest length. Every
+other branch is longer than its direct way. A region near the pin, 63 um
+from the root directly, is reached over 431 um by way of the spine, and
+pads make up what it still lacks. One repeater stands on the spine, and its
+end node drives the first level of the tree. Every register, gate copy and
+macro shares the root buffer, the spine and its end node, 121.5 ps at SS
+in X9, or a third of the latency. On X9 sign-off's setup slack at SS rose
+to +18.9 ps against +5.7 ps for the same tree without the spine (X10), and
+hold at FF to +3.1 ps against -0.3 ps.
+
+From the spine's end the taps are split by position into up to six groups,
+and each group gets a node at the point of its box nearest to the parent.
+The split repeats down to single taps, so every tap is reached over its
+shortest way from the spine's end, with BUFx24 repeaters up to 150 um apart
+and none within a quarter pitch of a wire's end. Nodes are BUFx24 cells,
+as strong as the repeaters. Where a group's point falls on its parent's,
+the node stands beside the parent and adds a cell without wire: the east
+half's first node does so in X9, and hanging such a group on the parent
+itself instead loaded the spine's end node with eleven branches and made
+the latest point 25 ps later at the clock stage (trial X13).
+
+Regions, taps and leaves
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 1. Regions. Each register joins a region, either a 12 um segment of a
    channel or a 24 um cell of a grid over the rest of the core. A region
-   with fewer than 60 registers joins its nearest neighbour. This gives 120
-   regions of 60 to 450 registers.
-2. Taps and leaves. Each region has a tap, an SLVT BUFx16f at the centroid
-   of its registers. The tap drives one leaf level. The registers are taken
-   in 4 um bands, back and forth, and each run of 10 gets an SLVT BUFx6f at
-   its centroid. Every register therefore has exactly two cells between the
-   trunk and its clock pin.
-3. Gates. A gate is copied into every region that holds any of its
-   registers, with the same enable and test enable, and a region's share of
-   more than 120 registers is split between several copies. Copies are SLVT
-   ICGx4 cells at their registers' centroid, clocked from the net that feeds
-   the tap, and drive leaf buffers as the taps do. A gated register then
-   has a gate and a leaf buffer below the trunk where an ungated one has a
-   tap and a leaf buffer. The 27 gates become 362 cells.
-4. Trunk. A tree of repeated wires runs from the pin to every tap. Each node
-   splits its taps into up to six groups and stands at the point of the
-   group's bounding box nearest to itself, so that every tap is reached over
-   its shortest Manhattan way from the pin. Nodes and repeaters are SLVT
-   BUFx24 cells, the repeaters at most 90 um apart, and the trunk wires run
-   on M6 and M7 at twice the width and spacing.
+   with fewer than 60 registers joins its nearest neighbour, which gives
+   120 regions.
+2. Taps. The ungated registers of a region are cut along their band order
+   into runs of at most 200, each with an SLVT BUFx16f tap at its centroid.
+   In X5 a tap with 48 leaf buffers took 52 ps with a slew of 87 ps and set
+   the latest point. This gives 166 taps.
+3. Leaves. Each tap drives one leaf level. The registers are taken in 4 um
+   bands, back and forth, and each run of 10 gets an SLVT BUFx4 at its
+   centroid. A BUFx4 draws 2.0 uW less than the BUFx6f of release 1.3, or
+   about 7 mW over the 3,400 leaves, for about 10 ps more delay on every
+   register alike.
+4. Gates. A gate is copied into every region that holds any of its
+   registers, with the same enable and test enable, and a region's share
+   of more than 120 registers is split between copies. A copy is an SLVT
+   ICGx4 at its registers' centroid, clocked from the net that feeds the
+   region's first tap, and drives leaves as a tap does. The 27 gates
+   become 362 cells.
 5. Room. Every trunk, tap, leaf and gate cell is fixed on the nearest free
-   sites before the logic is legalized around it. Placement keeps a 1.7 um
-   strip down the middle of each channel free, and the strips are released
-   before the tree is built.
-6. Balance. The registers behind each tap or gate form a balance point. A
-   point that comes early gets pads (SLVT BUFx4, 22 to 25 ps each), placed
-   in front of the highest trunk cell whose points are all early by a pad or
-   more, so that one pad serves a whole branch. Each cell gets as many whole
-   pads as its earliest point lacks, so no point overshoots. The clock stage
-   balances on placement estimates in three rounds. The ECO stage balances
-   again on the extracted routed database, with 24 ps pads, and then sizes
-   each point's own cell down one step at a time while it is early by more
-   than 3 ps, taking back a step that makes it late.
+   sites before the logic is legalized around it, in a 1.7 um strip that
+   placement keeps free down the middle of each channel.
+6. Balance. The registers behind each tap or gate form a balance point. An
+   early point gets pads (SLVT BUFx4, 22 to 25 ps each) in front of the
+   highest trunk cell whose points are all early by a pad or more, in three
+   rounds on placement estimates at the clock stage. The ECO stage balances
+   again on the extracted routed database with 24 ps pads, then sizes each
+   point's own cell down one step at a time while it is early by more than
+   3 ps, taking back a step that makes it late.
 7. Macros. Each macro clock pin gets an LVT BUFx12f beside it, fed from the
-   net that feeds the nearest tap, and is balanced with the points to come
-   40 ps ahead of the registers. A macro that comes later than that is left
-   as it is and does not set the latest point.
+   net that feeds the nearest tap, balanced to come 40 ps ahead of the
+   registers.
 
 The tree builder only builds the small ``ring_clk`` tree.
 
-The latency follows from the repeated wire and the two cells below the
-trunk. At SS one 90 um stage of the trunk takes 34 to 44 ps, about
-0.43 ps/um, and each node adds about 20 ps. Below the trunk, a tap and its
-leaf take 33 to 82 ps (median 52) and a gate copy and its leaf 44 to 135 ps
-(median 65) in trial C19. Routing adds most to the long branches: on
-extracted parasitics the trunk to pair 4's channel took 338.6 ps against
-about 290 ps estimated at the tree stage, and a near branch of eight pads
-262 ps against 285 ps (L14). The following table gives the latency of the
-latest branch and what follows from it, with the figures of run L19
-(extracted, SS).
+Expected latency
+~~~~~~~~~~~~~~~~
 
-=============================  ===========  ==============================================
-Item                           SS (ps)      Basis
-=============================  ===========  ==============================================
-Port to root buffer            11           BUFx24 beside the pin
-Trunk to the farthest tap      about 340    513 um at 0.43 ps/um (221 ps), nodes, routing
-Tap and leaf buffer            about 50     median of the taps in C19
-Latest point                   about 400    L19: 401.4 before the routed pads
-Mean insertion delay           about 396    L19: 396.2, every point is brought to the latest
-Spread                         about 37     L19: 371.1 to 407.9 ps, a pad's residual and
-                                            the spread inside a point
-Macros ahead of the registers  about 35     L19: 35.4 ps
-=============================  ===========  ==============================================
+Every point is brought to the latest one, so the latest branch sets the
+latency of all. The following table follows the latest register of X9
+(extracted by the router, after the routed pads), cell by cell at SS and
+FF. Its way runs through the east half's first node and carries five pads,
+since the geometric far branch to pair 4's channel is no longer the latest
+once the routed balance has run.
 
-Every point is brought to the latest one, so the mean comes to about the
-latest point's latency. The pin on the west edge sets that branch, 513 um
-from pair 4's channel, and after routing it lies about 45 ps after release
-1.2's mean of 351.6 ps. The spread stays under the 45 ps aim because the
-routed balance works on extracted parasitics and every register has the
-same two cells below the trunk. The design review of this plan and its
-findings are in the project's review table.
+=====================================  ===========  ===========
+Stage                                  SS (ps)      FF (ps)
+=====================================  ===========  ===========
+Port, root buffer and 150 um           57.6         42.1
+Spine repeater, 40 um, end node        68.5         47.6
+East node beside the spine's end       47.7         35.7
+Two pads, node 5_3 and 30 um           86.5         56.5
+Three pads to the tap                  71.3         45.3
+Tap (BUFx10 after trims) and leaf      68.1         41.6
+Register                               399.7        268.8
+=====================================  ===========  ===========
+
+The FF column keeps the router's wire values, which are those of every
+corner, so its wire parts are those of SS. Sign-off times FF on its own FF
+extraction.
+
+The geometric far branch, to the foot of pair 4's channel, reaches its tap
+at about 330 ps at SS with no pad, and the tap and leaf bring it to about
+390 ps. Release 1.2's mean of 351.6 ps is therefore not reached: the far
+branch needs five cell stages of 25 to 35 ps and 536 um of wire before its
+tap, and the tap and leaf add about 60 ps, on a pin that lies at the
+opposite corner of the die from that branch. The spread is measured on
+registers alone, at SS and FF; the macros' lead is given apart. X9 came to
+a mean of 387.9 ps, a spread of 34.1 ps at SS and FF, and a lead of
+33.0 ps at SS and 19.9 ps at FF. The pads near the spine's end and on the
+west side are shared above the taps, so X9 placed 963 pads at the clock
+stage and 202 after routing, 1,165 in all against R12's 1,201. The trials
+and the design review of this plan are recorded in ``runs/`` and in the
+project's review table.
 
 12.3  Reset windows
 -------------------
