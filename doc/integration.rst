@@ -15,28 +15,30 @@ and for hold also at FF. It sits south of its flash-channel neighbour, which
 abuts its north edge. The controller carries two pools. The die is 389.664 x
 280.800 um, fixed at RTL freeze.
 
-These notes describe release 1.3. It is rebuilt from source with release
-1.2's counter clear in the RTL and a designed core clock structure
-(specification, section 12.2). The outline, pins, pin order, ports, modes,
-budgets and register map are those of release 1.2. The layout is signed
-off by run R12, ``make signoff`` from a clean checkout of commit 1b2aa77
-(``runs/signoff_fifth.rst``), and released by run R13, ``signoff run
---release`` at commit ef97e8e on R12's layout. The figures below are those
-of R12 unless a table names another run. Releases 1.2 (commit 154a66d, runs
-R9 and R11), 1.1 (commit 9cb6919) and 1.0 (commit 2fa0816) are described by
-these notes as of their commits.
+These notes describe release 1.4. It is built from the RTL of release 1.3
+with a new core clock structure (specification, section 12.2). The outline,
+pins, pin order, ports, modes, budgets and register map are those of
+release 1.3. The layout is signed off by run R14, ``make signoff`` from a
+clean checkout of commit 84d3133 (``runs/signoff_sixth.rst``), and released
+by run R15, ``signoff run --release`` at commit a9d029c on R14's layout.
+The figures below are those of R14 unless a table names another run.
+Releases 1.3 (commit ef97e8e, runs R12 and R13), 1.2 (commit 154a66d, runs
+R9 and R11), 1.1 (commit 9cb6919) and 1.0 (commit 2fa0816) are described
+by these notes as of their commits.
 
-1.1  Changes for the chip in release 1.3
+1.1  Changes for the chip in release 1.4
 ----------------------------------------
 
-Software sees no change from release 1.2. The chip sees the clock: the
-block's registers now arrive 396.2 ps after the ``core_clk`` pin at SS
-(release 1.2: 351.6 ps), within 36.8 ps of each other (106.9 ps), and the
-SRAMs 35.4 ps ahead of them (39.1 ps). The chip's tree must therefore reach
-the block's ``core_clk`` about 45 ps earlier, against the neighbours'
-registers, than for release 1.2. The port budgets are unchanged and still
-count from the block's registers, and the timing views' arcs include the
-new latency, so the port slacks of section 8 are what the chip sees.
+Software sees no change, and no pin moved. The chip sees the clock: the
+block's registers now arrive 387.9 ps after the ``core_clk`` pin at SS
+(release 1.3: 396.2 ps, release 1.2: 351.6 ps), within 34.1 ps of each other
+at SS and at FF (36.8 and 46.4 ps), and the SRAMs 33.0 ps ahead of them
+(35.4 ps). The chip's tree must therefore reach the block's ``core_clk``
+8.3 ps later, against the neighbours' registers, than for release 1.3. The
+port budgets are unchanged and still count from the block's registers, and
+the timing views' arcs include the new latency, so the port slacks of
+section 8 are what the chip sees. They moved by up to 10 ps against release
+1.3's (the command group's setup at SS from 21.8 to 25.9 ps).
 
 2  Hand-off views
 =================
@@ -46,7 +48,7 @@ new latency, so the port slacks of section 8 are what the chip sees.
 table.
 
 ==================================  ==================================================  ===================================
-View                                Produced by                                         Read back in V1, R7, V3, R9, R12
+View                                Produced by                                         Read back (R14 and earlier runs)
 ==================================  ==================================================  ===================================
 ``ldpc_pool.gds``                   finishing stage, DEF merged with the cell and        no
                                     SRAM layouts in KLayout
@@ -144,9 +146,10 @@ them as asynchronous.
 
 The latency from the clock pin to the block's registers, as the late
 arrival of the rising edge with extracted parasitics, is given in the
-following table in ps (``make clock-report`` among R12's project checks).
-Release 1.2's figures at SS were 351.6 ps (spread 106.9 ps) for the
-registers and 39.1 ps for the SRAMs' lead. The SRAMs are clocked
+following table in ps (``make clock-report`` among R14's project checks).
+Release 1.3's figures at SS were 396.2 ps (spread 36.8 ps) for the
+registers and 35.4 ps for the SRAMs' lead, and release 1.2's 351.6 ps
+(106.9 ps) and 39.1 ps. The SRAMs are clocked
 ahead of the registers on purpose. The port registers are those that a data
 port reaches through logic alone.
 
@@ -154,9 +157,9 @@ port reaches through logic alone.
 Corner  ``core_clk`` register  ``core_clk`` port         SRAMs ahead of   ``ring_clk``
         mean (spread)          registers (min to max)    register mean    registers
 ======  =====================  ========================  ===============  ================
-SS      396.2 (36.8)           375.3 to 402.8            35.4             78.8 to 84.1
-TT      313.2 (40.3)           290.3 to 323.7            25.0             58.7 to 63.2
-FF      268.6 (46.4)           244.0 to 283.0            19.2             48.1 to 52.6
+SS      387.9 (34.1)           372.8 to 394.7            33.0             78.6 to 83.8
+TT      308.6 (31.0)           299.1 to 315.8            24.5             58.5 to 63.0
+FF      265.5 (34.1)           257.3 to 274.9            19.9             48.0 to 52.5
 ======  =====================  ========================  ===============  ================
 
 5  Resets
@@ -211,7 +214,9 @@ and 2 mW for each of the other five, 58 mW in all.
 =========================================  ===========  ===========  ==============  ======
 Analysis                                   VDD          VSS          Power           Run
 =========================================  ===========  ===========  ==============  ======
-Sign-off command, TT (0.70 V)              1.44%        1.43%        257.9 mW        R12
+Sign-off command, TT (0.70 V)              1.44%        1.43%        247.2 mW        R14
+                                           (10.1 mV)    (10.0 mV)    (power check)
+Sign-off command, TT, release 1.3          1.44%        1.43%        257.9 mW        R12
                                            (10.1 mV)    (10.0 mV)    (power check)
 Sign-off command, TT, release 1.2          2.48%        2.19%        244.5 mW        R9
                                            (17.4 mV)    (15.3 mV)    (power check)
@@ -226,9 +231,26 @@ the chip must share its IR-drop limit between the levels. The chip's real
 bumps were not given as sources. The worst points now lie beside the
 message macros, at (218.8, 241.6) um on VDD and (171.3, 241.2) um on VSS.
 The leaf clock buffers no longer gather at the channel corners, where
-release 1.2's worst points were (specification, section 13.4). Power rose
-by 13.4 mW. The clock structure holds 1,201 pads, 3,432 leaf buffers and
-362 gates, and how much of the rise each takes was not measured.
+release 1.2's worst points were (specification, section 13.4). Power fell
+by 10.7 mW against release 1.3's and stays 2.7 mW over release 1.2's. The
+clock network, summed by kind of cell from the same power report
+(``scripts/clock_power.py``), is given in the following table in mW.
+
+===============  ==================  ==================
+Cells            Release 1.3 (R12)   Release 1.4 (R14)
+===============  ==================  ==================
+Trunk            2.32 (63)           2.09 (57)
+Pads             6.38 (1,201)        6.12 (1,165)
+Taps             3.49 (120)          2.70 (166)
+Leaves           29.27 (3,432)       22.25 (3,450)
+Gates            1.23 (362)          0.90 (362)
+Macro buffers    0.41 (17)           0.42 (17)
+Network          43.10 (5,195)       34.49 (5,217)
+===============  ==================  ==================
+
+The leaves are BUFx4 cells in release 1.4 and BUFx6f in release 1.3, which
+gives most of the fall. R12's figures come from its release run R13's power
+report, which holds R12's layout.
 
 7  Scan
 =======
@@ -236,7 +258,7 @@ by 13.4 mW. The clock structure holds 1,201 pads, 3,432 leaf buffers and
 Full scan has 16 chains, stitched by location after global placement and
 stitched again by clock latency once the tree is built (specification,
 section 12.5). They are given in the following table (``check_floorplan``
-on the final DEF and the scan shift through every chain, among R12's
+on the final DEF and the scan shift through every chain, among R14's
 project checks).
 
 ==========  ===========================  ============================  ============  ==============
@@ -275,19 +297,20 @@ Scan ports                          20% of the  own chain clock
 The worst port slack that the timing views give under these budgets, with
 the clock arrival of the reference pin that the constraints choose once the
 parasitics are read, is given in the following table in ps (the views
-read-back among R12's project checks, ``runs/signoff_fifth.rst``). It
+read-back among R14's project checks, ``runs/signoff_sixth.rst``). It
 agrees with the flat block within 1.6 ps. The command group's setup at SS
-fell from 44.3 ps (release 1.2) to 21.9 ps: its inputs carry hold buffers,
-since about 400 ps of clock path to the reference register and to the
-capture register share only the root, and 5% OCV on both asks for them.
+is 25.9 ps (release 1.3: 21.8 ps, release 1.2: 44.3 ps): its inputs still
+carry hold buffers, since the clock paths to the reference register and to
+the capture register share only the root, the spine and its end node, and
+5% OCV on the rest asks for them.
 
 ==================================  ==============  ==============  ==============
 Ports                               SS setup, hold  TT setup, hold  FF setup, hold
 ==================================  ==============  ==============  ==============
-``rd_*``, ``dec_*``                 60.8, 53.5      169.2, 31.2     225.4, 19.3
-``desc_*``, ``req_*``, ``cpl_*``    21.8, 33.6      126.2, 25.3     167.9, 19.2
-``ring_in_*``, ``ring_out_*``       4589.0, 44.3    4885.2, 24.5    5051.1, 15.4
-Scan ports                          130.3, 53.0     225.4, 29.4     283.3, 16.2
+``rd_*``, ``dec_*``                 70.9, 63.9      167.5, 34.2     202.0, 16.9
+``desc_*``, ``req_*``, ``cpl_*``    25.9, 44.3      118.9, 26.6     151.9, 14.3
+``ring_in_*``, ``ring_out_*``       4580.2, 45.9    4878.2, 25.8    5045.1, 16.5
+Scan ports                          133.3, 51.9     221.9, 28.5     275.6, 15.6
 ==================================  ==============  ==============  ==============
 
 9  Using the timing views
@@ -308,8 +331,8 @@ use them at the top.
   (one period, clock latency ignored), not from the view.
 - The views hold no driving cell, because the views stage reads the
   constraints with the driving cells off. In that session, with ideal edges
-  at every input and clock pin, the worst hold is +12.3 ps at TT and
-  +7.0 ps at FF on release 1.3's layout (release 1.2: -6.72 and -6.37 ps
+  at every input and clock pin, the worst hold is +15.5 ps at TT and
+  +4.9 ps at FF on release 1.4's layout (release 1.2: -6.72 and -6.37 ps
   from ``req_ready`` to ``u_pool_sched.req_valid_q``). Hold at the inputs
   must still be checked at the top with the real drivers of the data and
   clock pins.
@@ -337,14 +360,15 @@ IR drop rests on the macro powers of section 6 and is also an estimate.
 
 The following items are open.
 
-- DRC checked the default draw of 219 of the die's 1,092 windows on R12's
-  layout, and further draws as ``runs/signoff_fifth.rst`` gives, with no
-  judged marker. The SRAMs are black boxes in DRC and LVS.
-- The project's direct equivalence of the final netlist with the RTL gave
-  no answer within its budget on R12's layout, whose clock gates are
-  copied. ``make equiv`` now proves the RTL against the synthesized netlist
-  and that netlist against the layout's, register by register with the
-  copies allowed (run Q2, ``runs/signoff_fifth.rst``).
+- DRC checked the default draw of 219 of the die's 1,092 windows on R14's
+  layout, and the further draws that ``runs/signoff_sixth.rst`` gives, with
+  no judged marker. The SRAMs are black boxes in DRC and LVS.
+- The hold at FF inside the block is +3.1 ps (release 1.3: +6.5 ps), on
+  paths into pair 5's posterior SRAM. The views hold the block's own
+  margins, so the chip sees the boundary slacks of section 8 only.
+- The project's equivalence runs in two proofs: the RTL against the
+  synthesized netlist, and that netlist against the layout's, register by
+  register with the copied clock gates allowed. Both passed in R14.
 - The GDS was read back only by the sign-off command's DRC and LVS, the
   netlist ``7_finish.v`` was not read back, and the LEF was not read by a
   top's router.

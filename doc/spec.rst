@@ -729,10 +729,11 @@ Where the paths part
 
 A branch that the tree shares is timed once, so its OCV cancels on every
 path between registers below it. The spine runs from the root buffer along
-the pin's row to the farthest point from which no tap lies further than it
-does from the root directly. That point is (194, 205) um: the foot of pair
-4's channel lies 346 um further, and so does the foot of pair 0's channel
-on the west side, so the latest branch keeps its shortest length. Every
+the pin's row to the farthest point for which the spine and the way on to
+any tap are no longer than the way from the root to the farthest tap. That
+point is (194, 205) um: the foot of pair 4's channel lies 346 um further,
+and so does the foot of pair 0's channel on the west side, so the latest
+branch keeps its shortest length. Every
 other branch is longer than its direct way. A region near the pin, 63 um
 from the root directly, is reached over 431 um by way of the spine, and
 pads make up what it still lacks. One repeater stands on the spine, and its

@@ -172,6 +172,31 @@ D7     1b2aa77  DRC alone, seed 31 (L19's GDS)    finish      n/a       n/a     
 D8     1b2aa77  DRC alone, seed 32 (L19's GDS)    finish      n/a       n/a         n/a        n/a       0      n/a                n/a
 D9     8f43602  DRC alone, seed 33                finish      n/a       n/a         n/a        n/a       0      n/a                n/a
 R13    ef97e8e  release bars on R12's layout      finish      +15.5     0           +6.5       n/a       0       n/a                22,660
+RB1    ef97e8e  release 1.3 built again from a    finish      n/a       n/a         n/a        0 (GR)    0      n/a                n/a
+                clean clone, R12's layout
+X1     (none)   spine, planned balanced tree      clock tree  not read  not read    not read   n/a       n/a    not read           n/a
+X2     (none)   spine, shortest-way tree, 120 um  clock tree  not read  not read    not read   n/a       n/a    not read           n/a
+X3     (none)   shortest-way tree, 120 um         clock tree  not read  not read    not read   n/a       n/a    not read           n/a
+X5     (none)   trunk to M8 (outside the layer    finish      -38.1     not read    -0.5       0 (GR)    0      not read           not read
+                rule), shortest-way tree
+X6     (none)   trunk to M8, spine                6_eco       not read  not read    not read   0 (GR)    0      not read           n/a
+X7a    (none)   trunk on M7 and M8, taps split    6_eco       not read  not read    not read   0 (GR)    0      not read           n/a
+X7b    (none)   X7a with BUFx6f leaves            route       not read  not read    not read   0 (GR)    2      not read           n/a
+X8     (none)   trunk on M7 and M8, spine         clock tree  not read  not read    not read   n/a       n/a    not read           n/a
+X9     8ff355b  spine and shortest-way tree,      finish      +18.9     0           +3.1       0 (GR)    0      not read           not read
+                M6 and M7, 150 um, taps split
+X10    8ff355b  X9 without the spine              finish      +5.7      not read    -0.3       0 (GR)    0      not read           not read
+X11    (none)   closing stage on X9, 14 ps hold   6_close     not read  not read    not read   n/a       0      n/a                n/a
+                margin
+X12    (none)   X11 without the shift links       6_close     not read  not read    not read   n/a       0      n/a                n/a
+X13    (none)   X9 without nodes beside parents   clock tree  not read  not read    not read   n/a       n/a    not read           n/a
+R14    84d3133  make signoff, clean checkout      finish      +23.6     0           +3.1       0 (GR)    0      not read           22,248
+R15    a9d029c  release bars on R14's layout      finish      +23.6     0           +3.1       n/a       0      n/a                22,248
+D10    84d3133  DRC alone, seed 31                finish      n/a       n/a         n/a        n/a       0      n/a                n/a
+D11    84d3133  DRC alone, seed 32                finish      n/a       n/a         n/a        n/a       0      n/a                n/a
+D12    84d3133  DRC alone, seed 33                finish      n/a       n/a         n/a        n/a       0      n/a                n/a
+CI2    f31b29e  .ci/run, clean clone, empty       route       n/a       n/a         n/a        n/a       n/a    n/a                n/a
+                HOME, 711 s
 =====  =======  ================================  ==========  ========  ==========  =========  ========  =====  =================  ===============
 
 The two area columns hold different quantities. Design area is the area of
@@ -188,6 +213,10 @@ estimates of nets that keep their routing; sign-off passes it (T4).
 
 2 Records
 =========
+
+- ``clock_second.rst``: X1 to X13, the clock structure of release 1.4.
+- ``signoff_sixth.rst``: RB1, R14, R15, D10 to D12 and CI2, the sign-off
+  and release of 1.4.
 
 - ``synth_sizing.rst``: S1 and S2, the choice of two decoders.
 - ``layout_first.rst``: L1, the first layout at full size.
