@@ -366,11 +366,14 @@ following table.
      - The mean misses 351.6 ps (X9: 387.9 ps), and the plan's reason did
        not add up: at its own 0.31 ps/um the 536 um to the farthest tap
        costs 166 ps, while the latest branch takes about 345 ps.
-     - Not met. The plan now breaks the latest branch down by cell and
-       wire: six-branch nodes, two node levels, the feed to the tap, the
-       tap and the leaf. Nodes with fewer children were not tried. The
-       target stays open with its figure.
-     - X9's latest branch, stage by stage. Clock report of R14.
+     - Not met. The finding holds: the latest registers after routing sit
+       behind clock-stage pads (R14: about 118 ps of pads to pair 1's
+       channel), while pair 4's channel would reach its tap at about
+       240 ps without its three pads. The plan now says so. A balance that
+       takes pads back after routing, and nodes with fewer children, were
+       not tried. The target stays open with its figure.
+     - X9's latest branch, stage by stage. R14's branches to pair 1's and
+       pair 4's channels. Clock report of R14.
    * - CT2
      - high
      - The latency table's rows summed to 405.5 ps against a latest point
@@ -407,7 +410,8 @@ following table.
        which read 33.1 ps below sign-off on X9. Hold is repaired to the
        1.8 ps gap only, since 14 ps took 1,670 to 2,023 more buffers
        (X11, X12). Hold stays open.
-     - X9, X11, X12 and sign-off slack of R14.
+     - X9, X11, X12 and sign-off slack of R14 (+23.6 ps at SS, the router's
+       timer 10.8 ps below it).
    * - CT6
      - medium
      - A gate copy hangs on the feed of its region's first tap, while the

@@ -37,8 +37,9 @@ at SS and at FF (36.8 and 46.4 ps), and the SRAMs 33.0 ps ahead of them
 8.3 ps later, against the neighbours' registers, than for release 1.3. The
 port budgets are unchanged and still count from the block's registers, and
 the timing views' arcs include the new latency, so the port slacks of
-section 8 are what the chip sees. They moved by up to 10 ps against release
-1.3's (the command group's setup at SS from 21.8 to 25.9 ps).
+section 8 are what the chip sees. They moved by up to 23 ps against release
+1.3's: the streams' setup at FF fell from 225.4 to 202.0 ps, and the command
+group's setup at SS rose from 21.8 to 25.9 ps.
 
 2  Hand-off views
 =================

@@ -818,12 +818,16 @@ The FF column keeps the router's wire values, which are those of every
 corner, so its wire parts are those of SS. Sign-off times FF on its own FF
 extraction.
 
-The geometric far branch, to the foot of pair 4's channel, reaches its tap
-at about 330 ps at SS with no pad, and the tap and leaf bring it to about
-390 ps. Release 1.2's mean of 351.6 ps is therefore not reached: the far
-branch needs five cell stages of 25 to 35 ps and 536 um of wire before its
-tap, and the tap and leaf add about 60 ps, on a pin that lies at the
-opposite corner of the die from that branch. The spread is measured on
+The geometric far branch does not set the latency. In R14 the tap of pair
+4's channel (``channel_10_5``) sees its input at 333.1 ps at SS, of which
+about 93 ps are three pads, so it would come at about 240 ps without them.
+The latest registers after routing sit behind pads that the clock stage
+set on placement estimates: in pair 1's channel (``channel_5_6``) four pads
+take about 118 ps, and its registers come at 392.1 ps. Routing made such
+branches later than the estimates, and the routed balance can only add
+pads, so every point is brought to the most over-padded one. Release 1.2's
+mean of 351.6 ps is therefore not reached by this balance; a balance that
+takes pads back after routing was not tried. The spread is measured on
 registers alone, at SS and FF; the macros' lead is given apart. X9 came to
 a mean of 387.9 ps, a spread of 34.1 ps at SS and FF, and a lead of
 33.0 ps at SS and 19.9 ps at FF. The pads near the spine's end and on the

@@ -134,10 +134,12 @@ Both were stopped. The stage therefore works to 5 ps of setup, which the
 4  Not done
 ===========
 
-- No structure reached the mean insertion delay of 351.6 ps. The latest
-  branch alone needs about 345 ps to its tap at SS: the pin lies 536 um
-  from the farthest tap, the best straight stages ran at 0.31 ps/um, and
-  the nodes, tap and leaf come on top.
+- No structure reached the mean insertion delay of 351.6 ps. The latency is
+  set by the pad balance, not by the farthest branch: on R14's layout the
+  registers of pair 1's channel come last, at 392.1 ps at SS behind about
+  118 ps of clock-stage pads, while the tap of pair 4's channel would see
+  its input at about 240 ps without its three pads. The routed balance can
+  only add pads; taking pads back after routing was not tried.
 - The double width for the trunk could not be had: the router keeps the
   least width on M6 and M7, whose table steps from 32 to 160 nm. A 160 nm
   trunk was not tried.

@@ -55,6 +55,10 @@ register-file clear bench and the counter-clear run on the final netlist
 
 The closing stage found one setup miss on the router's timer (-12.5 ps) and
 mended it by two resizes, and added 164 hold buffers to its 2 ps margin.
+After it, the views stage's own session read setup at +12.8 ps at SS and
+hold at +4.9 ps at FF, against sign-off's +23.6 and +3.1 ps: the setup gap
+was 10.8 ps on R14 against the 33.1 ps that X9's worst path had shown, so
+the 5 ps margin did not reach +34.1 ps at sign-off.
 The worst paths at sign-off, with the clock path that each pair of
 registers shares, are these:
 
@@ -71,6 +75,19 @@ registers shares, are these:
   of the launch path at FF), then the register takes a tap and a leaf and
   the SRAM its LVT BUFx12f, which comes 24 ps later at FF. The SRAMs'
   40 ps lead is set at SS; at FF it shrinks to 19.9 ps (review row CT7).
+
+Two clock paths of R14, read on its final database and SPEF at SS with the
+router's timer (the arrival at each cell; the session's script was not
+kept in the project), show what sets the latency. To a register of pair 1's
+channel the path runs root, spine, end node, two pads, ``clock_node_2``,
+one pad, ``clock_node_2_0``, one pad, the tap ``channel_5_6`` (input at
+330.3 ps) and a leaf, 392.1 ps at the register, with about 118 ps of pads.
+To a register of pair 4's channel it runs root, spine, end node,
+``clock_node_4``, one pad, ``clock_node_4_4``, two pads, the tap
+``channel_10_5`` (input at 333.1 ps, about 93 ps of it pads) and a leaf,
+392.0 ps. The farthest branch would thus reach its tap about 90 ps before
+the latest point; the latest registers are those that the clock stage
+padded on placement estimates and routing made later.
 
 The following table gives R14's figures against R12's and R9's, the whole
 runs of releases 1.3 and 1.2.
