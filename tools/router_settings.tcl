@@ -13,8 +13,7 @@ set_opt_config -close_reachable 1 -area_per_period 10
 set ::tree_limits {-max_skew 45}
 
 # Layer range of single nets, which the flow asks for by route_nets_on: the
-# core clock's trunk on M7 and M8, and every other net kept to the signal
-# layers.
+# core clock's trunk on the trunk layers that the flow passes (M6 and M7).
 proc route_nets_on {layers names} {
     set_net_routing -layers $layers {*}$names
 }
