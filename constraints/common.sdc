@@ -85,7 +85,13 @@ set_output_delay {*}$ring_outside -min    0 [get_ports ring_out_*]
 # Scan ports
 # ----------------------------------------------------------------------------
 # The tester is given a fifth of the period on either side. Chains 0 to 14
-# run on core_clk and chain 15 on ring_clk.
+# run on core_clk and chain 15 on ring_clk. scan_en is a core_clk input
+# like the core chains' scan inputs: the functional mode holds it at 0, and
+# in the shift mode, which leaves it free, each change of scan_en between
+# shift and capture must reach every scan enable and clock-gate test enable
+# on core_clk within the 10 ns tester cycle less the tester's fifth, setup
+# and the clock margins. Its paths to chain 15 and the ring clock's gates
+# cross to ring_clk and take the crossing bound below, one core period.
 set core_scan_delay [expr {0.2 * $core_period}]
 set ring_scan_delay [expr {0.2 * $ring_period}]
 set core_scan_inputs  {scan_en}

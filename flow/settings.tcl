@@ -285,9 +285,9 @@ proc read_libraries {corners} {
 
 # The layout leaves scan_en free, which the functional mode holds at 0, so
 # that repair buffers the enable for slew and fixes hold on the shift paths.
-# Sign-off times each mode with its own case analysis. Both modes hold
-# scan_en constant, so no path starts at it there, and the layout does not
-# time it at the functional period either.
+# Sign-off times each mode with its own case analysis: the shift mode times
+# scan_en against the 10 ns tester cycle, and the layout, whose constraints
+# have the functional period, sets a false path from it instead.
 proc read_constraints {} {
     global sdc_func platform_dir
     read_sdc $sdc_func

@@ -126,14 +126,14 @@ scheme = "reset"
 from   = ["core_rst_n"]
 to     = ["u_core_reset.u_sync.stage1_q"]
 modes  = ["func"]
-reason = "asynchronous core reset pin, asserted at once and released through a two-stage synchronizer on core_clk"
+reason = "asynchronous core reset pin into the data input of a two-stage synchronizer on core_clk; neither stage nor the distribution register has an asynchronous clear, so the reset asserts and releases three core_clk edges after the pin changes, and only while core_clk runs"
 
 [[crossing]]
 scheme = "reset"
 from   = ["ring_rst_n"]
 to     = ["u_ring_reset.u_sync.stage1_q"]
 modes  = ["func"]
-reason = "asynchronous ring reset pin, asserted at once and released through a two-stage synchronizer on ring_clk"
+reason = "asynchronous ring reset pin into the data input of a two-stage synchronizer on ring_clk; neither stage nor the distribution register has an asynchronous clear, so the reset asserts and releases three ring_clk edges after the pin changes, and only while ring_clk runs"
 
 [[crossing]]
 scheme = "reset"
