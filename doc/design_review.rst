@@ -144,8 +144,9 @@ following table.
        windows belong to other decoders.
      - A decoder takes a codeword one frame (88 cycles) before its first
        layer and reads the layer-0 state in that pick-up frame's store
-       window. Eight iterations then take 22,616 cycles, 5,654 a codeword
-       with four decoders, within 5,800.
+       window. Eight iterations then take 22,616 cycles, and four decoders
+       retire a codeword every 5,736.5 cycles, within 5,800 (specification,
+       section 9.1).
      - test=rereads and test=uncorrectable resume codewords, checked against
        the model, and the test=workload figures.
    * - SR3

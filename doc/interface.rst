@@ -18,7 +18,7 @@ until it is accepted. This document gives what is seen at the ports and in
 the registers. The algorithm and the timing inside the pool are given in the
 design specification.
 
-The only parameter is NUM_DECODERS (2 to 4, default 4).
+The only parameter is NUM_DECODERS (2 to 4, default 2).
 
 2  Ports
 ========
@@ -30,7 +30,7 @@ Port                Dir  Width  Clock        Function
 ==================  ===  =====  ===========  ==============================================
 ``core_clk``        in   1                   core clock, 709.2 ps
 ``core_rst_n``      in   1      async        core reset, active low
-``ring_clk``        in   1                   ring clock, 10 ns
+``ring_clk``        in   1                   ring clock, 10 ns or longer
 ``ring_rst_n``      in   1      async        ring reset, active low
 ``ring_in_valid``   in   1      ring         ring frame valid
 ``ring_in_data``    in   64     ring         ring frame
@@ -60,6 +60,9 @@ Port                Dir  Width  Clock        Function
 ``cpl_data``        out  64     core         completion
 ==================  ===  =====  ===========  ==============================================
 
+``core_clk`` runs at 1.41 GHz. ``ring_clk`` runs at 100 MHz or slower, at
+any phase to ``core_clk``.
+
 3  Descriptors, requests and completions
 ========================================
 
@@ -79,7 +82,9 @@ Bits      Field
 
 ``desc_ready`` is high while CONTROL.enable is 1, no commit is pending and a
 slot is free for the descriptor. It follows a CONTROL write by one cycle, and
-it is low after every core reset until software sets CONTROL.enable. Accepted
+it is low after every core reset until software sets CONTROL.enable. When a
+completion frees a slot, ``desc_ready`` is high from the second edge after
+the one at which the completion is accepted. Accepted
 descriptors are ranked by age in the order of acceptance.
 
 3.2  Soft-read requests
@@ -136,10 +141,10 @@ the one requested. A slot waits for its read from the cycle after its
 request is first offered on ``req_*``, so a packet may start in the cycle
 after the request is accepted. A matching packet is merged. The pool takes 72
 beats of it and ignores ``rd_tlast``. Any other packet is stale. Its beats are
-taken and discarded up to and including the one with ``rd_tlast``, and the
-STALE counter counts it. ``rd_tready`` can be low for a while within a packet
-while the merge waits for its bank cycles, and at the first beat of a packet
-until the previous packet is merged.
+taken and discarded up to and including the one with ``rd_tlast``, and STALE
+counts the packet when that beat is taken. ``rd_tready`` can be low for a
+while within a packet while the merge waits for its bank cycles, and at the
+first beat of a packet until the previous packet is merged.
 
 The pool cannot tell a late packet from a valid one with the same slot and
 read number. The flash side shares ``core_rst_n`` with the pool and must drop
@@ -283,20 +288,21 @@ response                              forwarded unchanged
 request, hop count not 0              forwarded with the hop count less 1
 request, hop 0, core reset seen       turned into a response in place with status 3, other
                                       fields unchanged
-request, hop 0, access in flight      turned into a response in place with status 2
+request, hop 0, access in flight      turned into a response in place with status 2, other
+                                      fields unchanged
 request, hop 0, otherwise             consumed (output empty) and started as an access
 ====================================  ==========================================================
 
 The answer of an access is inserted once the core has released the
 handshake, in the first cycle whose incoming frame is not valid. It carries
 response 1, hop 0, the request's address, write bit and reserved field, the
-status (0 or 1), and in the data field the read data of a read or the write
-data of a write. The node has an access in flight from the consumption of
-its request until its answer has left. When the ring is otherwise idle, the
-answer leaves about 7 ring cycles after the request was consumed, so a
-master that sends its next request after the answer never finds the node
-busy. An access that a core reset cuts short is answered with status 3 and
-the request's data field.
+status (0 or 1), and in the data field the read data of a read (0 with
+status 1) or the write data of a write. The node has an access in flight
+from the consumption of its request until its answer has left. At the
+nominal clocks on an idle ring the answer leaves 7 ring cycles after the
+request was consumed, so a master that sends its next request after the
+answer never finds the node busy. An access that a core reset cuts short is
+answered with status 3 and the request's data field.
 
 8  Registers
 ============
@@ -325,7 +331,7 @@ Address     Name             Access  Reset          Fields
 0x0A        FAILED           WC      0              codewords that spent the read budget
 0x0B        REQUESTED        WC      0              soft-read requests accepted by the flash side
 0x0C        ITERATIONS       WC      0              iterations over all passes
-0x0D        STALE            WC      0              stale packets discarded
+0x0D        STALE            WC      0              stale packets discarded (section 4)
 0x0E        ITERATION_MAX    WC      0              [11:0] longest iteration in core cycles
 0x40-0x62   LLR_TABLE        RW      0x0            [5:0] staged entry T[n][l], entry address - 0x40
 ==========  ===============  ======  =============  ==================================================
@@ -341,9 +347,12 @@ saturating at 4,095. It reads 2,816 once any pass has run two iterations
 since then.
 LLR_TABLE entry n(n + 1)/2 - 1 + l holds T[n][l] for read count n (1 to 7)
 and level l (0 to n), as 6-bit two's complement. Reads of OFFSET, BUDGET and
-LLR_TABLE return the staged values. A pass budget of 0 is taken as 1, and so
-is a read budget of 0. STATUS shows a decoder as busy from the frame in which
-it takes a codeword until it has reported the end of the pass.
+LLR_TABLE return the staged values. A pass budget of 0 acts as 1, and so
+does a read budget of 0. ACTIVE_BUDGET reads the fields as committed, so a 0
+reads 0. In STATUS, bit 2 + s is set while slot s is not free, and bit 7 + d
+while decoder d holds a codeword, from the frame in which it takes the
+codeword until it has reported the end of the pass. The bits of decoders not
+built read 0.
 
 A write to a counter clears it and is answered with status 0 and the write
 data. The register file performs the clear in one core cycle, in which the
@@ -421,7 +430,9 @@ The windows are given in the following table.
    * - Core rise, 2 to 3 ring edges after core edge 3
      - The ring node stops answering with status 3.
    * - Ring fall, edges 1 to 3
-     - The node still takes and forwards frames.
+     - The node still takes frames. Those taken at edges 1 and 2 are
+       forwarded and one taken at edge 3 is dropped. A request for the node
+       taken at edges 1 to 3 is performed and its answer is lost.
    * - Ring fall edge 4 to rise edge 3
      - ``ring_out_valid`` is low and ``ring_in_valid`` is ignored.
    * - Ring rise, edge 4

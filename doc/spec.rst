@@ -441,68 +441,134 @@ An iteration takes 32 frames, 2,816 cycles, against the limit of 2,900
 (margin 84 cycles, 2.9%). A codeword that needs eight iterations holds a
 decoder for the pick-up frame and 256 layer frames, at most 257 x 88 =
 22,616 cycles. It holds it for fewer when it converges before layer 31 of
-its eighth iteration. The decoders are offset by 22 cycles, so with the two
-decoders built and busy one codeword retires every 22,616 / 2 = 11,308
-cycles. With four it would be every 5,654 cycles, which is 64 frames plus 22
-cycles. The locked goal holds the product of the interval and the decoder
-count to 23,200. The figures for each decoder count are given in the
+its eighth iteration. The locked goal holds the product of the interval and
+the decoder count to 23,200 decoder-cycles a codeword.
+
+The decoders are offset by 22 cycles, so with the two decoders built and
+busy one codeword retires every 22,616 / 2 = 11,308 cycles. Four decoders do
+not reach a quarter of the hold (5,654 cycles). They take their first
+codewords within about 1,100 cycles of one another and finish together.
+With five slots there is one spare slot, whose codeword the first decoder to
+finish takes. Each of the others finds no ready codeword and waits, about 370
+cycles with prompt reads, for the slot that the decoder before it released
+to be read out, given the next descriptor, read and merged. Every waiting decoder waits the same refill time, so their
+spacing is kept and never spreads to a quarter of the hold.
+
+The intervals were measured on the RTL with codewords that hold their decoder
+for the full 22,616 cycles. CONTROL is committed with offset 2, pass budget 8,
+read budget 1 and an LLR table under which random read data fails after
+exactly eight iterations. A stream of 12 to 20 descriptors comes back to
+back, each with its own command tag and the last-codeword bit set. The flash
+side answers in request order, starts each packet 8 to 40 cycles after its
+request is accepted and sends its 72 beats without gaps, and ``dec_tready``
+and ``cpl_ready`` are always high. The interval is the time between the
+completions that follow the first NUM_DECODERS, divided by their number. The
+results, with the margin in decoder-cycles against 23,200, are given in the
 following table.
 
-========  ========================  ============  ===============
-Decoders  Interval (8 iterations)   Limit         Decoder-cycles
-========  ========================  ============  ===============
-2         11,308 cycles             11,600        22,616
-3         7,539 cycles              7,733         22,616
-4         5,654 cycles              5,800         22,616
-========  ========================  ============  ===============
+========  ================  ========  ==============  ==============
+Decoders  Interval          Limit     Decoder-cycles  Margin
+========  ================  ========  ==============  ==============
+2         11,308.0 cycles   11,600    22,616          584 (2.5%)
+3         not measured      7,733     not measured    not measured
+4         5,736.5 cycles    5,800     22,946          254 (1.1%)
+========  ================  ========  ==============  ==============
 
-The margin is 584 decoder-cycles (2.5%) at every count. The sustained
+Three decoders leave two spare slots and were not measured. The sustained
 workload of section 9.4 measures the longest iteration and the interval.
 
 9.2  Soft reads and output
 --------------------------
 
-The soft-read path and the output unit are limited by their slowest pair in
-the slot table. A first read writes the 48 words of a slot in each pair,
-and a later read reads and writes each of them, 96 accesses a pair. The output unit reads the 256 information columns,
-43 words in pairs 0 to 3 and 42 in pairs 4 and 5. The time each takes per
-codeword is given in the following table. It is a lower bound, derived from
-the shares of section 8.3, and excludes about 10 to 20 cycles of pipeline.
+The slot table bounds the soft-read path and the output unit by their
+slowest pair. A first read writes the 48 words of a slot in each pair,
+and a later read reads and writes each of them, 96 accesses a pair. The
+output unit reads the 256 information columns, 43 words in pairs 0 to 3 and
+42 in pairs 4 and 5. The bounds that the shares of section 8.3 give for one
+codeword are given in the following table. They exclude about 10 to 20
+cycles of pipeline.
 
 ========  ===========  ===========  ===========  ===========  ===========
 Decoders  First read   Later read   Slowest      Output       Slowest
-                                    pair (read)               pair (out)
+          bound        bound        pair (read)  bound        pair (out)
 ========  ===========  ===========  ===========  ===========  ===========
 2         422 cycles   845 cycles   1            378 cycles   2
 3         352 cycles   704 cycles   5            315 cycles   0
 4         352 cycles   704 cycles   1            308 cycles   4
 ========  ===========  ===========  ===========  ===========  ===========
 
-With two decoders, as built, a codeword retires at most every 11,308 cycles,
-while its first read takes the soft-read path for 422 cycles and its output
-takes the output unit for 378, each with 10 to 20 cycles of pipeline more.
-With four decoders a codeword would retire every 5,654 cycles against about
-365 and 330 cycles, so neither unit limits the pool at any count.
+A later read does not reach its bound. Each of its columns holds one of the
+four merge entries of section 8.3 from its read until its write. The read
+data returns 11 cycles after the read is decided, and the merged word is
+ready 3 cycles later. The write then waits for its pair's next cycle in the
+slot table. Four entries therefore carry about one column every 5 cycles,
+against about 3 that the slot table offers, and a later read takes about
+1,440 cycles. A first read writes its columns without reading them and needs
+no entry.
+
+The merge times measured on the RTL are given in the following table. Each
+is the time over which the pool takes the 72 beats of a packet. Every
+codeword takes three reads of one pass each (offset 1, pass budget 1, read
+budget 3, random read data). Eight descriptors are queued, every beat is
+offered at once, each packet starts 10 cycles after its request, and
+``dec_tready`` and ``cpl_ready`` are always high.
+
+========  ============  ==========================================
+Decoders  First read    Later read (reads 2 and 3)
+========  ============  ==========================================
+2         464 cycles    1,444 cycles on average
+3         not measured  not measured
+4         366 cycles    1,435 cycles on average, 1,550 at most
+========  ============  ==========================================
+
+A later read of a lone codeword, with every decoder idle, takes 1,390
+cycles.
+
+With the two decoders built a codeword retires at most every 11,308 cycles,
+while its first read takes the soft-read path for 464 cycles, each later
+read about 1,440, and its output takes the output unit for 378 cycles plus
+pipeline. With four decoders a codeword retires every 5,736.5 cycles.
+There the pool is limited not by the throughput of either unit but by the
+time in which the spare slot is read out, handed over and read again, which
+a waiting decoder spends (section 9.1).
 
 9.3  Soft-read return time
 --------------------------
 
-The return time is tightest with four decoders, the top of the range, and
-is worked out for that count. With five slots and four decoders there is one
-spare slot. For every decoder to stay busy, a slot that a decoder releases
-must be ready again before the next decoder finishes, 5,654 cycles later in
-steady state. In that time the
-slot is read out (about 330 cycles), freed, given to the next descriptor
-(about 5 cycles), requested, returned by the flash side and merged (about 365
-cycles for a first read), and offered to a decoder (about 3 cycles). A slot
-that needs another read skips the output and takes about 720 cycles to merge.
-In both cases the soft read must return within about 4,900 cycles of the
-request's acceptance (3.5 us at 1.41 GHz).
+A released slot is ready again once it has been read out (about 330 cycles
+with four decoders), freed, given to the next descriptor (about 5 cycles),
+requested, returned by the flash side, merged (366 cycles for a first read
+with four decoders, 464 with two) and offered to a decoder (about 3 cycles).
+A slot that needs another read skips the output and takes about 1,440 cycles
+to merge (section 9.2). With four decoders there is one spare slot, and the
+decoders already wait for its refill when reads return promptly (section
+9.1), so a longer return time lengthens the interval. The two decoders built
+leave three spare slots, which cover a long return time.
 
-The figure scales with the iterations a codeword needs, because the interval
-is 88 x (1 + 32 x iterations) / 4 cycles. With three decoders there are two
-spare slots and the return time may reach about 14,400 cycles, and with the
-two decoders built about 33,000 cycles.
+The intervals measured on the RTL with a fixed return time, counted from the
+acceptance of each request to the start of its packet, are given in the
+following table. The input is otherwise that of section 9.1.
+
+========  ====================  =========  ====================  ==============
+Decoders  Return time (cycles)  Codewords  Interval (cycles)     Limit (cycles)
+========  ====================  =========  ====================  ==============
+2         100 to 20,000         12 to 16   11,308.0              11,600
+2         25,000                16         11,509.1              11,600
+2         28,000 and 28,050     16         11,722.9 to 11,729.1  11,600, missed
+4         100                   20         5,742.0               5,800
+4         250                   20         5,769.5               5,800
+4         500                   20         5,819.0               5,800, missed
+4         4,165                 24         6,333.8               5,800, missed
+========  ====================  =========  ====================  ==============
+
+The 23,200 goal therefore assumes that the flash side returns every read
+within about 250 cycles of the request's acceptance (0.18 us at 1.41 GHz)
+with four decoders, and within 25,000 cycles (17.7 us) with the two decoders
+built. The two decoders miss the goal at 28,000 cycles, and three decoders
+were not measured. These budgets hold for codewords of one read. A slot that
+needs another read is ready about 740 cycles later than one that is read out
+and takes a first read (about 1,440 cycles against about 700 with four
+decoders), and the budgets do not cover that time.
 
 9.4  Sustained workload
 -----------------------
@@ -636,6 +702,9 @@ Clock         Port          Functional mode                      Shift
 ``core_clk``  ``core_clk``  709.2 ps, uncertainty 21 ps / 8 ps   10 ns
 ``ring_clk``  ``ring_clk``  10 ns, asynchronous to ``core_clk``  10 ns
 ============  ============  ===================================  =========
+
+The rates and phases that the pool supports are given in the interface
+specification, section 2.
 
 The modes are ``func`` and ``shift``. Timing is signed off at SS, 0.63 V,
 100 C with 5% OCV, and hold also at FF. Shift holds ``scan_en`` at 1. Full
