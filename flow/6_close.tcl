@@ -40,6 +40,42 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $close_setup_margin
 repair_timing -hold -hold_margin $close_hold_margin
 
+# ----------------------------------------------------------------------------
+# Scan enable hold
+# ----------------------------------------------------------------------------
+# The shift mode checks hold from scan_en at every scan enable, which the
+# stages before leave out, since their constraints have the functional
+# period. Here its hold is timed, its setup stays out, and each scan enable
+# under the margin gets a buffer ahead of it, together with the others on
+# its net, until none is left.
+unset_path_exceptions -from [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+
+set scan_enables {}
+foreach inst [get_cells *] {
+    if {[string match SDFH* [get_property $inst ref_name]]} {
+        lappend scan_enables [get_pins -of_objects $inst -filter "lib_pin_name == SE"]
+    }
+}
+set scan_buffers 0
+for {set round 1} {$round <= $scan_enable_rounds} {incr round} {
+    set late {}
+    foreach pin $scan_enables {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "INF" && $slack < $scan_enable_hold_margin} {
+            dict lappend late [get_full_name [get_nets -of_objects $pin]] $pin
+        }
+    }
+    if {![dict size $late]} break
+    dict for {net pins} $late {
+        insert_buffer -buffer_cell $scan_enable_buffer -load_pins $pins \
+            -buffer_name scan_enable_hold -net_name scan_enable_hold
+        incr scan_buffers
+    }
+}
+puts "Scan: $scan_buffers buffers ahead of scan enables under $scan_enable_hold_margin ps of hold, in [expr {$round - 1}] rounds"
+if {$round > $scan_enable_rounds} { error "scan: scan enables still under the hold margin after $scan_enable_rounds rounds" }
+
 eco_legalize $block
 global_connect
 eco_unroute_changed $block

@@ -238,6 +238,12 @@ set hold_margin        15
 # 2,023 with the shift links left out (T12), so hold is held to the gap.
 set close_setup_margin 5
 set close_hold_margin  2
+
+# scan_en's hold at a scan enable read 4.8 to 5.5 ps worse at sign-off than
+# on this timer (run R16), so scan enables are buffered to a wider margin.
+set scan_enable_hold_margin 10
+set scan_enable_rounds      4
+set scan_enable_buffer      BUFx2_ASAP7_75t_R
 set slew_margin        20
 set cap_margin         10
 
@@ -286,8 +292,9 @@ proc read_libraries {corners} {
 # The layout leaves scan_en free, which the functional mode holds at 0, so
 # that repair buffers the enable for slew and fixes hold on the shift paths.
 # Sign-off times each mode with its own case analysis: the shift mode times
-# scan_en against the 10 ns tester cycle, and the layout, whose constraints
-# have the functional period, sets a false path from it instead.
+# scan_en against the 10 ns tester cycle. The layout's constraints have the
+# functional period, so they set a false path from scan_en, and only the
+# closing stage repairs its hold.
 proc read_constraints {} {
     global sdc_func platform_dir
     read_sdc $sdc_func
