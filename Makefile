@@ -103,22 +103,29 @@ finish: views
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# Each mode's SDC has the common file written in place of its source line.
-# The timing views take the functional one without its driving cells, one
-# session a corner, and the pin table comes from the final database.
-VIEW_CORNERS := slow typ fast
-VIEW_FILES   := $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(DESIGN)_$(corner).lib) \
-                $(BUILD_DIR)/$(DESIGN)_func.sdc $(BUILD_DIR)/$(DESIGN)_shift.sdc $(BUILD_DIR)/$(DESIGN)_pins.txt
-VIEW_INPUTS  := $(BUILD_DIR)/7_finish.odb $(BUILD_DIR)/$(DESIGN).spef $(SDC_FILES) $(FLOW_SETTINGS) \
-                flow/7_views.tcl scripts/pin_order.tcl tools/tools.mk
+# Each corner runs in sessions of its own, the three corners side by side.
+# The timing view takes the functional constraints without driving cells.
+# Each mode's hand-off SDC is written from its constraints with the clocks
+# propagated and the port budgets as numbers at that corner. The pin table
+# comes from the final database.
+VIEW_CORNERS  := slow typ fast
+HANDOFF_MODES := func shift
+HANDOFF_SDCS  := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(DESIGN)_$(mode)_$(corner).sdc))
+VIEW_FILES    := $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(DESIGN)_$(corner).lib) $(HANDOFF_SDCS) \
+                 $(BUILD_DIR)/$(DESIGN)_pins.txt
+VIEW_INPUTS   := $(BUILD_DIR)/7_finish.odb $(BUILD_DIR)/$(DESIGN).spef $(SDC_FILES) $(FLOW_SETTINGS) \
+                 flow/7_views.tcl flow/7_sdc.tcl scripts/pin_order.tcl tools/tools.mk
 
-inline_sdc = sed -e '/^source .*common.sdc/{r constraints/common.sdc' -e 'd;}' constraints/$(1).sdc
+# $(call view_corner,CORNER)
+view_corner = $(call pnr_recipe,flow/7_views.tcl,7_views_$(1),VIEW_CORNER=$(1) VIEW_SDC=constraints/func.sdc) && \
+  $(foreach mode,$(HANDOFF_MODES),$(call pnr_recipe,flow/7_sdc.tcl,7_sdc_$(mode)_$(1),\
+    SDC_MODE=$(mode) VIEW_CORNER=$(1) SDC_OUTPUT=$(BUILD_DIR)/$(DESIGN)_$(mode)_$(1).sdc) &&) true
 
-views_recipe = { for mode in func shift; do \
-    $(call inline_sdc,$$mode) > $(BUILD_DIR)/$(DESIGN)_$$mode.sdc || exit 1; \
-  done; \
+views_recipe = { pids=""; \
+  $(foreach corner,$(VIEW_CORNERS),( $(call view_corner,$(corner)) ) & pids="$$pids $$!";) \
+  status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+  test $$status = 0 || exit 1; \
   for corner in $(VIEW_CORNERS); do \
-    $(call pnr_recipe,flow/7_views.tcl,7_views_$$corner,VIEW_CORNER=$$corner VIEW_SDC=$(BUILD_DIR)/$(DESIGN)_func.sdc); \
     grep -h '^worst slack' $(BUILD_DIR)/logs/7_views_$$corner.log | sed -e "s/^/$$corner: /"; \
   done; \
   $(call pnr_recipe,scripts/pin_order.tcl,pin_order_views,PIN_LAYOUT=$(BUILD_DIR)/7_finish.odb PIN_TABLE=$(BUILD_DIR)/$(DESIGN)_pins.txt); }
@@ -214,7 +221,7 @@ eco-equiv: eco-finish
 # Project checks
 # ----------------------------------------------------------------------------
 .PHONY: clear-arms check-clear check-clear-bad check-clear-unit check-clear-unit-bad
-.PHONY: units check-slvt check-floorplan check-pin-order check-views check-views-faults check-scripts clock-report \
+.PHONY: units check-slvt check-floorplan check-pin-order check-views check-views-faults check-scripts clock-report scan-enable \
         equiv check-scan check-scan-faults check-reset-state check-reset-state-short check-reset-random
 
 # Count by unit from a second synthesis that keeps every unit as a module.
@@ -245,8 +252,9 @@ check-pin-order:
 	@grep -E '^(ok|FAIL|pin_order)' $(BUILD_DIR)/logs/pin_order.log
 
 # Each hand-off view read back once: the LEF and the pin table against the
-# final DEF, both modes' SDC on the flat block, and each timing view as one
-# cell against the flat block.
+# final DEF, each mode's hand-off SDC alone in a fresh session against the
+# mode's constraints on the flat block, and each timing view as one cell
+# against the flat block.
 VIEWS_TARGET ?= views
 
 check-views: $(VIEWS_TARGET)
@@ -258,12 +266,18 @@ check-views: $(VIEWS_TARGET)
 	  for step in flat shift ports model; do \
 	    $(call pnr_recipe,scripts/view_timing.tcl,view_$${step}_$$corner,VIEW_CORNER=$$corner VIEW_STEP=$$step) || exit 1; \
 	  done; \
-	  cat $(BUILD_DIR)/readback/shift_$$corner.txt $(BUILD_DIR)/readback/compare_$$corner.txt; \
+	  for mode in $(HANDOFF_MODES); do \
+	    $(call pnr_recipe,scripts/view_timing.tcl,view_handoff_$${mode}_$$corner,VIEW_CORNER=$$corner VIEW_STEP=handoff VIEW_MODE=$$mode) || exit 1; \
+	  done; \
+	  cat $(BUILD_DIR)/readback/shift_$$corner.txt $(BUILD_DIR)/readback/compare_$$corner.txt \
+	    $(foreach mode,$(HANDOFF_MODES),$(BUILD_DIR)/readback/handoff_compare_$(mode)_$$corner.txt); \
 	done
 
 # The read-back must fail on a LEF with a pin moved and the M3 obstruction
-# dropped, on a pin table with two rows swapped, and on the fast timing view
-# given as the slow one.
+# dropped, on a pin table with two rows swapped, on the fast timing view
+# given as the slow one, and on a hand-off SDC written as the mode file with
+# the common file in place of its source line, whose clocks stay ideal and
+# whose budgets count from the clock edge when no global of the flow is set.
 check-views-faults: check-views
 	@mkdir -p $(BUILD_DIR)/bad
 	scripts/view_fault lef $(BUILD_DIR)/$(DESIGN).lef 'rd_tdata[0]' M3 > $(BUILD_DIR)/bad/moved_pin.lef
@@ -275,6 +289,11 @@ check-views-faults: check-views
 	grep -F 'FAIL desc_data[63] is' $(BUILD_DIR)/bad/abstract.log
 	! ( $(call pnr_recipe,scripts/view_timing.tcl,view_model_given,VIEW_CORNER=slow VIEW_STEP=model VIEW_LIB=$(BUILD_DIR)/$(DESIGN)_fast.lib) ) > /dev/null
 	grep -c '^FAIL' $(BUILD_DIR)/logs/view_model_given.log
+	sed -e '/^source .*common.sdc/{r constraints/common.sdc' -e 'd;}' constraints/func.sdc > $(BUILD_DIR)/bad/inline_func.sdc
+	! ( $(call pnr_recipe,scripts/view_timing.tcl,view_handoff_given,VIEW_CORNER=slow VIEW_STEP=handoff VIEW_MODE=func \
+	  VIEW_HANDOFF=$(BUILD_DIR)/bad/inline_func.sdc) ) > /dev/null
+	grep -F 'FAIL inline_func.sdc line' $(BUILD_DIR)/logs/view_handoff_given.log
+	grep -c '^FAIL setup of' $(BUILD_DIR)/logs/view_handoff_given.log
 
 # Each project check must fail on a bad input: a netlist with every cell
 # turned to SLVT, and one with a cell that no library has, a route log with
@@ -309,6 +328,20 @@ clock-report:
 	  $(call pnr_recipe,scripts/clock_report.tcl,clock_$$corner,CLOCK_CORNER=$$corner CLOCK_DATABASE=$(LAST_TREE_ODB)) && \
 	  cat $(BUILD_DIR)/reports/clock_$$corner.txt || exit 1; \
 	done
+
+# Delay and slack of scan_en to every scan enable and clock-gate test enable
+# in the shift mode, at the slow and fast corners. It must fail under shift
+# constraints that hold scan_en at 1, as release 1.4's did.
+scan-enable:
+	@mkdir -p $(BUILD_DIR)/reports $(BUILD_DIR)/bad
+	@for corner in slow fast; do \
+	  $(call pnr_recipe,scripts/scan_enable.tcl,scan_enable_$$corner,SCAN_CORNER=$$corner) && \
+	  cat $(BUILD_DIR)/reports/scan_enable_$$corner.txt || exit 1; \
+	done
+	sed -e 's/^# Scan at the tester/set_case_analysis 1 [get_ports scan_en]\n&/' constraints/shift.sdc > $(BUILD_DIR)/bad/shift_held.sdc
+	cp constraints/common.sdc $(BUILD_DIR)/bad/common.sdc
+	! ( $(call pnr_recipe,scripts/scan_enable.tcl,scan_enable_held,SCAN_CORNER=slow SCAN_SDC=$(BUILD_DIR)/bad/shift_held.sdc) ) > /dev/null
+	grep -F 'FAIL' $(BUILD_DIR)/logs/scan_enable_held.log
 
 # Equivalence of the last netlist of the flow with the RTL, in two proofs:
 # the RTL against the synthesized netlist, and that netlist against the
@@ -675,7 +708,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 # (47 GB and 16 GB) in 54 minutes.
 SIGNOFF_JOBS   ?= 10
 PROJECT_CHECKS := check-slvt check-floorplan check-pin-order clock-report check-scan check-reset-state check-reset-random \
-                  check-views hold-buffers equiv check-clear check-clear-unit check-clear-gate
+                  check-views scan-enable hold-buffers equiv check-clear check-clear-unit check-clear-gate
 FINAL_DEF      := $(BUILD_DIR)/7_finish.def
 CI_STAGE       ?= route
 FAILED_CHECKS  := build/failed_checks

@@ -32,6 +32,27 @@ proc port_slacks {file} {
     close $handle
 }
 
+# The common-path credit that the timer gives the worst setup and hold path
+# through each data port, in ps. Under the mode's constraints an output
+# shares clock path with the reference register of its budget.
+proc port_credits {file} {
+    set handle [open $file w]
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {$name in {core_clk ring_clk VDD VSS}} continue
+        set credits {}
+        foreach side {max min} {
+            set credit 0.0
+            foreach end [find_timing_paths -through $port -path_delay $side] {
+                set credit [expr {abs([$end check_crpr]) * 1e12}]
+            }
+            lappend credits [format %.4f $credit]
+        }
+        puts $handle [format "%-20s %s %s" $name {*}$credits]
+    }
+    close $handle
+}
+
 proc read_slacks {file} {
     set slacks {}
     set handle [open $file]
@@ -46,14 +67,14 @@ proc read_slacks {file} {
 switch $step {
     flat {
         # ----------------------------------------------------------------
-        # Flat block under the hand-off SDC of the functional mode
+        # Flat block under the functional mode's constraints
         # ----------------------------------------------------------------
         read_physical
         read_libraries $corner
         read_db [file join $build_dir 7_finish.odb]
         read_spef [file join $build_dir $design.spef]
         set ::clock_tree_built 1
-        read_sdc [file join $build_dir ${design}_func.sdc]
+        read_sdc [file join $repo_dir constraints func.sdc]
         set_propagated_clock [all_clocks]
 
         # The parasitics come in before the constraints, as in the sign-off
@@ -70,6 +91,7 @@ switch $step {
         report_worst_slack -max
         report_worst_slack -min
         port_slacks [file join $work flat_$corner.txt]
+        port_credits [file join $work flat_credit_$corner.txt]
 
         # Clock arrival at those pins
         set handle [open $latency w]
@@ -110,15 +132,17 @@ switch $step {
     }
     shift {
         # ----------------------------------------------------------------
-        # Flat block under the hand-off SDC of the shift mode
+        # Flat block under the shift mode's constraints
         # ----------------------------------------------------------------
         read_physical
         read_libraries $corner
         read_db [file join $build_dir 7_finish.odb]
         read_spef [file join $build_dir $design.spef]
         set ::clock_tree_built 1
-        read_sdc [file join $build_dir ${design}_shift.sdc]
+        read_sdc [file join $repo_dir constraints shift.sdc]
         set_propagated_clock [all_clocks]
+        port_slacks [file join $work shift_flat_$corner.txt]
+        port_credits [file join $work shift_flat_credit_$corner.txt]
         set handle [open [file join $work shift_$corner.txt] w]
         puts $handle [format "shift mode at the %s corner: worst setup slack %.2f ps, worst hold slack %.2f ps" \
             $corner [worst_slack -max] [worst_slack -min]]
@@ -236,6 +260,96 @@ switch $step {
             exit 1
         }
         puts "view_timing: the $corner view matches the flat block within $tolerance ps"
+    }
+    handoff {
+        # ----------------------------------------------------------------
+        # Hand-off SDC alone, against the mode's constraints
+        # ----------------------------------------------------------------
+        # A fresh session with no global of the flow, as a timer at the top
+        # reads the file. Its port slacks must equal those of the flat step
+        # of the same mode, which reads the mode's constraints with the tree
+        # built and the parasitics first, as the sign-off run does, less the
+        # common-path credit that the timer gave that step's path. A number
+        # shares no clock path with the launching register, so the hand-off
+        # file gets no such credit.
+        set mode    $::env(VIEW_MODE)
+        set handoff [file join $build_dir ${design}_${mode}_$corner.sdc]
+        set tag     ${mode}_$corner
+        if {[info exists ::env(VIEW_HANDOFF)]} {
+            set handoff $::env(VIEW_HANDOFF)
+            set tag     ${mode}_${corner}_given
+        }
+        set reference [file join $work [dict get {func flat shift shift_flat} $mode]_$corner.txt]
+        set credit    [file join $work [dict get {func flat shift shift_flat} $mode]_credit_$corner.txt]
+        foreach global {clock_tree_built sdc_no_driving_cells} {
+            if {[info exists ::$global]} { error "views: ::$global is set before the hand-off file is read" }
+        }
+
+        set failures 0
+        set handle [open $handoff]
+        set number 0
+        while {[gets $handle line] >= 0} {
+            incr number
+            if {[regexp {^\s*source\s} $line]} {
+                puts "FAIL [file tail $handoff] line $number sources a file: $line"
+                incr failures
+            }
+        }
+        close $handle
+
+        read_physical
+        read_libraries $corner
+        read_db [file join $build_dir 7_finish.odb]
+        read_spef [file join $build_dir $design.spef]
+        read_sdc $handoff
+        report_worst_slack -max
+        report_worst_slack -min
+        port_slacks [file join $work handoff_$tag.txt]
+
+        set flat    [read_slacks $reference]
+        set credits [read_slacks $credit]
+        set given   [read_slacks [file join $work handoff_$tag.txt]]
+        set worst   {setup {0.0 -} hold {0.0 -}}
+        set largest {setup {0.0 -} hold {0.0 -}}
+        dict for {name slacks} $flat {
+            if {![dict exists $given $name] || ![dict exists $credits $name]} {
+                puts "FAIL $name has no slack under the hand-off file or no credit"
+                incr failures
+                continue
+            }
+            foreach check {setup hold} value $slacks other [dict get $given $name] credited [dict get $credits $name] {
+                if {($value eq "INF") != ($other eq "INF")} {
+                    puts "FAIL $check of $name: mode constraints $value, hand-off $other"
+                    incr failures
+                    continue
+                }
+                if {$value eq "INF"} continue
+                if {$credited > [lindex [dict get $largest $check] 0]} { dict set largest $check [list $credited $name] }
+                set gap [expr {$other - ($value - $credited)}]
+                if {abs($gap) > abs([lindex [dict get $worst $check] 0])} { dict set worst $check [list $gap $name] }
+                if {abs($gap) > $tolerance} {
+                    puts [format "FAIL %s of %s: hand-off %.2f, mode constraints %.2f less %.2f of common-path credit" \
+                        $check $name $other $value $credited]
+                    incr failures
+                }
+            }
+        }
+        set lines [list "Hand-off SDC [file tail $handoff] read alone at the $corner corner, [dict size $flat] ports"]
+        foreach check {setup hold} {
+            lassign [dict get $worst $check] gap name
+            lassign [dict get $largest $check] most port
+            lappend lines [format "  %-5s largest gap %.3f ps (%s), largest common-path credit of the mode constraints %.2f ps (%s)" \
+                $check $gap $name $most $port]
+        }
+        set handle [open [file join $work handoff_compare_$tag.txt] w]
+        puts $handle [join $lines \n]
+        close $handle
+        puts [join $lines \n]
+        if {$failures} {
+            puts "view_timing: $failures failures of the hand-off SDC at the $corner corner"
+            exit 1
+        }
+        puts "view_timing: the hand-off SDC of the $mode mode matches the mode constraints within $tolerance ps"
     }
     default {
         error "views: unknown step $step"

@@ -141,6 +141,28 @@ from   = ["u_core_reset.rst_q"]
 modes  = ["func"]
 reason = "the synchronized core reset flag reaches the ring node through a two-stage synchronizer on ring_clk"
 
+# The shift mode leaves scan_en free, so the same three synchronizers are
+# seen there through the scan flops' data inputs, as in capture.
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset.u_sync.stage1_q"]
+modes  = ["shift"]
+reason = "in capture, the core reset pin reaches the data input of the same two-stage synchronizer on core_clk as in the functional mode"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset.u_sync.stage1_q"]
+modes  = ["shift"]
+reason = "in capture, the ring reset pin reaches the data input of the same two-stage synchronizer on ring_clk as in the functional mode"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.rst_q"]
+modes  = ["shift"]
+reason = "in capture, the synchronized core reset flag reaches the ring node through the same two-stage synchronizer on ring_clk as in the functional mode"
+
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_regfile.access_ack", "u_ring_node.access_request"]
@@ -161,6 +183,12 @@ reason = "held by the register file from before the acknowledge rises until the 
 # ----------------------------------------------------------------------------
 # Scan ports: a fifth of each mode's core period outside the block
 # ----------------------------------------------------------------------------
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+
 [[timing.port]]
 name = "scan_en"
 driver = "BUFx2_ASAP7_75t_R"
