@@ -24,7 +24,9 @@ by run R15, ``signoff run --release`` at commit a9d029c on R14's layout.
 The figures below are those of R14 unless a table names another run.
 Releases 1.3 (commit ef97e8e, runs R12 and R13), 1.2 (commit 154a66d, runs
 R9 and R11), 1.1 (commit 9cb6919) and 1.0 (commit 2fa0816) are described
-by these notes as of their commits.
+by these notes as of their commits. The constraints, the hand-off SDCs and
+the closing stage changed after release 1.4 (section 1.2), and run R17
+signs off that change on its own layout.
 
 1.1  Changes for the chip in release 1.4
 ----------------------------------------
@@ -40,6 +42,20 @@ the timing views' arcs include the new latency, so the port slacks of
 section 8 are what the chip sees. They moved by up to 23 ps against release
 1.3's: the streams' setup at FF fell from 225.4 to 202.0 ps, and the command
 group's setup at SS rose from 21.8 to 25.9 ps.
+
+1.2  Changes after release 1.4
+------------------------------
+
+The shift mode now leaves ``scan_en`` free, so that each change of
+``scan_en`` between shift and capture is timed to every scan enable and
+clock-gate test enable against the 10 ns tester cycle (section 7). Sign-off
+of that mode found three scan enables next to the port, behind its first
+buffer, 25.1 ps short of hold at FF. The closing stage now times the hold of
+``scan_en`` and put two buffers ahead of them, so R17's layout differs from
+R14's by those two buffers. The hand-off SDCs are written for each mode and
+corner with the clocks propagated and the port budgets as numbers, so they
+read alone in any timer (section 2). Pins, ports, budgets and the register
+map are unchanged.
 
 2  Hand-off views
 =================
@@ -60,12 +76,38 @@ View                                Produced by                                 
 ``7_finish.v``                      finishing stage, fill and tap cells left out         no
 ``ldpc_pool.spef``                  finishing stage, the kit's one extraction rule       by the timing sessions only
                                     set, so one SPEF for every corner
-``ldpc_pool_func.sdc``,             mode SDC with the common file written in             both on the flat block
-``ldpc_pool_shift.sdc``
+``ldpc_pool_func_slow.sdc``,        ``flow/7_sdc.tcl``, one session a mode and corner    each alone in a fresh session,
+``_func_typ.sdc``,                  on the extracted final layout, clocks propagated     port slack against the mode's
+``_func_fast.sdc``, and the three   and each port budget a number against the clock      constraints on the flat block
+of ``shift``
 ``ldpc_pool_pins.txt``              ``scripts/pin_order.tcl`` on the final database      against the LEF
 ==================================  ==================================================  ===================================
 
 ``make check-views`` repeats the read-back on the current layout.
+
+Each hand-off SDC is the mode's constraint file with the common file in
+place of its source line, read once on the extracted final layout with the
+tree taken as built. The clocks are propagated without a condition, and
+each port budget is written as a number against the clock: an input's
+``-max`` is the budget plus the late arrival of the register that the
+constraints take as the mean, its ``-min`` the early arrival, an output's
+``-max`` the budget less the early arrival and its ``-min`` less the late
+one. The file names the register and its arrival in a comment, and sources
+no file. The read-back reads each file in a fresh session with no variable
+of the flow set, and compares every port's setup and hold slack with those
+of the flat block under the mode's own constraints, read as the sign-off
+command reads them. The two agree within 0.001 ps at every corner once the
+common-path credit that the timer gives an output under the mode's
+constraints is taken off. That credit comes from the clock path that the
+launching register shares with the reference register, which a number
+cannot share, so the hand-off file reads each output lower by up to
+21.7 ps at SS, 24.7 ps at TT and 17.8 ps at FF (scan outputs; 16.2 ps for
+the streams and commands at SS). A neighbour's register shares no clock
+path with the block's, so the chip gets no such credit either. Release
+1.4's files, read the same way, left the clocks ideal and counted every
+budget from the clock edge, and the read-back fails on them with 609 setup
+misses at SS (``make check-views-faults`` on R16's build, whose views
+equal R17's).
 
 3  Pins and abutment
 ====================
@@ -136,8 +178,8 @@ Clock         Functional mode                     Notes
 ============  ==================================  ==========================================
 ``core_clk``  1.41 GHz (709.2 ps)                 setup uncertainty 21 ps, hold 8 ps
 ``ring_clk``  100 MHz (10 ns)                     asynchronous to ``core_clk``
-Scan shift    100 MHz on both clocks              ``scan_en`` at 1, 16 chains, chain 15 on
-                                                  ``ring_clk``
+Scan shift    100 MHz on both clocks              ``scan_en`` free and timed, 16 chains,
+                                                  chain 15 on ``ring_clk``
 ============  ==================================  ==========================================
 
 Both clocks enter on the west edge and are balanced inside the block. The
@@ -270,9 +312,32 @@ Chains      Input                        Output                        Clock    
 ==========  ===========================  ============================  ============  ==============
 
 That is 32,015 scan flops, and ``scan_en`` also reaches the test enable of all
-362 clock gates (the 27 of the RTL and their copies). In the shift mode ``scan_en`` is 1 and both clocks run at
-100 MHz. Every ASAP7 scan flop has only an inverted output, so each chain
-inverts its data once per flop. The tester gets a fifth of its chain's clock
+362 clock gates (the 27 of the RTL and their copies). In the shift mode both
+clocks run at 100 MHz and ``scan_en`` is free, so the timer takes the shift
+paths, the capture paths and the paths from ``scan_en`` itself. ``scan_en``
+has the tester's fifth of the core period (2 ns after the register arrival),
+so every change of it must reach each scan enable and test enable on
+``core_clk`` within the rest of the 10 ns cycle, less setup and the clock
+margins. Its paths to chain 15 and the ring clock's gates cross to
+``ring_clk`` and are bounded to one core period (10 ns) without a hold
+check. The figures that the layout reaches are given in the following table
+in ps. The arrivals are counted from the ``scan_en`` pin, at the latest scan
+enable and test enable (``make scan-enable`` among R17's project checks),
+and the slacks are the sign-off command's in R17, but for the hold at SS,
+which sign-off lists among no worst paths and the project check reads.
+
+=============================  ============  ============
+Figure                         SS            FF
+=============================  ============  ============
+Latest scan enable             3,358.0       1,640.9
+Latest clock-gate test enable  1,711.8       917.2
+Setup slack                    4,591.1       6,315.7
+Hold slack                     +68.1         +5.0
+=============================  ============  ============
+
+The tester may therefore change ``scan_en`` up to 10 ns less these
+arrivals, setup and the margins before the next shift clock edge. Every ASAP7 scan flop has only an inverted
+output, so each chain inverts its data once per flop. The tester gets a fifth of its chain's clock
 period on either side of the scan ports.
 
 8  Port budgets
@@ -337,14 +402,12 @@ use them at the top.
   from ``req_ready`` to ``u_pool_sched.req_valid_q``). Hold at the inputs
   must still be checked at the top with the real drivers of the data and
   clock pins.
-- The hand-off SDCs choose the reference pin of the port budgets from the
-  clock arrivals known when they are read. Read the parasitics first, as
-  the sign-off command does: read before them, the pin chosen on R7's
-  layout arrived 50.8 ps after the register mean at SS, and the command
-  group read -6.7 ps of setup (``runs/views_second.rst``).
-- The hand-off SDCs source the sign-off command's clock-arrival procedures
-  (``at_mean_arrival``), so they are read on the flat block where that
-  command is installed.
+- Each hand-off SDC holds the port budgets as numbers for its corner, so it
+  must be read with that corner's libraries. They are computed with the
+  delivered SPEF. The sign-off command extracts its own parasitics with
+  the kit's via resistances, which the delivered SPEF lacks, and its
+  reference register arrives 3.8 ps later at SS (366.4 against 362.6 ps,
+  run R16), so its port slacks differ from the hand-off files' by a few ps.
 - Each view has the power pins VDD and VSS and its corner's conditions:
   0.63 V and 100 C (SS), 0.70 V and 25 C (TT), 0.77 V and 0 C (FF).
 

@@ -707,7 +707,9 @@ The rates and phases that the pool supports are given in the interface
 specification, section 2.
 
 The modes are ``func`` and ``shift``. Timing is signed off at SS, 0.63 V,
-100 C with 5% OCV, and hold also at FF. Shift holds ``scan_en`` at 1. Full
+100 C with 5% OCV, and hold also at FF. Shift leaves ``scan_en`` free, so
+that every change of ``scan_en`` between shift and capture is timed to each
+scan enable and clock-gate test enable against the 10 ns tester cycle. Full
 scan uses 16 chains, 15 on ``core_clk`` and one on ``ring_clk``. They are
 stitched by location after global placement and stitched again by clock
 latency once the tree is built (section 12.5). No chain crosses between the clocks and none ends on a
