@@ -24,9 +24,11 @@ by run R15, ``signoff run --release`` at commit a9d029c on R14's layout.
 The figures below are those of R14 unless a table names another run.
 Releases 1.3 (commit ef97e8e, runs R12 and R13), 1.2 (commit 154a66d, runs
 R9 and R11), 1.1 (commit 9cb6919) and 1.0 (commit 2fa0816) are described
-by these notes as of their commits. The constraints, the hand-off SDCs and
-the closing stage changed after release 1.4 (section 1.2), and run R17
-signs off that change on its own layout.
+by these notes as of their commits. Release 1.5 (commit 8d20186) changes
+the constraints, the hand-off SDCs and the closing stage (section 1.2). Its
+layout is signed off by run R17, ``make signoff`` from a clean checkout of
+commit 2aeaebf, and released by run R18, ``signoff run --release`` at
+8d20186 on R17's layout (``runs/signoff_seventh.rst``).
 
 1.1  Changes for the chip in release 1.4
 ----------------------------------------
@@ -43,8 +45,8 @@ section 8 are what the chip sees. They moved by up to 23 ps against release
 1.3's: the streams' setup at FF fell from 225.4 to 202.0 ps, and the command
 group's setup at SS rose from 21.8 to 25.9 ps.
 
-1.2  Changes after release 1.4
-------------------------------
+1.2  Changes for the chip in release 1.5
+----------------------------------------
 
 The shift mode now leaves ``scan_en`` free, so that each change of
 ``scan_en`` between shift and capture is timed to every scan enable and

@@ -200,6 +200,7 @@ CI2    f31b29e  .ci/run, clean clone, empty       route       n/a       n/a     
 R16    eccb785  layout rebuilt, shift mode with   finish      +23.6     0           -25.1      0 (GR)    n/a    not read           22,248
                 scan_en free (timing, crossings)
 R17    2aeaebf  make signoff, clean checkout      finish      +23.6     0           +3.1       0 (GR)    0      not read           22,248
+R18    8d20186  release bars on R17's layout      finish      +23.6     0           +3.1       n/a       0      n/a                22,248
 =====  =======  ================================  ==========  ========  ==========  =========  ========  =====  =================  ===============
 
 The two area columns hold different quantities. Design area is the area of
@@ -218,8 +219,8 @@ estimates of nets that keep their routing; sign-off passes it (T4).
 =========
 
 - ``clock_second.rst``: X1 to X13, the clock structure of release 1.4.
-- ``signoff_seventh.rst``: R16 and R17, the shift mode's timing of
-  ``scan_en`` and the hand-off SDCs of release 1.5.
+- ``signoff_seventh.rst``: R16 to R18, the shift mode's timing of
+  ``scan_en``, the hand-off SDCs and the release of 1.5.
 - ``signoff_sixth.rst``: RB1, R14, R15, D10 to D12 and CI2, the sign-off
   and release of 1.4.
 

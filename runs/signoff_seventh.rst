@@ -1,10 +1,10 @@
 .. ============================================================================
-.. signoff_seventh.rst : runs R16 and R17, scan enable and hand-off SDC
+.. signoff_seventh.rst : runs R16 to R18, scan enable and hand-off SDC
 .. ============================================================================
 
-=========================================================
-Runs R16 and R17: scan enable timing and hand-off SDCs
-=========================================================
+==================================================================
+Runs R16 to R18: scan enable timing, hand-off SDCs, release 1.5
+==================================================================
 
 1  Run R16: the shift mode with scan_en free
 ============================================
@@ -119,8 +119,26 @@ against the 362.6 ps that the hand-off file gives, so their port slacks
 differ by a few ps. That difference was measured but is not part of the
 read-back, since the read-back does not read sign-off's parasitics.
 
-4  Not run
+4  Run R18: release 1.5
+=======================
+
+R18 is ``signoff run -j 9 --release`` in the project folder at commit
+8d20186, with ``build/`` linked to R17's build folder. The commits from
+2aeaebf to 8d20186 change run records and documents only. It took 50
+minutes::
+
+    PASS  lock         3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS ldpc_pool: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Under the release bars the design's own bench caught 27 of 30 mutants (90%,
+survivors 10, 12 and 21 as before) and 20 of 20 in control logic, and
+covered 99.7% of lines and 97.5% of branches. ``tools/README.rst`` gained
+two rows of its table of steps while R18 ran.
+
+5  Not run
 ==========
 
-The release bars were not applied to R17 here, DRC read its default draw of
-219 windows only, and CI's run of this change is its landing.
+DRC read its default draw of 219 windows only, in R17 and R18 alike. CI's
+run of this change is its landing.
