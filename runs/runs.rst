@@ -201,6 +201,8 @@ R16    eccb785  layout rebuilt, shift mode with   finish      +23.6     0       
                 scan_en free (timing, crossings)
 R17    2aeaebf  make signoff, clean checkout      finish      +23.6     0           +3.1       0 (GR)    0      not read           22,248
 R18    8d20186  release bars on R17's layout      finish      +23.6     0           +3.1       n/a       0      n/a                22,248
+CI3    339edd9  .ci/run, clean clone, empty       route       n/a       n/a         n/a        n/a       n/a    n/a                n/a
+                HOME, 1,052 s
 =====  =======  ================================  ==========  ========  ==========  =========  ========  =====  =================  ===============
 
 The two area columns hold different quantities. Design area is the area of

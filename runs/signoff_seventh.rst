@@ -140,5 +140,7 @@ two rows of its table of steps while R18 ran.
 5  Not run
 ==========
 
-DRC read its default draw of 219 windows only, in R17 and R18 alike. CI's
-run of this change is its landing.
+DRC read its default draw of 219 windows only, in R17 and R18 alike.
+Run CI3, ``.ci/run`` from a clean clone of commit 339edd9 with an empty
+HOME and alone on the machine, passed in 1,052 s. ``make check-views-faults``
+ran on R16's build, not in R17.
