@@ -254,7 +254,7 @@ check-pin-order:
 # Each hand-off view read back once: the LEF and the pin table against the
 # final DEF, each mode's hand-off SDC alone in a fresh session against the
 # mode's constraints on the flat block, and each timing view as one cell
-# against the flat block.
+# against the flat block, both under the functional hand-off SDC.
 VIEWS_TARGET ?= views
 
 check-views: $(VIEWS_TARGET)
@@ -263,12 +263,13 @@ check-views: $(VIEWS_TARGET)
 	  { grep -E '^(FAIL|view_abstract)' $(BUILD_DIR)/readback/abstract.log; tail -5 $(BUILD_DIR)/readback/abstract.log; exit 1; }
 	@grep -E '^(ok|note|FAIL|view_abstract)' $(BUILD_DIR)/readback/abstract.log
 	@for corner in $(VIEW_CORNERS); do \
-	  for step in flat shift ports model; do \
+	  for step in flat shift; do \
 	    $(call pnr_recipe,scripts/view_timing.tcl,view_$${step}_$$corner,VIEW_CORNER=$$corner VIEW_STEP=$$step) || exit 1; \
 	  done; \
 	  for mode in $(HANDOFF_MODES); do \
 	    $(call pnr_recipe,scripts/view_timing.tcl,view_handoff_$${mode}_$$corner,VIEW_CORNER=$$corner VIEW_STEP=handoff VIEW_MODE=$$mode) || exit 1; \
 	  done; \
+	  $(call pnr_recipe,scripts/view_timing.tcl,view_model_$$corner,VIEW_CORNER=$$corner VIEW_STEP=model) || exit 1; \
 	  cat $(BUILD_DIR)/readback/shift_$$corner.txt $(BUILD_DIR)/readback/compare_$$corner.txt \
 	    $(foreach mode,$(HANDOFF_MODES),$(BUILD_DIR)/readback/handoff_compare_$(mode)_$$corner.txt); \
 	done

@@ -9,7 +9,6 @@ set corner    $::env(VIEW_CORNER)
 set step      $::env(VIEW_STEP)
 set tolerance [expr {[info exists ::env(VIEW_TOLERANCE)] ? $::env(VIEW_TOLERANCE) : 2.0}]
 set work      [file join $build_dir readback]
-set latency   [file join $work latency_$corner.tcl]
 set wrapper   [file join $work ${design}_wrapper.v]
 
 # VIEW_LIB gives another timing view to read in place of the built one.
@@ -53,6 +52,19 @@ proc port_credits {file} {
     close $handle
 }
 
+# The report goes to its file and the log, and a failure ends the session
+proc report_result {file lines failures failed passed} {
+    set handle [open $file w]
+    puts $handle [join $lines \n]
+    close $handle
+    puts [join $lines \n]
+    if {$failures} {
+        puts "view_timing: $failures $failed"
+        exit 1
+    }
+    puts "view_timing: $passed"
+}
+
 proc read_slacks {file} {
     set slacks {}
     set handle [open $file]
@@ -77,33 +89,10 @@ switch $step {
         read_sdc [file join $repo_dir constraints func.sdc]
         set_propagated_clock [all_clocks]
 
-        # The parasitics come in before the constraints, as in the sign-off
-        # run, and the reference pins of the port budgets are asked for again
-        # on the same extracted tree as while the SDC was read.
-        set references {}
-        foreach clock {core_clk ring_clk} {
-            set options [at_mean_arrival $clock]
-            set at [lsearch $options -reference_pin]
-            if {$at < 0} { error "views: no reference pin for $clock" }
-            dict set references $clock [lindex $options [expr {$at + 1}]]
-        }
-
         report_worst_slack -max
         report_worst_slack -min
         port_slacks [file join $work flat_$corner.txt]
         port_credits [file join $work flat_credit_$corner.txt]
-
-        # Clock arrival at those pins
-        set handle [open $latency w]
-        puts $handle "# Clock arrival at the reference pins at the $corner corner, ps"
-        puts $handle "set view_latency {}"
-        dict for {clock pin} $references {
-            set early [get_property $pin arrival_min_rise]
-            set late  [get_property $pin arrival_max_rise]
-            puts "$clock reference [get_full_name $pin]: early $early ps, late $late ps"
-            puts $handle "dict set view_latency $clock {early $early late $late}"
-        }
-        close $handle
 
         # Wrapper that holds the block as one cell, port for port
         set widths {}
@@ -149,30 +138,17 @@ switch $step {
         close $handle
         puts [exec cat [file join $work shift_$corner.txt]]
     }
-    ports {
-        # ----------------------------------------------------------------
-        # Flat block with the latency given as numbers
-        # ----------------------------------------------------------------
-        read_physical
-        read_libraries $corner
-        read_db [file join $build_dir 7_finish.odb]
-        source $latency
-        read_sdc [file join $repo_dir scripts view_ports.sdc]
-        read_spef [file join $build_dir $design.spef]
-        report_worst_slack -max
-        report_worst_slack -min
-        port_slacks [file join $work ports_$corner.txt]
-    }
     model {
         # ----------------------------------------------------------------
-        # Timing view in the wrapper, with the same port constraints
+        # Timing view in the wrapper, under the hand-off SDC
         # ----------------------------------------------------------------
+        # The flat block's slacks under the same file come from the
+        # functional mode's hand-off step.
         foreach file [liberty_files $corner] { read_liberty $file }
         read_liberty $view_lib
         read_verilog $wrapper
         link_design ${design}_wrapper
-        source $latency
-        read_sdc [file join $repo_dir scripts view_ports.sdc]
+        read_sdc [file join $build_dir ${design}_func_$corner.sdc]
         report_worst_slack -max
         report_worst_slack -min
         port_slacks [file join $work model_$tag.txt]
@@ -181,7 +157,7 @@ switch $step {
         # Comparison by port group
         # ----------------------------------------------------------------
         set flat  [read_slacks [file join $work flat_$corner.txt]]
-        set ports [read_slacks [file join $work ports_$corner.txt]]
+        set ports [read_slacks [file join $work handoff_func_$corner.txt]]
         set model [read_slacks [file join $work model_$tag.txt]]
         set groups {
             stream  {rd_* dec_*}
@@ -197,7 +173,7 @@ switch $step {
         set listed_only {reset}
         set failures 0
         set lines [list "Port slack at the $corner corner of [file tail $view_lib], ps, worst of each group" \
-            [format "%-8s %5s %-5s %10s %10s %10s %9s  %s" group ports check "mode SDC" flat view "view-flat" "worst port"]]
+            [format "%-8s %5s %-5s %10s %10s %10s %9s  %s" group ports check "mode SDC" hand-off view "view-flat" "worst port"]]
         foreach {group patterns} $groups {
             set members {}
             foreach name [dict keys $model] {
@@ -251,15 +227,8 @@ switch $step {
             incr failures
         }
         lappend lines "Tolerance $tolerance ps between the view and the flat block with the same constraints"
-        set handle [open [file join $work compare_$tag.txt] w]
-        puts $handle [join $lines \n]
-        close $handle
-        puts [join $lines \n]
-        if {$failures} {
-            puts "view_timing: $failures failures at the $corner corner"
-            exit 1
-        }
-        puts "view_timing: the $corner view matches the flat block within $tolerance ps"
+        report_result [file join $work compare_$tag.txt] $lines $failures "failures at the $corner corner" \
+            "the $corner view matches the flat block within $tolerance ps"
     }
     handoff {
         # ----------------------------------------------------------------
@@ -341,15 +310,9 @@ switch $step {
             lappend lines [format "  %-5s largest gap %.3f ps (%s), largest common-path credit of the mode constraints %.2f ps (%s)" \
                 $check $gap $name $most $port]
         }
-        set handle [open [file join $work handoff_compare_$tag.txt] w]
-        puts $handle [join $lines \n]
-        close $handle
-        puts [join $lines \n]
-        if {$failures} {
-            puts "view_timing: $failures failures of the hand-off SDC at the $corner corner"
-            exit 1
-        }
-        puts "view_timing: the hand-off SDC of the $mode mode matches the mode constraints within $tolerance ps"
+        report_result [file join $work handoff_compare_$tag.txt] $lines $failures \
+            "failures of the hand-off SDC at the $corner corner" \
+            "the hand-off SDC of the $mode mode matches the mode constraints within $tolerance ps"
     }
     default {
         error "views: unknown step $step"
