@@ -108,8 +108,7 @@ the streams and commands at SS). A neighbour's register shares no clock
 path with the block's, so the chip gets no such credit either. Release
 1.4's files, read the same way, left the clocks ideal and counted every
 budget from the clock edge, and the read-back fails on them with 609 setup
-misses at SS (``make check-views-faults`` on R16's build, whose views
-equal R17's).
+misses at SS (``make check-views-faults`` on R17's build).
 
 3  Pins and abutment
 ====================

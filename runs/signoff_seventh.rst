@@ -104,10 +104,14 @@ result in R17::
       setup largest gap -0.000 ps (scan_out[1]), largest common-path credit of the mode constraints 21.67 ps (scan_out[3])
       hold  largest gap -0.000 ps (ring_in_data[62]), largest common-path credit of the mode constraints 21.67 ps (scan_out[3])
 
-The largest gap at any corner and in either mode was 0.001 ps, and the
+At commit c7aa795 the timing views are read under the functional
+hand-off SDC of their corner in place of a second copy of its rule for the
+port delays, and their comparison with the flat block under the same file
+gave the same table as R17's to 0.01 ps (``make check-views-faults`` on
+R17's build). The largest gap at any corner and in either mode was 0.001 ps, and the
 largest credit 24.65 ps (TT). On release 1.4's file for the functional
 mode, the same read-back failed (``make check-views-faults``, run on R16's
-build, whose views equal R17's)::
+build and again on R17's at commit c7aa795)::
 
     FAIL inline_func.sdc line 64 sources a file: source /opt/signoff/sdc.tcl
     (609 lines of FAIL setup of ...)
@@ -143,4 +147,5 @@ two rows of its table of steps while R18 ran.
 DRC read its default draw of 219 windows only, in R17 and R18 alike.
 Run CI3, ``.ci/run`` from a clean clone of commit 339edd9 with an empty
 HOME and alone on the machine, passed in 1,052 s. ``make check-views-faults``
-ran on R16's build, not in R17.
+is not among the targets of ``make signoff``, so it ran by hand on R16's
+and R17's builds.
